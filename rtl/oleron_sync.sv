@@ -1,0 +1,17 @@
+module oleron_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] first_stage;
+
+  // no reset, so the reset pins themselves can pass through this wrapper
+  always_ff @(posedge clk) begin
+    first_stage <= d;
+    q <= first_stage;
+  end
+
+endmodule
