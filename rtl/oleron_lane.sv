@@ -53,20 +53,48 @@ module oleron_lane #(
     end
   endgenerate
 
-  logic [5:0] weight;
-  assign weight = g_plane ? {sample[4:1], 2'b01} : {sample[4:0], 1'b1};
+  // radix-4 digits of (a - 1) / 2, so that c2 adds three partial products instead of five
+  logic [4:0] half_weight;
+  logic [2:0] digit_one;
+  logic [2:0] digit_two;
+  logic [1:0] digit_negative;
+  assign half_weight = {sample[4:1], sample[0] & ~g_plane};
 
-  // one copy of the weight for each axis halves the load on its bits
-  logic [5:0] c1_weight;
-  logic [5:0] c1_weight_y;
+  always_comb begin
+    for (int j = 0; j < 3; j++) begin
+      logic high;
+      logic middle;
+      logic low;
+      high = (j < 2) ? half_weight[2 * j + 1] : 1'b0;
+      middle = half_weight[2 * j];
+      low = (j > 0) ? half_weight[2 * j - 1] : 1'b0;
+      digit_one[j] = middle ^ low;
+      digit_two[j] = (high & ~middle & ~low) | (~high & middle & low);
+      if (j < 2) begin
+        digit_negative[j] = high & ~(middle & low);
+      end
+    end
+  end
+
+  // one copy of the digits for each axis halves the load on their bits
+  logic [2:0] c1_one_x;
+  logic [2:0] c1_two_x;
+  logic [1:0] c1_negative_x;
+  logic [2:0] c1_one_y;
+  logic [2:0] c1_two_y;
+  logic [1:0] c1_negative_y;
   logic       c1_row;
   logic       c1_plane;
   logic       c1_component;
 
   always_ff @(posedge clk) begin
     if (en_up) begin
-      c1_weight <= weight;
-      c1_weight_y <= weight;
+      c1_one_x <= digit_one;
+      c1_two_x <= digit_two;
+      c1_negative_x <= digit_negative;
+      c1_one_y <= digit_one;
+      c1_two_y <= digit_two;
+      c1_negative_y <= digit_negative;
       c1_row <= next_row;
       c1_plane <= g_plane;
       c1_component <= sample[0];
@@ -93,23 +121,34 @@ module oleron_lane #(
     end
   endgenerate
 
-  // the row start already holds one step, as the weight is odd
-  logic [5:0][43:0] terms_x;
-  logic [5:0][43:0] terms_y;
+  // the row start already holds one step, as the weight is odd; a negative digit adds the
+  // complement of its product and the one that completes it
+  logic [2:0][43:0] terms_x;
+  logic [2:0][43:0] terms_y;
+  logic [43:0]      ones_x;
+  logic [43:0]      ones_y;
   logic [43:0]      sum_x;
   logic [43:0]      sum_y;
 
   always_comb begin
-    terms_x[0] = start_x;
-    terms_y[0] = start_y;
-    for (int k = 1; k < 6; k++) begin
-      terms_x[k] = c1_weight[k] ? step_x << k : 44'd0;
-      terms_y[k] = c1_weight_y[k] ? step_y << k : 44'd0;
+    for (int j = 0; j < 3; j++) begin
+      logic [43:0] pick_x;
+      logic [43:0] pick_y;
+      pick_x = ({44{c1_one_x[j]}} & step_x) | ({44{c1_two_x[j]}} & (step_x << 1));
+      pick_y = ({44{c1_one_y[j]}} & step_y) | ({44{c1_two_y[j]}} & (step_y << 1));
+      if (j < 2) begin
+        pick_x = pick_x ^ {44{c1_negative_x[j]}};
+        pick_y = pick_y ^ {44{c1_negative_y[j]}};
+      end
+      terms_x[j] = pick_x << (2 * j + 1);
+      terms_y[j] = pick_y << (2 * j + 1);
     end
+    ones_x = {40'd0, c1_negative_x[1], 1'b0, c1_negative_x[0], 1'b0};
+    ones_y = {40'd0, c1_negative_y[1], 1'b0, c1_negative_y[0], 1'b0};
   end
 
-  assign sum_x = terms_x[0] + terms_x[1] + terms_x[2] + terms_x[3] + terms_x[4] + terms_x[5];
-  assign sum_y = terms_y[0] + terms_y[1] + terms_y[2] + terms_y[3] + terms_y[4] + terms_y[5];
+  assign sum_x = start_x + terms_x[0] + terms_x[1] + terms_x[2] + ones_x;
+  assign sum_y = start_y + terms_y[0] + terms_y[1] + terms_y[2] + ones_y;
 
   logic signed [31:0] c2_x;
   logic signed [31:0] c2_y;

@@ -26,8 +26,10 @@ module oleron_mac #(
   logic                first_p;
   logic                high_p;
   logic                subtract_p;
-  logic signed [33:0]  product_low;
-  logic signed [33:0]  product_high;
+  logic signed [26:0]  product_low;
+  logic signed [26:0]  product_middle_low;
+  logic signed [26:0]  product_middle_high;
+  logic signed [25:0]  product_high;
 
   logic signed [49:0]  product;
   logic signed [51:0]  base;
@@ -53,20 +55,22 @@ module oleron_mac #(
     b_q <= b;
   end
 
-  // two half products, b split at bit 16
+  // four quarter products, b split every eight bits
   always_ff @(posedge clk) begin
     first_p <= first_q;
     high_p <= high_q;
     subtract_p <= subtract_q;
     tag_out <= tag_q;
-    product_low <= a_q * $signed({1'b0, b_q[15:0]});
-    product_high <= a_q * $signed(b_q[31:16]);
+    product_low <= a_q * $signed({1'b0, b_q[7:0]});
+    product_middle_low <= a_q * $signed({1'b0, b_q[15:8]});
+    product_middle_high <= a_q * $signed({1'b0, b_q[23:16]});
+    product_high <= a_q * $signed(b_q[31:24]);
   end
 
   // a high pass weighs its product by 2^17 against the pass before it, so the sum is
   // floored to units of 2^17 first; the dropped bits cannot carry into a multiple of
   // 2^17, and every later floor shift of the sum stays exact
-  assign product = (50'(product_high) <<< 16) + 50'(product_low);
+  assign product = (50'(product_high) <<< 24) + (50'(product_middle_high) <<< 16) + (50'(product_middle_low) <<< 8) + 50'(product_low);
 
   always_comb begin
     if (first_p) begin

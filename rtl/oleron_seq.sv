@@ -232,18 +232,20 @@ module oleron_seq #(
     end
   end
 
-  // corner differences, one a cycle; columns are wrapped into half a frame either way
+  // corner differences, one a cycle over two stages: the difference is registered, and
+  // columns are wrapped into half a frame either way in the cycle after
   logic               diff_column;
   logic signed [31:0] diff_from;
   logic signed [31:0] diff_base;
-  logic signed [31:0] diff_plain;
-  logic signed [31:0] diff_minus;
-  logic signed [31:0] diff_plus;
-  logic signed [31:0] diff_high;
-  logic signed [31:0] diff_low;
-  logic signed [31:0] diff;
+  logic signed [31:0] diff_q;
+  logic               diff_column_q;
   logic signed [31:0] frame_span;
   logic signed [31:0] half_span;
+  logic signed [31:0] wrap_minus;
+  logic signed [31:0] wrap_plus;
+  logic signed [31:0] wrap_high;
+  logic signed [31:0] wrap_low;
+  logic signed [31:0] wrapped;
   assign frame_span = {3'd0, g_width, 16'd0};
   assign half_span = {4'd0, g_width, 15'd0};
 
@@ -273,66 +275,73 @@ module oleron_seq #(
     endcase
   end
 
-  assign diff_plain = diff_from - diff_base;
-  assign diff_minus = diff_from - diff_base - frame_span;
-  assign diff_plus = diff_from - diff_base + frame_span;
-  assign diff_high = diff_from - diff_base - half_span;
-  assign diff_low = diff_from - diff_base + half_span;
-  assign diff = !diff_column ? diff_plain
-              : !diff_high[31] ? diff_minus
-              : diff_low[31] ? diff_plus
-              : diff_plain;
+  always_ff @(posedge clk) begin
+    diff_q <= diff_from - diff_base;
+    diff_column_q <= diff_column;
+  end
 
+  assign wrap_minus = diff_q - frame_span;
+  assign wrap_plus = diff_q + frame_span;
+  assign wrap_high = diff_q - half_span;
+  assign wrap_low = diff_q + half_span;
+  assign wrapped = !diff_column_q ? diff_q
+                 : !wrap_high[31] ? wrap_minus
+                 : wrap_low[31] ? wrap_plus
+                 : diff_q;
+
+  // the diagonal difference becomes the twist in place; south and twist stay until the
+  // block's first group takes them, as the next lookahead waits for that
+  logic               finish_y;
   logic signed [31:0] east_c;
   logic signed [31:0] south_c;
-  logic signed [31:0] diagonal_c;
+  logic signed [31:0] twist_c;
   logic signed [31:0] east_r;
   logic signed [31:0] south_r;
-  logic signed [31:0] diagonal_r;
+  logic signed [31:0] twist_r;
+  logic signed [31:0] fin_corner;
+  logic signed [31:0] fin_east;
+  logic signed [31:0] fin_south;
+  logic signed [31:0] fin_twist;
+  logic signed [31:0] twist;
+
+  // the axis of the twist and finish steps is decoded a cycle ahead
+  always_ff @(posedge clk) begin
+    finish_y <= la_state == LA_FINISH_X || la_state == LA_TWIST_Y;
+  end
+
+  assign fin_corner = finish_y ? pf_r[NW] : pf_c[NW];
+  assign fin_east = finish_y ? east_r : east_c;
+  assign fin_south = finish_y ? south_r : south_c;
+  assign fin_twist = finish_y ? twist_r : twist_c;
+  assign twist = fin_twist - fin_east - fin_south;
 
   always_ff @(posedge clk) begin
     case (la_state)
-      LA_EAST_X: east_c <= diff;
-      LA_SOUTH_X: south_c <= diff;
-      LA_DIAGONAL_X: diagonal_c <= diff;
-      LA_EAST_Y: east_r <= diff;
-      LA_SOUTH_Y: south_r <= diff;
-      LA_DIAGONAL_Y: diagonal_r <= diff;
+      LA_SOUTH_X: east_c <= wrapped;
+      LA_DIAGONAL_X: south_c <= wrapped;
+      LA_EAST_Y: twist_c <= wrapped;
+      LA_SOUTH_Y: east_r <= wrapped;
+      LA_DIAGONAL_Y: south_r <= wrapped;
+      LA_TWIST_X: begin
+        twist_r <= wrapped;
+        twist_c <= twist;
+      end
+      LA_TWIST_Y: twist_r <= twist;
       default: ;
     endcase
   end
 
-  // first row start and step of the block, one axis a cycle
-  logic               finish_y;
-  logic signed [31:0] fin_corner;
-  logic signed [31:0] fin_east;
-  logic signed [31:0] fin_south;
-  logic signed [31:0] fin_diagonal;
-  logic signed [31:0] twist;
-  logic signed [31:0] twist_q;
+  // first row start and step of the block, one axis a cycle; luma weight b starts at 1, chroma at 2
   logic signed [43:0] first_start;
   logic signed [37:0] first_step;
-  assign finish_y = la_state == LA_FINISH_Y || la_state == LA_TWIST_Y;
-  assign fin_corner = finish_y ? pf_r[NW] : pf_c[NW];
-  assign fin_east = finish_y ? east_r : east_c;
-  assign fin_south = finish_y ? south_r : south_c;
-  assign fin_diagonal = finish_y ? diagonal_r : diagonal_c;
-  assign twist = fin_diagonal - fin_east - fin_south;
 
-  always_ff @(posedge clk) begin
-    if (la_state == LA_TWIST_X || la_state == LA_TWIST_Y) begin
-      twist_q <= twist;
-    end
-  end
-
-  // luma weight b starts at 1, chroma at 2
   always_comb begin
     if (la_plane) begin
       first_start = {fin_corner, 12'd0} + (44'(fin_south) <<< 7);
-      first_step = (38'(fin_east) <<< 6) + (38'(twist_q) <<< 1);
+      first_step = (38'(fin_east) <<< 6) + (38'(fin_twist) <<< 1);
     end else begin
       first_start = {fin_corner, 12'd0} + (44'(fin_south) <<< 6);
-      first_step = (38'(fin_east) <<< 6) + 38'(twist_q);
+      first_step = (38'(fin_east) <<< 6) + 38'(fin_twist);
     end
   end
 
@@ -340,10 +349,6 @@ module oleron_seq #(
   logic signed [37:0] next_sx;
   logic signed [43:0] next_ry;
   logic signed [37:0] next_sy;
-  logic signed [31:0] next_south_c;
-  logic signed [31:0] next_twist_c;
-  logic signed [31:0] next_south_r;
-  logic signed [31:0] next_twist_r;
   logic               next_plane;
   logic               next_last;
 
@@ -351,14 +356,10 @@ module oleron_seq #(
     if (la_state == LA_FINISH_X) begin
       next_rx <= first_start;
       next_sx <= first_step;
-      next_south_c <= south_c;
-      next_twist_c <= twist_q;
     end
     if (la_state == LA_FINISH_Y) begin
       next_ry <= first_start;
       next_sy <= first_step;
-      next_south_r <= south_r;
-      next_twist_r <= twist_q;
       next_plane <= la_plane;
       next_last <= la_last_block;
     end
@@ -399,11 +400,10 @@ module oleron_seq #(
   assign after_s0 = {1'b0, this_s0} + 11'(LANES);
   assign block_end = after_s0 >= (this_plane ? 11'd512 : 11'd1024);
 
-  logic signed [31:0] cur_south_c;
-  logic signed [31:0] cur_twist_c;
-  logic signed [31:0] cur_south_r;
-  logic signed [31:0] cur_twist_r;
-  logic               cur_plane;
+  logic signed [40:0] cur_inc_rx;
+  logic signed [33:0] cur_inc_sx;
+  logic signed [40:0] cur_inc_ry;
+  logic signed [33:0] cur_inc_sy;
 
   always_ff @(posedge clk) begin
     if (!rst_n || frame_start) begin
@@ -439,26 +439,33 @@ module oleron_seq #(
     end
   end
 
+  // c1: row start and step, accumulated as lane 0 moves down the block; the increments of a
+  // block are formed once, when its first group is issued
   always_ff @(posedge clk) begin
     if (en_up && start_block) begin
-      cur_south_c <= next_south_c;
-      cur_twist_c <= next_twist_c;
-      cur_south_r <= next_south_r;
-      cur_twist_r <= next_twist_r;
-      cur_plane <= next_plane;
+      if (next_plane) begin
+        cur_inc_rx <= (41'(south_c) <<< 8) + (41'(twist_c) <<< 2);
+        cur_inc_sx <= 34'(twist_c) <<< 2;
+        cur_inc_ry <= (41'(south_r) <<< 8) + (41'(twist_r) <<< 2);
+        cur_inc_sy <= 34'(twist_r) <<< 2;
+      end else begin
+        cur_inc_rx <= (41'(south_c) <<< 7) + (41'(twist_c) <<< 1);
+        cur_inc_sx <= 34'(twist_c) <<< 1;
+        cur_inc_ry <= (41'(south_r) <<< 7) + (41'(twist_r) <<< 1);
+        cur_inc_sy <= 34'(twist_r) <<< 1;
+      end
     end
   end
 
-  // c1: row start and step, accumulated as lane 0 moves down the block; the start includes one step
   logic signed [43:0] inc_rx;
   logic signed [37:0] inc_sx;
   logic signed [43:0] inc_ry;
   logic signed [37:0] inc_sy;
   logic               advance;
-  assign inc_sx = cur_plane ? 38'(cur_twist_c) <<< 2 : 38'(cur_twist_c) <<< 1;
-  assign inc_sy = cur_plane ? 38'(cur_twist_r) <<< 2 : 38'(cur_twist_r) <<< 1;
-  assign inc_rx = (cur_plane ? 44'(cur_south_c) <<< 8 : 44'(cur_south_c) <<< 7) + 44'(inc_sx);
-  assign inc_ry = (cur_plane ? 44'(cur_south_r) <<< 8 : 44'(cur_south_r) <<< 7) + 44'(inc_sy);
+  assign inc_rx = 44'(cur_inc_rx);
+  assign inc_sx = 38'(cur_inc_sx);
+  assign inc_ry = 44'(cur_inc_ry);
+  assign inc_sy = 38'(cur_inc_sy);
   assign advance = g_s0[4:0] < 5'(LANES);
 
   logic signed [43:0] row_rx;

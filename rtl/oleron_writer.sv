@@ -26,7 +26,7 @@ module oleron_writer #(
   input  logic [1:0]             dst_axi_bresp
 );
 
-  localparam int DEPTH = 16;
+  localparam int DEPTH = 14;
   // after wr_full rises, one arriving group and the nine that c4 to c12 can hold still fit
   localparam int SLACK = 10;
 
@@ -136,18 +136,22 @@ module oleron_writer #(
       count <= count_next;
       wr_full <= count_next >= 5'(DEPTH - SLACK);
       if (push) begin
-        write_ptr <= write_ptr + 4'd1;
+        write_ptr <= (write_ptr == 4'(DEPTH - 1)) ? 4'd0 : write_ptr + 4'd1;
         in_beat <= in_beat + 2'd1;
       end
       if (pop) begin
-        read_ptr <= read_ptr + 4'd1;
+        read_ptr <= (read_ptr == 4'(DEPTH - 1)) ? 4'd0 : read_ptr + 4'd1;
       end
       aw_credit <= aw_credit + {2'd0, push && in_beat == 2'd0} - {2'd0, aw_load};
     end
   end
 
-  // burst addresses in frame order, in units of 64 bytes
+  // burst addresses in frame order, in units of 64 bytes; the stride is taken once a frame,
+  // and the next address is kept whole, so that no adder sits in front of awaddr
+  logic [17:0] stride;
   logic [33:0] aw_row;
+  logic [33:0] aw_top;
+  logic [33:0] next_top;
   logic [33:0] row0_y;
   logic [33:0] row0_c;
   logic [4:0]  aw_j;
@@ -161,11 +165,10 @@ module oleron_writer #(
   logic        b_accept;
   logic        aw_row_end;
   logic        aw_pass_end;
-  logic [33:0] stride;
-  assign stride = {16'd0, cfg_dst_stride};
   assign aw_row_end = aw_j == (aw_plane ? 5'd15 : 5'd31);
   assign aw_pass_end = aw_bx == columns - 8'd1;
   assign aw_accept = dst_axi_awvalid & dst_axi_awready;
+  assign next_top = aw_top + 34'd1;
   // an address is loaded only into an empty register, which keeps awready off the tracker
   assign aw_load = ~awvalid_q & (aw_credit != 3'd0) & ~aw_done & ~outstanding[7];
 
@@ -177,29 +180,18 @@ module oleron_writer #(
       aw_by <= '0;
       aw_plane <= 1'b0;
       aw_done <= 1'b0;
-      aw_row <= cfg_dst_y;
-      row0_y <= cfg_dst_y;
-      row0_c <= cfg_dst_c;
     end else if (aw_load) begin
       awvalid_q <= 1'b1;
-      dst_axi_awaddr <= {aw_row + {26'd0, aw_bx}, 6'd0};
       if (!aw_row_end) begin
         aw_j <= aw_j + 5'd1;
-        aw_row <= aw_row + stride;
       end else begin
         aw_j <= '0;
         if (!aw_pass_end) begin
           aw_bx <= aw_bx + 8'd1;
-          aw_row <= aw_plane ? row0_c : row0_y;
         end else begin
           aw_bx <= '0;
           aw_plane <= ~aw_plane;
-          if (!aw_plane) begin
-            row0_y <= row0_y + (stride << 5);
-            aw_row <= row0_c;
-          end else begin
-            row0_c <= row0_c + (stride << 4);
-            aw_row <= row0_y;
+          if (aw_plane) begin
             aw_by <= aw_by + 7'd1;
             if (aw_by == block_rows - 7'd1) begin
               aw_done <= 1'b1;
@@ -212,9 +204,37 @@ module oleron_writer #(
     end
   end
 
+  // the addresses are loaded at frame start and need no reset, which keeps them off the reset tree
+  always_ff @(posedge clk) begin
+    if (frame_start) begin
+      stride <= cfg_dst_stride;
+      aw_row <= cfg_dst_y;
+      aw_top <= cfg_dst_y;
+      row0_y <= cfg_dst_y;
+      row0_c <= cfg_dst_c;
+    end else if (aw_load) begin
+      dst_axi_awaddr <= {aw_row, 6'd0};
+      if (!aw_row_end) begin
+        aw_row <= aw_row + {16'd0, stride};
+      end else if (!aw_pass_end) begin
+        aw_top <= next_top;
+        aw_row <= next_top;
+      end else if (!aw_plane) begin
+        row0_y <= row0_y + {11'd0, stride, 5'd0};
+        aw_top <= row0_c;
+        aw_row <= row0_c;
+      end else begin
+        row0_c <= row0_c + {12'd0, stride, 4'd0};
+        aw_top <= row0_y;
+        aw_row <= row0_y;
+      end
+    end
+  end
+
   assign dst_axi_awvalid = awvalid_q & rst_n;
 
-  // write data; a burst's beats wait until its address has been accepted
+  // write data; a burst's beats follow the presentation of its address, not its acceptance,
+  // because an AXI master must not wait for awready before raising wvalid
   logic       wvalid_q;
   logic [1:0] out_beat;
   logic [2:0] aw_lead;
@@ -230,7 +250,7 @@ module oleron_writer #(
       out_beat <= '0;
       aw_lead <= '0;
     end else begin
-      aw_lead <= aw_lead + {2'd0, aw_accept} - {2'd0, w_start};
+      aw_lead <= aw_lead + {2'd0, aw_load} - {2'd0, w_start};
       if (pop) begin
         wvalid_q <= 1'b1;
         out_beat <= out_beat + 2'd1;
@@ -241,8 +261,15 @@ module oleron_writer #(
   end
 
   always_ff @(posedge clk) begin
-    if (pop) begin
+    if (!rst_n) begin
+      dst_axi_wlast <= 1'b0;
+    end else if (pop) begin
       dst_axi_wlast <= out_beat == 2'd3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
       for (int q = 0; q < 8; q++) begin
         dst_axi_wdata[16 * q +: 16] <= {head[10 * q +: 10], 6'd0};
       end

@@ -73,6 +73,7 @@ module writer_tb;
 
   burst_t expect_aw [$];
   burst_t expect_w [$];
+  int aw_seen = 0;
   int     b_pending [$];
 
   task automatic queue_frame();
@@ -88,6 +89,7 @@ module writer_tb;
             b.by = by;
             b.j = j;
             expect_aw.push_back(b);
+            expect_w.push_back(b);
           end
         end
       end
@@ -119,13 +121,14 @@ module writer_tb;
             $error("burst %0d: address %h, expected %h", bursts, awaddr, b.addr);
             errors++;
           end
-          expect_w.push_back(b);
+          aw_seen++;
         end
       end
       if (wvalid && wready) begin
         burst_t b;
-        if (expect_w.size() == 0) begin
-          $error("write data ahead of its address");
+        // data may lead its address, but never by more than the addresses presented
+        if (expect_w.size() == 0 || !(awvalid || aw_seen > bursts)) begin
+          $error("write data ahead of any presented address");
           errors++;
         end else begin
           b = expect_w[0];
