@@ -59,7 +59,8 @@ module oleron_seq #(
   logic [6:0] block_rows;
   assign columns = g_width[12:5];
   assign block_rows = g_width[12:6];
-  assign finish = core_busy & issue_done & wr_idle & rd_idle;
+  // the previous frame's flags are cleared at the frame_start edge, so that cycle never finishes
+  assign finish = core_busy & ~frame_start & issue_done & wr_idle & rd_idle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
