@@ -1,0 +1,254 @@
+Oleron-EIS design review
+========================
+
+The plan was reviewed against the requirements by reviewers who had no part in it,
+working concrete cases through it by reading and arithmetic. Findings R1 to R16 come
+from the first review of the plan and S1 to S6 from a second review. Each row gives
+the failing case, its severity, the fix now in *Oleron-EIS specification* or
+*Oleron-EIS interface*, and the test or run that covers it.
+
+The bench runs named below belong to the self-checking testbench, the two Murphi
+models are ``verif/murphi/tile_fill.m`` (the fill protocol) and
+``verif/murphi/lookup_pipe.m`` (the lookup pipeline, cycle by cycle), and the run
+records are kept in ``runs/``. The last column gives the state of that coverage on
+the RTL with ``LANES`` = 6, where all twelve bench runs pass bit-exact in the
+simulator, the tile cache unit tests named here pass and both Murphi models find no
+error. Coverage marked not run is planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 26 15 13
+
+   * - no.
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+     - state
+   * - R1
+     - A luma block brings 6 new tiles and a chroma block 4, so the source reads
+       3.3 bytes for each output sample, 8.3 bytes a cycle at the 8K60 load. With
+       32 outstanding bursts of 32 bytes over a 151-cycle round trip the read port
+       carries 6.8 bytes a cycle, which caps the workload near 2,030 samples per
+       1,000 cycles.
+     - serious
+     - 64 outstanding bursts (13.6 bytes a cycle). The NoC adapter must accept 64
+       reads.
+     - workload run reaching 2,500 samples per 1,000 cycles, printing the peak
+       outstanding count
+     - workload run bit-exact, 64 reads outstanding at the peak, 1,275 samples per
+       1,000 cycles (not met)
+   * - R2
+     - The stall is registered, and an SRAM output is not held across it. A group
+       that missed in C5 took its data in C6 from a way whose fill had not arrived,
+       or a fill beat written into a bank during the stall replaced the output that
+       the group waited for.
+     - serious
+     - The addresses of the last read are held, every stall ends with a re-read of
+       that group using the newly filled way, and the lane enables open after it.
+       Fill beats use only banks that the group in C5 does not read.
+     - backpressure run (writer-full stall while streaming, misses under random read
+       latency), ``lookup_pipe.m`` (release before the fill is written fails), tile
+       cache unit test casea (stale address in another valid way)
+     - backpressure run, models and casea pass
+   * - R3
+     - At W = 960 under the workload rotation, the block at output columns 864 to
+       895 of block row 0 touches 52 tiles over 49 tile columns, 14 of them in
+       set (0, 0). Nothing requested a tile that missed in C5, the prefetcher
+       evicted what it had just fetched, and the block hung. Empty ways after reset
+       could not be filled.
+     - serious
+     - A miss in C5 issues a demand fill ahead of prefetches, empty ways are taken
+       first, and the prefetcher never takes a way used by the current block and
+       drops a request that finds none. A pending way is never replaced.
+     - workload run (that block bit-exact, cycles of the polar block rows printed),
+       deadlock checks of both Murphi models
+     - workload run bit-exact, models pass
+   * - R4
+     - At W = 960 with 20 degrees of yaw, block 28 has west corners at source column
+       949.33 and east corners at 21.33. The column step became -29 a sample, and
+       output column 911 read source column 514.33 instead of 4.33. Without rotation
+       the last block of every row interpolated from 928 down to 0.
+     - serious
+     - Corner differences are taken modulo W into [-W/2, W/2), the column stays
+       signed in C2 and is reduced in C3, and the prefetcher's footprint is taken
+       the same way, in the model as in the RTL.
+     - seam run (seam inside a block), identity run (last block of every row)
+     - seam and identity runs pass
+   * - R5
+     - A width that is a multiple of 32 but not of 64 (1,440 x 720) gives 22.5 block
+       rows, puts the bottom grid row at latitude -94.1 degrees, and leaves 16 output
+       rows unwritten or written past the plane. When W/16 is 2 modulo 4 a
+       neighbourhood of 4 x 4 tiles no longer spreads over 16 sets.
+     - serious
+     - W is a multiple of 64 (from 128, see S4), grid points lie on sample corners,
+       and the mapper clamps latitude at the poles.
+     - identity run at W = 128, wide run (first block row at W = 7,680), errors
+       run (W = 64, 100 and 7,744 refused)
+     - identity, wide and errors runs pass
+   * - R6
+     - With 10 lanes the output needs 20 bytes a cycle against a 16-byte write
+       port. With 6 or 10 lanes a 32-sample block row is not a whole number of
+       groups, so 6 lanes gave 5.33 samples a cycle.
+     - serious
+     - ``LANES`` is 6 or 8, and a group takes the next samples of the block in
+       raster order, straddling rows.
+     - trial synthesis record (cell count and choice), identity run (luma samples
+       per cycle, unrotated)
+     - LANES set to 6 (62,520 synthesized cells against 68,619 at 8), no run record
+       yet; identity run reaches 5.38 luma samples a cycle in its best block
+   * - R7
+     - After a reset pin fell, the synchronizer and the synchronous reset left the
+       handshake outputs at their old values for three edges, so a transfer could
+       complete into logic already in reset.
+     - serious
+     - Every handshake output is ANDed with its domain's synchronized reset, so the
+       port closes on the edge on which the logic behind it is reset. The
+       specification states the two edges on which a transfer can still complete
+       and the minimum reset width.
+     - reset_core and reset_reg runs, checking every handshake output at the pins
+       from the third edge after the pin falls, in mid-traffic
+     - both reset runs pass
+   * - R8
+     - In shift mode the two clocks are one synchronous pair, and the functional
+       crossings, timed through the scan flops' data pins, failed hold at the fast
+       corner.
+     - minor
+     - The shift-mode constraints keep the func-mode crossing exceptions, so only
+       the scan hop through the lockup latch is timed between the clocks.
+     - sign-off hold check in shift mode at the fast corner
+     - not run
+   * - R9
+     - The bank read register was placed both in the macro channels and in the
+       central datapath, and tags in the south-west made the path from lookup to
+       bank address about 280 um long.
+     - minor
+     - The bank read register is part of the central slices (240 ps SRAM
+       clock-to-output and about 200 um of wire fit C6), and the tags and lookup
+       sit under the banks. Registers in the channels were not taken, because the
+       gathers would then need a buffered 640-bit bus from four places.
+     - trial placement record (slow-corner timing of C5 and C6)
+     - first placement misses by 137 ps on the path from the stall register to
+       the bank addresses, no run record yet
+   * - R10
+     - Die and core cannot both be 1.6:1 with an equal inset (258 x 161 um with a
+       2 um inset gives a die of 1.588:1).
+     - minor
+     - The die is 1.6:1 and the core follows.
+     - floorplan rule check in CI
+     - not run
+   * - R11
+     - For an odd block, points c and c+1 lie in two words of one single-port
+       rotation cache macro.
+     - minor
+     - A block keeps its east corners as the next block's west corners.
+     - every bench run (identity run first)
+     - every bench run passes
+   * - R12
+     - At W = 64 with 8 lanes a block row takes 384 cycles for 3 grid points, which
+       left the mapper no margin at 128 cycles a point.
+     - minor
+     - The mapper averages at most 96 cycles a point. The smallest width is now 128,
+       which allows 153.6.
+     - identity run at W = 128 (luma samples per cycle)
+     - identity run passes, grid stalls not counted
+   * - R13
+     - The kit's SRAM model ORs every write into the old word, so tile refills and
+       rotation cache rewrites corrupted in simulation.
+     - minor
+     - The project simulates the macro with its own model.
+     - identity run (two frames back to back, rewriting every rotation cache row and
+       refilling tiles)
+     - identity run passes
+   * - R14
+     - AXI error responses were inputs that nothing read.
+     - minor
+     - An error sets a sticky status bit and raises the interrupt when enabled, and
+       the data is used.
+     - errors run (an error response on one read burst and one write burst, the
+       frame still bit-exact)
+     - errors run passes
+   * - R15
+     - A group window taken from wrapped columns split at the seam. Lanes at columns
+       958, 959 and 0 to 5 fit one read but took two.
+     - minor
+     - The window is taken relative to lane 0 modulo W.
+     - seam run (results), tile cache unit test seam (one read for each of its 48
+       groups across the seam)
+     - both pass
+   * - R16
+     - A prefetch waiting at the head of an in-order fill queue for a way held by
+       stalled groups blocked the demand fill behind it.
+     - minor
+     - Demand fills pass waiting prefetches, and a prefetch that finds no way is
+       dropped.
+     - ``tile_fill.m`` (a waiting prefetch that blocks the demand fill deadlocks),
+       tile cache unit test pole
+     - model and unit test pass
+   * - S1
+     - At W = 7,680 with identity correction, all 241 points of the top grid row
+       are the pole, and the rotation returns one column for all of them. The block
+       at output column 1,920 then reads column 960 halfway down its west edge, and
+       the top and bottom block rows are smeared. A model written from the plan
+       repeated the error.
+     - serious
+     - On the polar grid rows the latitude comes from the pole and the longitude
+       from the direction half a sample inside it.
+     - identity and wide runs against the model, and the model's own check of the
+       polar row's columns against gc x W / ncols
+     - identity and wide runs pass
+   * - S2
+     - At W = 128 with identity correction, the sets of tile rows 1 and 2 see only
+       four tiles and never evict them. In a second frame with a different picture
+       the lookups hit and the lanes output the first frame's pixels.
+     - serious
+     - Frame start clears every valid bit, after the previous frame's fills have
+       ended and before the first prefetch, in the model too.
+     - identity run (two frames with different pictures), ``tile_fill.m``
+     - identity run passes
+   * - S3
+     - A core reset alone during the command handshake either lost the frame without
+       a done event, so software waited for ever, or restarted it, depending on when
+       the register side saw the acknowledge.
+     - serious
+     - Each domain's reset state reaches the other through a synchronizer. A core
+       reset cancels the command handshake and sets ABORTED, which raises the
+       interrupt when enabled. A register reset lets the core finish its frame and
+       drops its events.
+     - reset_core run (ABORTED with the interrupt, START refused until the register
+       side sees the core out of reset), reset_reg run (frame completes, no event)
+     - both reset runs pass
+   * - S4
+     - At W = 64 the corner difference of a block is +32 = W/2, which the seam rule
+       maps to -32, so every block was mirrored. The model followed the same rule.
+     - serious
+     - The smallest width is 128, and START with W = 64 is refused with BAD_WIDTH.
+     - errors run (W = 64, BAD_WIDTH and no AXI traffic)
+     - errors run passes
+   * - S5
+     - Both the lanes and the fill unit folded rows across the pole. A sample at
+       source row -0.25, column 100 at W = 960 then took rows 0 and 1 at column
+       580, where row 0 at column 100 was correct for its second tap.
+     - serious
+     - The lanes keep rows signed, and only the fill unit folds tile rows -1 and
+       Hp/16.
+     - pole run (60 degrees of pitch at W = 128)
+     - pole run passes
+   * - S6
+     - Handshake outputs gated by the raw reset pin fell at an arbitrary time,
+       inside the setup window of the gyro bridge and the register master, which
+       are not reset with the block.
+     - serious
+     - The outputs are gated by the synchronized reset, so every port closes on a
+       clock edge and meets its output delay.
+     - reset_core and reset_reg pin checks, sign-off timing of the handshake outputs
+       against their output delays
+     - both reset runs pass, sign-off not run
+
+The cost of the block rows around a source pole is not bounded by either review. The
+workload rotation (10 degrees of pitch) puts each source pole near latitude 80
+degrees in the output, where footprints span many tile columns and most reads are
+split or miss. The workload run measures it and prints the cycles of those block
+rows. At 6 lanes they took 63% of the 541,710 cycles, the middle block rows ran at
+about 2.4 samples a cycle, and the source was read at 4.52 bytes a sample against the
+3.3 estimated at unit scale, so this cost holds the figure at 1,275.

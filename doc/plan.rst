@@ -1,0 +1,774 @@
+Oleron-EIS specification
+========================
+
+Oleron-EIS re-renders each equirectangular P010 frame of a 360-degree camera under a
+rotation that cancels the camera's shake. A gyro stream is integrated into an
+orientation, a smoothed path is kept beside it, and once per frame the difference
+between them becomes a correction matrix. The output frame is mapped back into the
+source on a grid of 32 x 32 sample cells, and every output sample is interpolated
+bilinearly from source tiles held in an on-chip tile cache. Source tiles are read and
+output rows are written over two 128-bit AXI4 ports. Software configures the block
+through a register port on its own clock.
+
+The block is one flat ASAP7 partition, ``oleron``, closed at 1.0625 GHz (941 ps) at
+the SS corner (0.63 V, 100 C) with 5% OCV, with hold also closed at the FF corner.
+The ports, registers and handshakes are specified in *Oleron-EIS interface*. Every
+format and rounding step below is bit-exact, and the reference model in ``model/``
+implements them.
+
+Parameters and frame geometry
+-----------------------------
+
+The number of output lanes is the parameter ``LANES`` of ``oleron``, which is 6 or
+8. Chroma pairing needs an even count, and the 128-bit write port carries 8 samples a
+cycle, so a larger count brings no throughput. ``LANES`` is 6, the count that came
+nearer 50,000 cells in the first synthesis of the whole block (Area and power).
+
+The frame width W is a multiple of 64 from 128 to 7,680, and the height H is W/2.
+The minimum is 128 because at W = 64 the east-west corner difference of a block is
+exactly W/2, which the seam rule maps to -W/2. With W a multiple of 64 the frame is a
+whole number of block rows, and W/16 is a multiple of 4, which the tile cache's set
+index needs.
+
+=============  ===============================================
+quantity       value
+=============  ===============================================
+ncols          W/32, grid cells across
+nrows          H/32 = W/64, block rows
+grid points    (ncols + 1) x (nrows + 1), 241 a row at W = 7,680
+luma plane     W x H samples
+chroma plane   W/2 UV pairs x H/2 rows, W samples a row
+sample         16-bit P010 word, data in bits [15:6]
+=============  ===============================================
+
+Units
+-----
+
+=====================  ===================  ====================================================
+unit                   module               function
+=====================  ===================  ====================================================
+register port          ``oleron_regs``      register file on reg_clk, interrupt, command and
+                                            status crossings to core_clk
+orientation filter     ``oleron_orient``    gyro integration, path filter, clamp, correction
+                                            matrix
+grid mapper            ``oleron_mapper``    grid point direction, rotation, conversion back to
+                                            source coordinates, rotation cache writes
+sequencer              ``oleron_seq``       frame and block order, pass control, rotation cache
+                                            port, frame completion
+output lane            ``oleron_lane``      coordinate (C1 to C3), gather and bilinear filter
+                       (``LANES`` copies)   (C8 to C12)
+datapath               ``oleron_gather``    bank read register, stall register, lane enables
+tile cache             ``oleron_tcache``    window, tags, lookup, prefetch, demand requests,
+                                            bank ports
+fill unit              ``oleron_fill``      AXI read port, pole fold, fill buffer, bank
+                                            writes (inside the tile cache)
+writer                 ``oleron_writer``    packing, AXI write bursts, response count
+=====================  ===================  ====================================================
+
+Every SRAM is the kit's ``fakeram_256x128`` (256 words of 128 bits, one read or write
+port), instantiated through the wrapper ``oleron_sram``. Read data is registered, so
+the word addressed at one edge is on the output after that edge. In a cycle without an
+access the output is undefined in the next cycle, and during a write it shows the old
+word. Because the kit's behavioural model ORs a write into the old word, the project
+simulates the macro with its own model. Clock gates are ``ICGx1`` cells behind the
+wrapper ``oleron_clkgate``, and every synchronizer is the two-flop wrapper
+``oleron_sync``.
+
+Orientation filter
+------------------
+
+Quaternions are (w, x, y, z) in Q1.30, 32-bit two's complement. In the equations
+below, ``>>>`` is an arithmetic shift right (floor), every product is exact (64 bits)
+and every sum of products is formed exactly before its one shift.
+
+A gyro sample carries three signed 16-bit rates (rate_x, rate_y, rate_z) with an LSB
+of 2^-10 rad/s and an unsigned 16-bit time step dt with an LSB of 2^-24 s. The
+half-angle increments in Q1.30 radians are::
+
+    h_a = (rate_a * dt) >>> 5          for a = x, y, z
+
+Each accepted sample updates the orientation q, the path p and the correction d in
+the following steps.
+
+1. Integration. ``t = q (x) (0, hx, hy, hz)`` and ``q = norm(q + t)`` component-wise,
+   with::
+
+       tw = (-qx*hx - qy*hy - qz*hz) >>> 30
+       tx = ( qw*hx + qy*hz - qz*hy) >>> 30
+       ty = ( qw*hy - qx*hz + qz*hx) >>> 30
+       tz = ( qw*hz + qx*hy - qy*hx) >>> 30
+
+2. Renormalisation, used wherever ``norm`` appears, is one Newton step::
+
+       n = (aw*aw + ax*ax + ay*ay + az*az) >>> 30
+       s = (3*2^30 - n) >>> 1
+       norm(a)_c = (a_c * s) >>> 30       for c = w, x, y, z
+
+3. Hemisphere. ``dot = pw*qw + px*qx + py*qy + pz*qz`` (exact), and ``qt = -q`` if
+   dot < 0, else ``qt = q``.
+
+4. Path filter, with K = FILTER_K (Q1.30 signed)::
+
+       p = norm(p + (((qt - p) * K) >>> 30))      component-wise
+
+5. Deviation ``d = conj(qt) (x) p``::
+
+       dw = ( qtw*pw + qtx*px + qty*py + qtz*pz) >>> 30
+       dx = ( qtw*px - qtx*pw - qty*pz + qtz*py) >>> 30
+       dy = ( qtw*py + qtx*pz - qty*pw - qtz*px) >>> 30
+       dz = ( qtw*pz - qtx*py + qty*px - qtz*pw) >>> 30
+
+6. Clamp, with S = CLAMP_SIN (sine of half the clamp angle, Q1.30, S >= 0) and
+   C = CLAMP_COS::
+
+       e   = (dx*dx + dy*dy + dz*dz) >>> 30
+       lim = (S*S) >>> 30
+
+   If e > lim, the path is pulled back onto the clamp angle::
+
+       r = isqrt(e << 30)                 (floor square root, r > 0)
+       f = (S << 30) / r                  (unsigned division, floor)
+       d = (C, (dx*f) >>> 30, (dy*f) >>> 30, (dz*f) >>> 30)
+       p = norm(qt (x) d)
+
+   with the Hamilton product::
+
+       (a (x) b)w = aw*bw - ax*bx - ay*by - az*bz
+       (a (x) b)x = aw*bx + ax*bw + ay*bz - az*by
+       (a (x) b)y = aw*by - ax*bz + ay*bw + az*bx
+       (a (x) b)z = aw*bz + ax*by - ay*bx + az*bw
+
+   each component one sum of products shifted by 30. Then d is recomputed by step 5
+   from the new p.
+
+7. Correction matrix. With ``ab = (d_a * d_b) >>> 30`` for every pair of components::
+
+       m00 = 2^30 - 2*(yy + zz)   m01 = 2*(xy - wz)          m02 = 2*(xz + wy)
+       m10 = 2*(xy + wz)          m11 = 2^30 - 2*(xx + zz)   m12 = 2*(yz - wx)
+       m20 = 2*(xz - wy)          m21 = 2*(yz + wx)          m22 = 2^30 - 2*(xx + yy)
+
+       M_rc = sat18((m_rc + 2^13) >>> 14)
+
+   M is Q2.16 in 18-bit two's complement, saturated to [-2^17, 2^17 - 1]. The matrix
+   register is updated as a whole when step 7 ends.
+
+The filter accepts no sample while an update is in progress. An update takes 225
+core cycles, or 397 when the clamp acts, within the limit given in *Oleron-EIS
+interface*, Gyro stream. Each
+update uses FILTER_K, CLAMP_SIN and CLAMP_COS as the core held them when its sample
+was accepted. A core reset and the ORIENT_RESET command set q = p = (2^30, 0, 0, 0)
+and M to the identity (65,536 on the diagonal). ORIENT_RESET waits for an update in
+progress to end. A frame uses the matrix register as it stands in the core cycle in
+which the start command is taken.
+
+Grid mapper
+-----------
+
+Angles are 28-bit two's complement fractions of a turn (2^28 is one turn). The mapper
+uses CORDIC rotation and vectoring with N = 24 iterations and the table::
+
+    T[i] = round(atan(2^-i) / (2*pi) * 2^28)            i = 0 .. 23
+    K    = round(2^30 * prod_{i<24} 1/sqrt(1 + 2^-2i))
+    G    = round(2^30 * prod_{i<24} sqrt(1 + 2^-2i))
+
+The numeric values are those of the reference model.
+
+``rot(theta)`` returns (cos, sin) in Q1.30, with x and y 34 bits wide inside::
+
+    if theta[27] != theta[26]:  z = theta + 2^27 (wrapped to 28-bit signed), neg = 1
+    else:                       z = theta, neg = 0
+    x = K, y = 0
+    for i in 0 .. 23:
+        if z >= 0:  x, y, z = x - (y >>> i), y + (x >>> i), z - T[i]
+        else:       x, y, z = x + (y >>> i), y - (x >>> i), z + T[i]
+    cos = neg ? -x : x,  sin = neg ? -y : y
+
+``vec(x, y)`` returns (angle, magnitude), with x and y 36 bits wide inside::
+
+    if x < 0:  x, y = -x, -y, z = 2^27
+    else:      z = 0
+    for i in 0 .. 23:
+        if y < 0:  x, y, z = x - (y >>> i), y + (x >>> i), z - T[i]
+        else:      x, y, z = x + (y >>> i), y - (x >>> i), z + T[i]
+    angle = z wrapped to 28-bit signed, magnitude = x
+
+At frame start the mapper takes ``step = floor(2^32 / ncols)`` (32-bit unsigned) and
+latches the correction matrix. Grid point (gc, gr), with gc in 0 .. ncols and gr in
+0 .. nrows, lies on the sample corner at output column 32gc and row 32gr::
+
+    lon = ((gc * step) >> 4) - 2^27                      wrapped to 28-bit signed
+    lat = 2^26 - ((gr * step) >> 4)                      for 0 < gr < nrows
+    lat = 2^26 for gr = 0,  lat = -2^26 for gr = nrows
+
+The direction at latitude L and longitude lon, its rotation and its conversion back
+to source angles are::
+
+    (cL, sL) = rot(L),  (cP, sP) = rot(lon)
+    dx = (cL*cP) >>> 30,  dy = (cL*sP) >>> 30,  dz = sL
+    e_r = (M_r0*dx + M_r1*dy + M_r2*dz) >>> 16           r = x, y, z (34-bit signed)
+    (lon', m) = vec(ex, ey)
+    (lat', _) = vec(m, (ez*G) >>> 30),  lat' clamped to [-2^26, 2^26]
+
+On the two polar grid rows every direction is the pole itself, so its rotation
+carries no longitude. On these rows lat' is taken from the direction at the pole as
+above, and lon' from the direction half a sample inside it, at latitude
+``2^26 - (step >> 10)`` for gr = 0 and ``-2^26 + (step >> 10)`` for gr = nrows.
+
+The source position in luma pixels, Q16.16 unsigned, is::
+
+    col = (((lon' + 2^27) mod 2^28) * W) >> 12           0 <= col < W * 2^16
+    row = ((2^26 - lat') * W) >> 12                      0 <= row <= H * 2^16
+
+A grid point is 64 bits, ``{row[31:0], col[31:0]}``, with col in the low half.
+
+The mapper computes grid rows in order from 0 to nrows and must average at most 96
+core cycles a grid point. It reports the count of grid rows completely written to
+the sequencer, which reports the count of block rows finished in both passes.
+
+Rotation cache
+~~~~~~~~~~~~~~
+
+The rotation cache holds four grid rows in two macros, ``u_rcache0`` and
+``u_rcache1``. Grid row gr is stored in macro gr mod 2, slot (gr div 2) mod 2, at
+word address ``128*slot + (gc div 2)``, with point gc in bits
+``[64*(gc mod 2) +: 64]``. A row of 241 points takes 121 of the slot's 128 words.
+The last word of a row holds point ncols, which is even, in both halves, and its
+upper half is never read. Row g shares its slot with row g-4, whose last reader is
+block row g-4, so row g is written only after block row g-4 has finished both passes.
+Rows 0 to 3 are free at frame start. A read by the sequencer (stage C1) takes
+priority over a mapper write to the same macro.
+
+Processing order
+----------------
+
+The frame is processed by block rows, by = 0 .. nrows-1, from north to south. Within
+a block row the luma pass runs over bx = 0 .. ncols-1 from west to east, and the
+chroma pass then runs over the same blocks. Every grid row is computed once. Block
+row by starts when grid rows by and by+1 are written.
+
+A luma block is 32 x 32 samples, sample (i, j) at raster index s = 32j + i
+(0 .. 1,023). A chroma block is 16 x 16 UV pairs, pair (k, m), sample c (0 for U,
+1 for V) at raster index s = 32m + 2k + c (0 .. 511). A lane group is the next
+``LANES`` samples in raster order, lane l taking s0 + l, and may straddle two rows of
+a block, but never crosses into the next block. At 6 lanes a luma block has 171
+groups, the last of 4 samples, and a chroma block 86, the last of 2. At 8 lanes they
+have 128 and 64 full groups. In the chroma pass the even lane of a pair produces U
+and the odd lane V at one coordinate.
+
+Each block reads one word from each rotation cache macro, word (bx + 1) div 2 of grid
+rows by and by+1, and keeps its east corners as the next block's west corners.
+Block 0 reads word 0, which holds points 0 and 1.
+
+The frame is done when the chroma pass of the last block row has been written, every
+write response has returned and no read is outstanding.
+
+Lane coordinate and filter
+--------------------------
+
+The corners of block (bx, by) are NW = (bx, by), NE = (bx+1, by), SW = (bx, by+1) and
+SE = (bx+1, by+1), each a (col, row) pair in Q16.16. With WP = W * 2^16, the seam rule
+takes every column difference into [-WP/2, WP/2), so that a block across the seam
+interpolates locally::
+
+    wrapd(v) = ((v + WP/2) mod WP) - WP/2
+    dcE = wrapd(cNE - cNW),  dcS = wrapd(cSW - cNW),  dcSE = wrapd(cSE - cNW)
+    drE = rNE - rNW,         drS = rSW - rNW,         drSE = rSE - rNW
+
+The weights are in 1/64 of a block. A luma sample (i, j) has a = 2i + 1 and
+b = 2j + 1. A chroma pair (k, m) has a = 4k + 1 and b = 4m + 2. For the column and
+in the same way for the row::
+
+    left  = b * dS
+    right = (64 - b) * dE + b * dSE
+    S     = (64 - a) * left + a * right
+    X     = cNW + (S >>> 12),   Y = rNW + (Sr >>> 12)
+
+The position in the plane, Q16.16 signed, follows the P010 siting. Chroma is
+co-sited with the even luma columns and centred between luma rows::
+
+    luma:    px = X - 2^15,           py = Y - 2^15
+    chroma:  px = (X >>> 1) - 2^14,   py = (Y >>> 1) - 2^15
+
+The integer position and 6-bit fractions are truncated from it::
+
+    ix = px >>> 16,  fx = (px >> 10) & 63
+    iy = py >>> 16,  fy = (py >> 10) & 63
+
+ix is reduced modulo the plane width in pixels, W for luma and W/2 pairs for chroma.
+One add or subtract is enough. Both planes are W 16-bit sample columns wide, and the
+tap columns are::
+
+    luma:                 c0 = ix mod W,              c1 = (ix + 1) mod W
+    chroma, c = 0 or 1:   c0 = 2*(ix mod W/2) + c,    c1 = 2*((ix + 1) mod W/2) + c
+    rows:                 r0 = iy,  r1 = iy + 1       (signed, iy in [-1, Hp - 1])
+
+Hp is H for luma and H/2 for chroma. Source row -1 is plane row 0 and source row Hp
+is plane row Hp-1, each at sample column + W/2 (mod W). This fold is made only by the
+fill unit, per tile, and the lanes keep rows signed.
+
+The filter takes the 10-bit values (bits [15:6]) of p00 = (r0, c0), p01 = (r0, c1),
+p10 = (r1, c0) and p11 = (r1, c1) and rounds half up::
+
+    h0  = p00*(64 - fx) + p01*fx
+    h1  = p10*(64 - fx) + p11*fx
+    v   = h0*(64 - fy) + h1*fy
+    out = (v + 2048) >> 12
+
+The output word is ``out << 6``.
+
+Tile cache
+----------
+
+A tile is 16 x 16 samples of one plane (32 bytes a row, 512 bytes). Tile column
+tc = col >> 4 runs from 0 to W/16 - 1, and tile row tr = row >> 4 from -1 to Hp/16.
+Tile rows -1 and Hp/16 are folded. Local row k of tile (tc, -1) holds plane row 15-k,
+and local row k of tile (tc, Hp/16) holds plane row Hp-1-k, both at sample columns
+16tc + W/2 (mod W).
+
+The cache holds 64 tiles, 4-way set-associative with 16 sets. The set is
+``{tr[1:0], tc[1:0]}``, taking two's complement bits of tr, and the slot is
+``4*set + way`` (0 .. 63). Tags ``{plane, tc, tr}``, valid and pending bits and the
+least-recently-used state are flops. Row r and sample column c lie in bank
+``2*(r mod 4) + ((c >> 3) & 1)`` at address ``4*slot + (r mod 16)/4``. A bank word
+is 8 samples of one half row, sample c & 7 in bits ``[16*(c & 7) +: 16]``, as
+received from AXI. The bank read register keeps the upper 10 bits of each sample,
+640 bits in all.
+
+Because W/16 is a multiple of 4, tiles that are neighbours in column or row (across
+the seam and the poles too) fall into different sets, so any window of 4 rows by 16
+columns lies in at most four tiles in four different sets.
+
+Window and split reads
+~~~~~~~~~~~~~~~~~~~~~~
+
+One bank read returns a window of 4 consecutive rows by 16 sample columns starting at
+a multiple of 8 (modulo W), reading every bank once. A lane fits a window when its
+rows r0 and r1 and its tap columns c0 and c1 (modulo W) lie in it. The reads of a
+group follow these rules.
+
+- Every read is chosen for the lowest-numbered lane of the group not yet served, the
+  reference lane, which always fits it.
+- The first row rs is the least r0, among the unserved lanes whose r0 lies in
+  r0ref-2 .. r0ref, where r0ref is the reference lane's r0. A lane fits the rows when
+  rs <= r0 <= rs+2.
+- The window starts at the 8-column block to the left of the reference lane's block
+  (modulo W) when an unserved lane that fits the rows has its c0 in that block and
+  the reference lane still fits, and otherwise at the reference lane's block.
+- Every lane that fits the window is served by that read, and the next read is
+  chosen in the same way over the lanes not yet served.
+
+A group whose lanes all fit one window is therefore read once, across the seam too.
+A split costs cycles and never changes a result. A bank is enabled only when the
+window needs it.
+
+Fills and replacement
+~~~~~~~~~~~~~~~~~~~~~
+
+The source address of plane row r, sample column c, is
+``base + r*SRC_STRIDE + 2*c``. A tile is filled by 16 bursts of two 16-byte beats,
+one for each tile row in order, at the address of (row, 16tc) after the fold. Beat 0
+carries samples 0 to 7 of the row and beat 1 samples 8 to 15. All reads use one AXI
+ID and data returns in request order. Up to 64 bursts (four tiles) are
+outstanding.
+
+A way is pending from its allocation, when its tag is written and its valid bit
+cleared, until every beat of its tile has been written into the banks. Beats are
+written only into pending ways, a pending way is never chosen for replacement, and
+fills complete in request order. The following rules govern the tags.
+
+- Frame start clears every valid bit, the marks of used ways and the
+  least-recently-used state. It is taken only when no fill, request or prefetch is
+  in progress.
+- A lookup in C5 that misses registers a demand request for the first missing tile
+  of the group. Allocation checks again that the tile is neither valid nor pending,
+  so a tile asked for twice is allocated once, and one tile is allocated a cycle.
+  Demand requests go ahead of prefetches.
+- A demand fill takes an empty way of its set that is not pending, else the least
+  recently used way that is not pending. It waits while every way of the set is
+  pending, and prefetches are not allocated meanwhile.
+- The prefetcher runs one block ahead. It bounds the next block's source footprint
+  from its four corners, taken modulo W, adds the interpolation margin and requests
+  the missing tiles. It chooses a way as a demand fill does, but never a way used by
+  the current block (a way is marked used when a lookup hits it, and the marks are
+  cleared when the first group of a block is looked up). A prefetch that finds no way
+  is dropped. Near a source pole the block therefore runs on demand fills.
+
+Fill beats wait in an 8-entry buffer, entry b holding the beats for bank b, and are
+written into banks that the group in C5 does not read in that cycle. A full buffer
+holds ``src_axi_rready`` low and never stalls the lanes. A read error response is
+reported (*Oleron-EIS interface*, Status and interrupt) and the data is used as
+returned.
+
+Lane pipeline and stall
+-----------------------
+
+=====  ==================================================================
+stage  work
+=====  ==================================================================
+C1     block corners from the rotation cache, row start and step
+C2     lane coordinate X, Y
+C3     ix, iy, fx, fy, tap columns, reduction modulo W
+C4     group window, its tiles and sets
+C5     tag lookup, hit decision, bank addresses and read, stall registered
+C6     SRAM read data
+C7     bank read register (640 bits)
+C8     column gather
+C9     row gather
+C10    horizontal interpolation
+C11    vertical interpolation
+C12    round half up, output register
+=====  ==================================================================
+
+A coordinate reaches a filtered sample 10 cycles after C2 on a hit, within the 14
+cycles allowed. A lane produces one sample a cycle whenever its group's footprints
+fit one bank read.
+
+The hit decision for the whole group is made in C5 and registered. A tag miss or a
+full writer sets the stall register, which drives every lane's clock-gate enable in
+C6. The register may be replicated, each copy kept through synthesis. A grid row not
+yet written instead holds the sequencer's issue, and no group enters C1. The enable
+``en_dn`` (not stalled) gates C6 to C12 and the writer's input, and ``en_up`` (not
+stalled and no further read of a split group) gates the sequencer's issue and C1 to
+C5, so a split group stays in C4 and C5 while each of its reads goes down the
+pipeline.
+
+Every stall ends with a re-read, because an SRAM output is not held across it. The
+group whose read was issued in the last cycle before the stall is held and looked up
+again in every stall cycle. When it hits completely and the writer is not full, a
+re-read register is set, and in the next cycle, the last of the stall, the group's
+banks are read again with its current ways. The stall ends with that cycle if the
+group still hits and the writer is still not full, and otherwise goes on. The
+shortest stall is therefore 2 cycles. Because the held group is released only on a
+full hit, a way of it that is replaced during the stall costs a refill and never
+returns wrong data. Fill beats may be written into every bank in a stall cycle except
+the re-read cycle.
+
+Output writes
+-------------
+
+Each row of a block (32 luma samples, or 16 UV pairs) is one 4-beat burst of 64
+bytes at::
+
+    AWADDR = base + y*DST_STRIDE + 64*bx
+    y = 32*by + j (luma),  y = 16*by + m (chroma)
+
+Beat n carries samples 8n .. 8n+7 of the block row, sample q of the beat in
+``wdata[16q +: 16]``. A full write buffer stalls the lanes through the stall
+register.
+
+Clocks, resets and modes
+------------------------
+
+=========  ==============  ===============  =====================================
+clock      func period     shift period     registers
+=========  ==============  ===============  =====================================
+core_clk   0.941 ns        10 ns            everything but the register file
+reg_clk    5.0 ns          10 ns            register file, interrupt, crossing ends
+=========  ==============  ===============  =====================================
+
+The clocks are asynchronous in func mode. Commands and a copy of every configuration
+register cross to core_clk through a four-phase request and acknowledge handshake,
+and the core takes its shadow copy when it sees the synchronized request. The held
+data is therefore a qualified crossing. Status events cross back through a second
+four-phase handshake, and the core's busy level through a synchronizer.
+
+Each domain has its own active-low reset pin, synchronized inside the domain by an
+``oleron_sync``. Every other register resets synchronously on the synchronized reset,
+because the kit's scan flops have no asynchronous reset. Every handshake output
+(``gyro_ready``, ``src_axi_arvalid``, ``src_axi_rready``, ``dst_axi_awvalid``,
+``dst_axi_wvalid``, ``dst_axi_bready``, ``csr_ack``) is ANDed with its domain's
+synchronized reset, so a port closes on the clock edge on which the logic behind it
+is reset. Each domain's synchronized reset state is passed to the other domain
+through an ``oleron_sync``. The minimum reset pulses and the port timing around a
+reset are given in *Oleron-EIS interface*, Resets.
+
+A core reset alone abandons the frame, its fills and its writes, so the NoC adapter
+is reset with the core. A register reset alone leaves a frame in progress to run to
+its end with its captured configuration. The outcomes seen at the ports are given in
+*Oleron-EIS interface*, Resets.
+
+Modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1). In shift mode
+both clocks run at 100 MHz from their own ports and are timed as one synchronous
+pair. The functional crossings keep their func-mode exceptions in shift mode, so only
+the scan hop through the lockup latch is timed between the clocks. The design has
+full scan in 12 chains, balanced to within one flop, on the kit's ``SDFH`` scan
+flops, which the flow swaps in after the floorplan. Chains pass from core_clk to
+reg_clk flops through a lockup latch, and no chain ends on the first stage of a
+synchronizer. The test enable of every clock gate is tied to ``scan_en``. Each
+``scan_out`` bit is the last flop of its chain ANDed with ``scan_en`` and is 0 in func
+mode.
+
+Floorplan
+---------
+
+The die is a rectangle with a width to height ratio of 1.6:1, long side south, and
+the core is inset by 1.35 um (five rows) on every side. The outline is fixed at RTL
+freeze. The figures below are those of the outline derived from the first synthesis
+of the whole block (Area and power), a die of 282.24 x 176.4 um with a core of
+279.50 x 173.61 um.
+
+The ten SRAMs stand in one row along the north edge of the core, unrotated, in five
+facing pairs. In each pair the west macro is mirrored, with its pins on its east
+side, and faces the unmirrored east macro across a channel. Neighbouring pairs stand
+back to back. The macro pins are on M4, on the left edge of an unmirrored macro. The
+row is 167.2 um of macros and five channels of 22.41 um, the last of which takes the
+rounding, and it is flush with the west, north and east core edges. Every macro has a
+2 um keep-out, so each channel keeps 18.4 um of rows, more than the 14 um below which
+a row gets no tap cells.
+Each channel holds its pair's input drivers and hold buffers, and its signals leave
+southwards on M3, M5 and M7. The rotation cache pair stands at the west end, above
+the mapper, and the four bank pairs follow eastwards.
+
+Below the banks, at the centre of the core, the bank read register and the lanes'
+gathers and filters form one datapath in bit-ordered slices, placed by the project's
+slice script. After routing at least 95% of the slice registers must stay
+within 2 um of their assigned sites. The tags and lookup sit beside the datapath,
+under the banks, so that the hit decision and the bank addresses stay short. The
+fetch and fill unit sits south-west, next to the AR and R pins, and the writer
+south-east, next to AW, W and B. The register port, orientation filter, mapper and
+lane coordinate units occupy the west side.
+
+Both AXI ports are on the south edge on M5, in the NoC adapter's order from west to
+east: AR, R, AW, W and B, with data bits ascending by byte lane. Their 352 pins lie
+at a pitch of 0.76 um, with a gap of 4 pitches between groups. The west edge carries
+175 pins on M4 below the SRAM row at a pitch of 0.45 um, from south to north the scan
+ports, the gyro stream, the clocks and resets, and the register port with the
+interrupt. The north and east edges have no signal pins. Signals route on M2 to M7,
+and M1 carries only cell pins and rails.
+
+==================  =========================================================
+power grid layer    use
+==================  =========================================================
+M1, M2              rails on the cell rows
+M5                  straps 0.12 um wide at a 5.4 um pitch, over the core and
+                    over the SRAMs, where they reach the M4 supply pins
+M8, M9              mesh of 1.6 um straps at a 16.2 um pitch, the M9 straps
+                    being the block's supply pins
+==================  =========================================================
+
+The scan chains are stitched after a first global placement. The core_clk flops are
+cut into 12 strips of equal count from west to east, and each chain runs through its
+strip in bands. The reg_clk flops, on the west side, form the tails of the westmost
+chains.
+
+The core_clk tree is rooted at the centre of the core and built over the registers
+alone. Each SRAM clock pin is then driven by a buffer of its own in its channel, fed
+from the input of the nearest leaf buffer of the tree, so that the macro is clocked
+ahead of the registers and its inputs gain hold margin. Registers on port paths
+stay near the mean insertion delay. The reg_clk tree serves the register port on the
+west side.
+
+Sizes and margins
+-----------------
+
+The figures below are derived at 1.0625 GHz for 6 lanes, with 8 lanes where they
+differ. Figures marked as estimates rest on unit-scale footprints, on cell counts
+before placement or on the analysis power of the SRAMs.
+
+Throughput
+~~~~~~~~~~
+
+The peak is one sample per lane per cycle, 6 samples a cycle or 6.375 Gsample/s at 6
+lanes (5.98 a cycle with the partial last group of each block), and 8 samples a cycle
+or 8.5 Gsample/s at 8 lanes. An 8K frame at 60 frames a second needs
+7,680 x 3,840 x 1.5 x 60 = 2.65 Gsample/s, which is 2.50 samples a cycle, 42% of the
+peak at 6 lanes and 31% at 8. The workload figure must therefore reach 2,500 output
+samples per 1,000 core cycles. Polar rows and strong
+roll split reads and add cycles, and the cost of the block rows near a source pole is
+measured by the workload run, not bounded by this analysis.
+
+Read bandwidth
+~~~~~~~~~~~~~~
+
+At unit scale a luma block reads 33 source rows, which span 3 tile rows, so it brings
+6 new tiles, and a chroma block brings 4. That is 5,120 bytes for 1,536 samples,
+3.3 bytes a sample, or 8.3 bytes a cycle at the 8K60 load against the port's 16
+(estimate). The workload run at 6 lanes read 4.52 bytes a sample, most of the excess in
+the block rows at the source poles. With 64 bursts of 32 bytes outstanding over a round trip of 151 cycles
+(150 cycles of latency and the issue cycle) the port carries 13.6 bytes a cycle, a
+margin of 1.6 over the load.
+
+The fill unit holds a tile's slot until its last beat is written and keeps at most
+four tiles in flight, so a new tile is requested only when a whole tile has
+completed. Its unit testbench measured 49.85 cycles a tile at a 150-cycle latency,
+10.3 bytes a cycle, which leaves a margin of 1.24 over the 8K60 load. At unit scale
+this limits sustained output to about 3.1 samples a cycle, so the workload figure
+cannot exceed about 3,100 (estimate).
+
+Write bandwidth
+~~~~~~~~~~~~~~~
+
+With 2 bytes a sample, 6 lanes produce 12 bytes a cycle at the peak, 75% of the
+write port, and 8 lanes the full 16. The 8K60 load writes 5.0 bytes a cycle.
+
+Mapper rate
+~~~~~~~~~~~
+
+A block row takes 257 ncols cycles at the peak with 6 lanes (171 luma and 86 chroma
+groups a block) and needs ncols + 1 grid points, which allows 257 ncols / (ncols + 1)
+cycles a point. That is least at W = 128, 205.6 cycles, so the limit of 96 cycles a
+point leaves a margin of 2.1 (1.6 at 8 lanes, with 153.6 cycles). The mapper issues
+a point every 50 cycles and spends about 80 cycles more on each row, and its unit
+testbench measured 68.7 cycles a point over a frame at W = 128 and 50.3 at
+W = 7,680. Grid rows 0 and 1 must be written before the first
+block row starts, which takes at most 2 x (ncols + 1) x 96 cycles, 5,952 cycles at
+W = 960.
+
+Gyro rate
+~~~~~~~~~
+
+At 4 kHz a gyro sample arrives every 265,625 core cycles, and an update takes at most
+397. The filter is idle for more than 99.8% of the time.
+
+Memories
+~~~~~~~~
+
+===================  ===============================================================
+memory               size
+===================  ===============================================================
+rotation cache       2 macros x 256 words x 128 bits, 4 grid rows of up to 241 points
+                     (121 words of a 128-word slot)
+tile cache           8 banks x 256 words x 128 bits = 32 KiB = 64 tiles of 512 bytes
+bank read register   8 banks x 8 samples x 10 bits = 640 bits
+fill buffer          8 beats of 128 bits
+write buffer         14 beats of 128 bits, full when 10 or fewer are free, which is
+                     what the groups in C4 to C12 can still deliver
+===================  ===============================================================
+
+Area and power
+~~~~~~~~~~~~~~
+
+Each macro is 16.72 x 84 um (1,404.5 um2), and the ten macros cover 14,045 um2. The
+first estimate was 43,000 synthesized and 50,000 placed cells at 8 lanes. The units
+synthesized alone, without clock gates, and the whole block, at the SS corner and
+941 ps, give the following.
+
+=========================  ======  ========  ==========================
+unit                       cells   um2       note
+=========================  ======  ========  ==========================
+output lane                3,786   532.8     each, 30,288 cells at 8
+writer                     3,483   701.8
+sequencer                  5,106   739.4
+orientation filter         5,691   910.6
+grid mapper                7,178   1,029.6
+register port              1,752   291.9
+fill unit                  3,709   623.9     part of the tile cache
+whole block at 8 lanes     82,605  11,206    without clock gates
+whole block at 8 lanes     68,619            clock gates inferred
+whole block at 6 lanes     62,520            clock gates inferred
+=========================  ======  ========  ==========================
+
+Scan, the clock trees and timing repair are expected to add about 15%, giving about
+72,000 placed cells at 6 lanes (estimate), against the limit of 100,000.
+
+At the starting utilisation of 52% the core area is (cell area + 14,045 um2) / 0.52,
+which is 48,560 um2 for the first synthesis at 8 lanes without clock gates. A die of 282.24 x 176.4 um (1.6:1) with
+the 1.35 um inset gives a core of 279.50 x 173.61 um (48,531 um2), which the cells and
+macros fill to 52.0%. The trial die of 264 x 165 um, taken before any synthesis, was
+too small. The outline has not yet been derived again from the synthesis at 6 lanes
+with clock gates, which needs less cell area.
+
+The static IR drop must stay within 2% of the supply on each rail (14 mV at the
+nominal 0.7 V), measured from the M9 supply pins, with 4 mW for each SRAM macro (40 mW for the ten) and the logic's
+power from the workload activity, which is not yet available.
+
+Verification
+------------
+
+The reference model fixes every result, and the self-checking testbench compares the
+output of every run with it bit for bit. Every bench run reads the source picture::
+
+    P(plane, row, col) = ((3*col + 5*row + 17*((col >> 3) ^ (row >> 3))
+                          + 256*plane + seed) & 1023) << 6
+
+for plane rows 0 .. Hp-1 and sample columns 0 .. W-1 (plane 0 luma, 1 chroma). The
+testbench's AXI slave computes it from the address, and reads outside the frame never
+happen.
+
+A case is a pair of files in ``tests/cases/`` written by the model. ``NAME.in.hex``
+holds 32-bit words, one a line: W, SRC_STRIDE, DST_STRIDE, FILTER_K, CLAMP_SIN,
+CLAMP_COS, the seed, the number of gyro samples G, then G pairs of words
+``{rate_y, rate_x}`` and ``{dt, rate_z}``. ``NAME.exp.hex`` holds the nine matrix
+entries M00 to M22 sign-extended to 32 bits, then one CRC-32 (IEEE, reflected,
+initial value 0xFFFFFFFF, final inversion) for each output row, luma rows 0 to H-1
+and then chroma rows 0 to H/2-1, each over the row's 16-bit words in address order
+as little-endian bytes.
+
+Each run writes the case's registers, then ORIENT_RESET, which carries FILTER_K,
+CLAMP_SIN and CLAMP_COS to the filter and resets the orientation, then the case's
+gyro samples and then START.
+
+==============  ====================  =========================================================
+run             cases                 what it adds
+==============  ====================  =========================================================
+workload        workload (W = 960)    throughput at a 150-cycle read latency, no backpressure
+identity        identity128,          two frames back to back with different pictures, luma
+                identity128b          samples per cycle
+seam            seam256               20 degrees of yaw, seam inside blocks
+wide            wide7680              3 degrees of yaw, first block row checked
+pole            pole128               60 degrees of pitch, footprints across the pole
+roll            roll256               45 degrees of roll, split reads
+filter          filter128             path filter with a 3-degree clamp
+errors          identity128,          every register, illegal widths, read and write error
+                identity128b          responses, START while busy, writes during a frame
+backpressure    roll256               random read latency from 20 to 400 cycles, gaps on
+                                      every AXI channel, write port held off
+reset_core      pole128, identity128  core reset alone in mid-traffic, first START after it
+reset_reg       seam256               register reset alone in mid-frame, first access after it
+gyro_start      filter128             gyro samples offered around and after the START
+==============  ====================  =========================================================
+
+The workload run processes a 960 x 480 frame, both poles included, under a rotation
+of about 20 degrees of yaw, 10 degrees of pitch and 5 degrees of roll built up from
+the gyro stream. It reports the output samples (luma and chroma) per 1,000 core
+cycles, counted from the core edge at which the START write's ``csr_ack`` is seen to
+the frame's last write response, together with the peak count of outstanding reads
+and the cycles of the block rows next to the poles. Its activity gives the power.
+
+Tile cache models
+~~~~~~~~~~~~~~~~~
+
+The tile cache rules and the lookup pipeline were model-checked in Murphi before the
+tile cache RTL was written. ``verif/murphi/run.sh`` runs both models with a limit of
+five minutes each, and a model that reports an error, fails to build or runs out of
+time fails.
+
+``verif/murphi/tile_fill.m`` models the fill protocol as messages: one set of 2 ways
+and 3 tiles, one group at a time, a waiting prefetch and a demand request, 2 tiles in
+flight of 2 bursts of 2 beats on an in-order AR channel 4 deep, a 2-entry fill buffer
+written in any order, completion from the head, the stall and release of the lanes,
+the used marks and frame start. A message that the receiving state does not expect is
+an error. ``verif/murphi/lookup_pipe.m`` models the lookup pipeline cycle by cycle:
+the C5 register, the held group, the SRAM output, the stall and re-read registers,
+the demand request register, tags with valid and pending bits, the LRU state, 2 fills
+in flight and a 2-entry fill buffer that writes only banks not read in that cycle, over
+two sets (2 ways and 3 tiles, 1 way and 2 tiles). Both check the data a group takes
+(every read bank holds the word of the right tile), ownership (no pending way
+replaced, beats only into pending ways, no tile in two ways), order (beats of the
+head fill, bursts and beats in order) and deadlock (from every state the stalled
+group completes, or the pipeline drains).
+
+The models leave out C4 (its input is free in the models), windows and splits (a
+split read is one more group to them), the used marks in ``lookup_pipe.m``, more than
+2 ways and 2 fills in flight, the writer's stall together with the grid, 16 bursts a
+tile, read error responses and the AR address. The RTL has 4 ways, 16 sets, 4 tiles
+in flight and an 8-entry buffer.
+
+Each fault below was put into a model and seen to fail, and each counterexample is a
+test of the tile cache unit testbench.
+
+======================================  ============  ==================  =====================
+fault                                   model         result              test
+======================================  ============  ==================  =====================
+release while the held group's tiles    lookup_pipe   data error after    casea
+are pending rather than valid                         4 cycles
+valid set when every beat is received,  lookup_pipe   ownership error     caseb
+not written
+a pending way chosen for replacement    lookup_pipe   ownership error     evict
+prefetch waits at the head and the      tile_fill     deadlock            pole
+demand fill cannot pass
+bursts answered out of order            tile_fill     unexpected message  in-order bench slave
+======================================  ============  ==================  =====================
+
+Both models run without error, ``tile_fill.m`` over 109,172 states in 1 s and
+``lookup_pipe.m`` over 677,592 states in 180 s.
