@@ -21,7 +21,7 @@ module oleron_gather #(
   output logic              brr_valid
 );
 
-  // stall register; a stall ends one cycle after the held group hits again, with its re-read
+  // stall register, which clears one cycle after the held group hits again, with its re-read
   logic ready;
   logic release_now;
   logic stall_next;
@@ -48,7 +48,7 @@ module oleron_gather #(
   assign en_dn = run;
   assign en_up = run & ~split;
 
-  // C6: the read on the bank outputs
+  // C6 read on the bank outputs
   logic             c6_valid;
   logic [LANES-1:0] c6_mask;
   logic             c6_last;
@@ -70,7 +70,7 @@ module oleron_gather #(
     end
   end
 
-  // C7: bank read register, the upper ten bits of each sample
+  // C7 bank read register, upper ten bits of each sample
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       brr_valid <= 1'b0;

@@ -97,7 +97,7 @@ module oleron_tcache #(
 
   // C4 window over the lanes not served yet; copies of split drive the lane multiplexers,
   // which keeps their fan-out off the window path
-  logic [LANES/2-1:0]     split_copy;
+  logic [LANES-1:0]       split_copy;
   logic                   window_valid;
   logic                   window_plane;
   logic                   window_first;
@@ -118,11 +118,33 @@ module oleron_tcache #(
   assign window_unserved = split ? remaining : {LANES{1'b1}};
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      window_c0[l] = split_copy[l / 2] ? c5_c0[l] : c4_c0[l];
-      window_r0[l] = split_copy[l / 2] ? c5_r0[l] : c4_r0[l];
+      window_c0[l] = split_copy[l] ? c5_c0[l] : c4_c0[l];
+      window_r0[l] = split_copy[l] ? c5_r0[l] : c4_r0[l];
     end
   end
   assign window_rest = window_unserved & ~window_fit;
+
+  // reference lane: lane 0 in the first read of a group, else the lowest lane not served yet,
+  // both taken straight from registers
+  logic [LANES-1:0] ref_onehot;
+  logic [12:0]      split_ref_col;
+  logic [12:0]      split_ref_row;
+  logic [12:0]      window_ref_col;
+  logic [12:0]      window_ref_row;
+
+  assign ref_onehot = remaining & ~(remaining - 1'b1);
+
+  always_comb begin
+    split_ref_col = '0;
+    split_ref_row = '0;
+    for (int l = 0; l < LANES; l++) begin
+      split_ref_col = split_ref_col | ({13{ref_onehot[l]}} & c5_c0[l]);
+      split_ref_row = split_ref_row | ({13{ref_onehot[l]}} & c5_r0[l]);
+    end
+  end
+
+  assign window_ref_col = split ? split_ref_col : c4_c0[0];
+  assign window_ref_row = split ? split_ref_row : c4_r0[0];
 
   oleron_tcache_window #(
     .LANES (LANES)
@@ -130,6 +152,8 @@ module oleron_tcache #(
     .width    (width),
     .plane    (window_plane),
     .unserved (window_unserved),
+    .ref_col  (window_ref_col),
+    .ref_row  (window_ref_row),
     .c0       (window_c0),
     .r0       (window_r0),
     .fit      (window_fit),
@@ -157,7 +181,7 @@ module oleron_tcache #(
     end else if (!stall) begin
       c5_valid <= window_valid;
       split <= window_valid & (|window_rest);
-      split_copy <= {(LANES / 2){window_valid & (|window_rest)}};
+      split_copy <= {LANES{window_valid & (|window_rest)}};
     end
   end
 
@@ -239,6 +263,7 @@ module oleron_tcache #(
   logic             alloc_plane;
   logic [8:0]       alloc_tc;
   logic [8:0]       alloc_tr;
+  logic [15:0]      alloc_select;
   logic             alloc_taken;
   logic             alloc_done;
   logic [5:0]       alloc_slot;
@@ -266,6 +291,7 @@ module oleron_tcache #(
     .alloc_plane      (alloc_plane),
     .alloc_tc         (alloc_tc),
     .alloc_tr         (alloc_tr),
+    .alloc_select     (alloc_select),
     .alloc_taken      (alloc_taken),
     .alloc_done       (alloc_done),
     .alloc_slot       (alloc_slot),
@@ -278,7 +304,7 @@ module oleron_tcache #(
 
   assign lk_hit = &(set_hit | ~look_need);
 
-  // bank reads: the C5 group, or the held group in the last stall cycle
+  // bank reads of the C5 group, or of the held group in the last stall cycle
   logic       issue;
   logic [7:0] bank_read;
 
@@ -286,10 +312,11 @@ module oleron_tcache #(
   assign bank_read = {8{issue}} & look_bank_en;
 
   // demand request for the first missing tile, registered
-  logic       demand_valid;
-  logic       demand_plane;
-  logic [8:0] demand_tc;
-  logic [8:0] demand_tr;
+  logic        demand_valid;
+  logic        demand_plane;
+  logic [8:0]  demand_tc;
+  logic [8:0]  demand_tr;
+  logic [15:0] demand_select;
 
   always_ff @(posedge clk) begin
     if (!rst_n || frame_start) begin
@@ -305,6 +332,7 @@ module oleron_tcache #(
         demand_plane <= look_plane;
         demand_tc <= {look_col_high[s % 4], 2'(s % 4)};
         demand_tr <= {look_row_high[s / 4], 2'(s / 4)};
+        demand_select <= 16'd1 << s;
       end
     end
   end
@@ -350,6 +378,7 @@ module oleron_tcache #(
   assign alloc_plane = demand_valid ? demand_plane : prefetch_plane;
   assign alloc_tc = demand_valid ? demand_tc : prefetch_tc;
   assign alloc_tr = demand_valid ? demand_tr : prefetch_tr;
+  assign alloc_select = demand_valid ? demand_select : (16'd1 << {prefetch_tr[1:0], prefetch_tc[1:0]});
   assign prefetch_taken = alloc_taken & ~demand_valid;
 
   always_ff @(posedge clk) begin
@@ -408,7 +437,7 @@ module oleron_tcache #(
     .rd_idle         (fill_idle)
   );
 
-  assign rd_idle = fill_idle & ~req_valid & ~demand_valid & prefetch_idle;
+  assign rd_idle = fill_idle & ~req_valid & ~alloc_done & ~demand_valid & prefetch_idle;
 
   // bank ports, the fill unit writes only banks that are not read
   always_comb begin

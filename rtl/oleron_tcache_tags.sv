@@ -3,7 +3,7 @@ module oleron_tcache_tags (
   input  logic              rst_n,
   input  logic              frame_start,
 
-  // lookup of one group: the tile needed in each set
+  // tiles wanted by the looked-up group, one a set
   input  logic              look_valid,
   input  logic              look_plane,
   input  logic [15:0]       look_need,
@@ -20,6 +20,7 @@ module oleron_tcache_tags (
   input  logic              alloc_plane,
   input  logic [8:0]        alloc_tc,
   input  logic [8:0]        alloc_tr,
+  input  logic [15:0]       alloc_select,
   output logic              alloc_taken,
   output logic              alloc_done,
   output logic [5:0]        alloc_slot,
@@ -59,7 +60,7 @@ module oleron_tcache_tags (
     end
   end
 
-  // allocation: the set of the tile, its presence and the victim
+  // presence of the tile and the victim way
   logic [3:0]       alloc_set;
   logic [14:0]      alloc_tag;
   logic [3:0][14:0] sel_tag;
@@ -76,11 +77,21 @@ module oleron_tcache_tags (
 
   assign alloc_set = {alloc_tr[1:0], alloc_tc[1:0]};
   assign alloc_tag = {alloc_plane, alloc_tc[8:2], alloc_tr[8:2]};
-  assign sel_tag = tag[alloc_set];
-  assign sel_valid = valid[alloc_set];
-  assign sel_pending = pending[alloc_set];
-  assign sel_used = used[alloc_set];
-  assign sel_age = age[alloc_set];
+  // the set is chosen by a one-hot select that comes from registers
+  always_comb begin
+    sel_tag = '0;
+    sel_valid = '0;
+    sel_pending = '0;
+    sel_used = '0;
+    sel_age = '0;
+    for (int s = 0; s < 16; s++) begin
+      sel_tag = sel_tag | ({60{alloc_select[s]}} & tag[s]);
+      sel_valid = sel_valid | ({4{alloc_select[s]}} & valid[s]);
+      sel_pending = sel_pending | ({4{alloc_select[s]}} & pending[s]);
+      sel_used = sel_used | ({4{alloc_select[s]}} & used[s]);
+      sel_age = sel_age | ({8{alloc_select[s]}} & age[s]);
+    end
+  end
 
   always_comb begin
     present = 1'b0;
@@ -135,7 +146,7 @@ module oleron_tcache_tags (
   assign alloc_done = write_valid;
   assign alloc_slot = {write_set, write_way};
 
-  // way touched in each set: a new fill, else the lookup hit
+  // way touched in each set, a new fill before a hit
   logic [15:0]      touch;
   logic [15:0][1:0] touch_way;
 

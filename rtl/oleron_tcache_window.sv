@@ -4,6 +4,8 @@ module oleron_tcache_window #(
   input  logic [12:0]             width,
   input  logic                    plane,
   input  logic [LANES-1:0]        unserved,
+  input  logic [12:0]             ref_col,
+  input  logic [12:0]             ref_row,
   input  logic [LANES-1:0][12:0]  c0,
   input  logic [LANES-1:0][12:0]  r0,
   output logic [LANES-1:0]        fit,
@@ -14,23 +16,7 @@ module oleron_tcache_window #(
   output logic [7:0]              bank_en
 );
 
-  // reference lane: the lowest unserved one
-  logic [LANES-1:0] ref_onehot;
-  logic [12:0]      ref_col;
-  logic [12:0]      ref_row;
-
-  assign ref_onehot = unserved & ~(unserved - 1'b1);
-
-  always_comb begin
-    ref_col = '0;
-    ref_row = '0;
-    for (int l = 0; l < LANES; l++) begin
-      ref_col = ref_col | ({13{ref_onehot[l]}} & c0[l]);
-      ref_row = ref_row | ({13{ref_onehot[l]}} & r0[l]);
-    end
-  end
-
-  // the reference block and its neighbours, modulo W; a lane is near when its block is one of them
+  // the reference block and its neighbours modulo W, where a lane counts as near
   logic [9:0] ref_block;
   logic [9:0] left_block;
   logic [9:0] right_block;
@@ -41,14 +27,14 @@ module oleron_tcache_window #(
   assign left_block = (ref_block == 10'd0) ? last_block : (ref_block - 10'd1);
   assign right_block = (ref_block == last_block) ? 10'd0 : (ref_block + 10'd1);
 
-  // rows are compared in groups of eight, so no lane needs a full subtraction
-  logic [9:0] ref_eight;
-  logic [9:0] ref_eight_next;
-  logic [9:0] ref_eight_last;
+  // rows are compared in bands of eight, so no lane needs a full subtraction
+  logic [9:0] ref_band;
+  logic [9:0] ref_band_next;
+  logic [9:0] ref_band_prior;
 
-  assign ref_eight = ref_row[12:3];
-  assign ref_eight_next = ref_eight + 10'd1;
-  assign ref_eight_last = ref_eight - 10'd1;
+  assign ref_band = ref_row[12:3];
+  assign ref_band_next = ref_band + 10'd1;
+  assign ref_band_prior = ref_band - 10'd1;
 
   // lane columns as offsets from the left block (0 .. 23), rows relative to the reference row
   logic [2:0]             step;
@@ -62,9 +48,9 @@ module oleron_tcache_window #(
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       logic [1:0] block_class;
-      logic       same_eight;
-      logic       next_eight;
-      logic       last_eight;
+      logic       same_band;
+      logic       next_band;
+      logic       prior_band;
       logic [4:0] low_delta;
       logic [4:0] row_delta;
 
@@ -81,15 +67,15 @@ module oleron_tcache_window #(
       near[l] = (block_class != 2'd3);
       offset[l] = {block_class, c0[l][2:0]};
 
-      same_eight = (r0[l][12:3] == ref_eight);
-      next_eight = (r0[l][12:3] == ref_eight_next);
-      last_eight = (r0[l][12:3] == ref_eight_last);
+      same_band = (r0[l][12:3] == ref_band);
+      next_band = (r0[l][12:3] == ref_band_next);
+      prior_band = (r0[l][12:3] == ref_band_prior);
       low_delta = {2'b00, r0[l][2:0]} - {2'b00, ref_row[2:0]} + 5'd2;
-      if (same_eight) begin
+      if (same_band) begin
         row_delta = low_delta;
-      end else if (next_eight) begin
+      end else if (next_band) begin
         row_delta = low_delta + 5'd8;
-      end else if (last_eight) begin
+      end else if (prior_band) begin
         row_delta = low_delta - 5'd8;
       end else begin
         row_delta = 5'b11111;
@@ -180,7 +166,7 @@ module oleron_tcache_window #(
     end
   end
 
-  // banks: bank 2*(row mod 4) + half reads the window row and block of that row and half
+  // bank 2*(row mod 4) + half reads the window row and block of that row and half
   logic [LANES-1:0][3:0] lane_rows;
   logic [LANES-1:0][1:0] lane_halves;
 

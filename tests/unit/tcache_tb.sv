@@ -296,7 +296,7 @@ module tcache_tb;
         col = x + (longint'(width - 19) << 16) + 16'h5555;
         row = y + 16'h4000;
       end
-      "roll", "caseb": begin
+      "roll", "writer_full": begin
         // about 30 degrees of roll around the frame centre, plus a small offset
         longint cx;
         longint cy;
@@ -717,8 +717,8 @@ module tcache_tb;
     picture_seed = 11;
     case (test)
       "wide": width = 7680;
-      "caseb": full_percent = 20;
-      "casea": begin
+      "writer_full": full_percent = 20;
+      "stale_way": begin
         prefetch_on = 0;
         latency_min = 80;
         latency_max = 150;
@@ -744,7 +744,7 @@ module tcache_tb;
         "south": run_frame(width / 64 - 1, 1, 2, 2, 2);
         "wide": run_frame(0, 1, width / 32 - 2, 2, 1);
         "roll": run_frame(1, 1, 2, 2, 2);
-        "caseb": run_frame(1, 1, 2, 2, 2);
+        "writer_full": run_frame(1, 1, 2, 2, 2);
         "evict": run_frame(1, 1, 0, 3, 2);
         "crowd": run_frame(0, 1, 0, 3, 2);
         "drop": run_drop();
@@ -790,7 +790,7 @@ module tcache_tb;
       $error("%0d read error events, expected 2", rd_err_events);
       errors++;
     end
-    if (test == "casea" && other_way_fills == 0) begin
+    if (test == "stale_way" && other_way_fills == 0) begin
       $error("no demand fill landed in another way than the first read");
       errors++;
     end
@@ -806,7 +806,7 @@ module tcache_tb;
       errors++;
     end
     // at unit scale, across the seam and at the poles every group fits one bank read
-    if ((test == "unit" || test == "seam" || test == "south" || test == "wide" || test == "casea") && reads != groups_done) begin
+    if ((test == "unit" || test == "seam" || test == "south" || test == "wide" || test == "stale_way") && reads != groups_done) begin
       $error("%0d reads for %0d groups", reads, groups_done);
       errors++;
     end

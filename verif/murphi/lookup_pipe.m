@@ -1,7 +1,3 @@
--- tile cache lookup pipeline, one rule firing per core_clk cycle
--- C5 register, the held read of the group in C6, the SRAM output,
--- tags with valid and pending bits, LRU, used bits, fills and the fill buffer
-
 const
   SETS: 2;
   WAYS: 2;
@@ -60,6 +56,10 @@ var
   demand_valid: boolean;
   demand_set: set_t;
   demand_tile: tile_t;
+  write_valid: boolean;
+  write_set: set_t;
+  write_way: way_t;
+  write_tile: tile_t;
   fills: array[outi_t] of fill_t;
   fill_count: outn_t;
   buf: array[bufi_t] of entry_t;
@@ -171,6 +171,10 @@ begin
   demand_valid := false;
   undefine demand_set;
   undefine demand_tile;
+  write_valid := false;
+  undefine write_set;
+  undefine write_way;
+  undefine write_tile;
   for i: outi_t do
     undefine fills[i];
   end;
@@ -185,11 +189,12 @@ end;
 
 ruleset t0: otile_t; t1: otile_t; writer_full: boolean; beat: boolean; pf_tile: otile_t do
 rule "cycle"
-  -- a new group enters C4 only while the lanes advance, and the prefetcher
-  -- holds its request over a demand fill
+  -- a group enters C5 only while the lanes advance, the second set has two tiles in one
+  -- way, and inputs that would change nothing (a prefetch of a present tile, a beat with no
+  -- room) are left out
   !(stall & (t0 != TILES | t1 != TILES)) &
   t1 != 2 &
-  (pf_tile = TILES | (!demand_valid & fill_count < OUTS & !present(0, pf_tile))) &
+  (pf_tile = TILES | (!demand_valid & !write_valid & fill_count < OUTS & !present(0, pf_tile))) &
   (!beat | (exists f: outi_t do f < fill_count & fills[f].received < SETS end &
             exists i: bufi_t do !buf[i].valid end))
 ==>
@@ -212,6 +217,7 @@ var
   incoming: group_t;
   pf_set: set_t;
   fill_room: boolean;
+  chosen: boolean;
 begin
   pf_set := 0;
   fill_room := fill_count < OUTS;
@@ -328,13 +334,19 @@ begin
     end;
   end;
 
-  -- the registered demand request goes ahead of the prefetch request
-  if demand_valid & fill_room then
+  -- the way chosen in the previous cycle is written now, and no way is chosen meanwhile
+  chosen := false;
+  if write_valid then
+    allocate(write_set, write_way, write_tile);
+  elsif demand_valid & fill_room then
     if !present(demand_set, demand_tile) then
       undefine w;
       found := victim(demand_set, w);
       if found then
-        allocate(demand_set, w, demand_tile);
+        chosen := true;
+        write_set := demand_set;
+        write_way := w;
+        write_tile := demand_tile;
       end;
     end;
   elsif pf_tile != TILES & fill_room then
@@ -342,10 +354,20 @@ begin
       undefine w;
       found := victim(pf_set, w);
       if found then
-        allocate(pf_set, w, pf_tile);
+        chosen := true;
+        write_set := pf_set;
+        write_way := w;
+        write_tile := pf_tile;
       end;
     end;
   end;
+  write_valid := chosen;
+  if !chosen then
+    undefine write_set;
+    undefine write_way;
+    undefine write_tile;
+  end;
+
   demand := false;
   for s: set_t do
     if !demand & state[s] = MISS then
@@ -407,7 +429,7 @@ liveness "deadlock: the pipeline drains"
 
 ruleset dummy: boolean do
 rule "frame start"
-  dummy & !c5.valid & !held.valid & !rd_valid & !stall & fill_count = 0 & !demand_valid &
+  dummy & !c5.valid & !held.valid & !rd_valid & !stall & fill_count = 0 & !demand_valid & !write_valid &
   forall i: bufi_t do !buf[i].valid end
 ==>
 begin

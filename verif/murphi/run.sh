@@ -1,6 +1,4 @@
 #!/bin/sh
-# Checks the tile cache models with rumur. Each verifier must report no error
-# within five minutes.
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)

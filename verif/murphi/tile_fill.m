@@ -1,6 +1,3 @@
--- tile cache fill protocol: requests, AXI read bursts in order, beats,
--- the fill buffer, completion and the stall and release of the lanes
-
 const
   WAYS: 2;
   TILES: 3;
