@@ -39,7 +39,7 @@ set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8
 read_rtl -top $top {*}$rtl_files
 # scan_en stays free as in the layout flow; held at 0 together with the crossing bounds it leaves no enable
 # that the clock gating may take
-set ::flow_scan_free 1
+set ::env(FLOW_SCAN_FREE) 1
 read_sdc -read_dir /opt/signoff $sdc_file
 
 file mkdir $out_dir/stages
