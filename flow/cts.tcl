@@ -1,0 +1,98 @@
+source flow/setup.tcl
+load_stage 4_place
+set block [ord::get_db_block]
+
+# the SRAMs leave the tree for now, so that the builder balances registers alone
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  lappend sram_clocks [list $inst [$pin getNet]]
+  $pin disconnect
+}
+
+# clock wires on M5, which has a third of the stock estimate's resistance
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable
+
+# each SRAM hangs on the register tree: a buffer under its channel takes the net that feeds the nearest leaf
+# buffer (or a higher one), so that the long wire up the channel to the clock pin loads no leaf
+set sram_clock_levels 1
+proc nearest_leaf {x y levels} {
+  set best NULL
+  set best_distance 1e18
+  foreach inst [$::block getInsts] {
+    if {![string match clkbuf_leaf* [$inst getName]]} continue
+    lassign [$inst getLocation] bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $inst
+    }
+  }
+  if {$best eq "NULL"} { return NULL }
+  set net [[$best findITerm A] getNet]
+  for {set level 1} {$level < $levels} {incr level} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match clkbuf* [$driver getName]]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
+set sram_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+foreach item $sram_clocks {
+  lassign $item inst net
+  set pin [$inst findITerm clk]
+  set box [$pin getBBox]
+  set name [lindex [split [$inst getName] .] 0]
+  set buffer [odb::dbInst_create $block $sram_buffer "sram_clock_$name"]
+  set side [expr {[$inst getOrient] eq "MY" ? [ord::microns_to_dbu 2.5] : -[ord::microns_to_dbu 3.0]}]
+  set under [expr {[[$inst getBBox] yMin] - [ord::microns_to_dbu 3.0]}]
+  $buffer setLocation [expr {[$box xMin] + $side}] $under
+  $buffer setPlacementStatus PLACED
+  set leaf [nearest_leaf [$box xMin] $under $sram_clock_levels]
+  [$buffer findITerm A] connect [expr {$leaf eq "NULL" ? $net : $leaf}]
+  set local [odb::dbNet_create $block "sram_clock_${name}_net"]
+  $local setSigType CLOCK
+  [$buffer findITerm Y] connect $local
+  $pin connect $local
+}
+global_connect
+detailed_placement
+
+# port budgets follow the tree from here on
+set ::clock_tree_built 1
+load_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -hold -hold_margin 0.010 -repair_tns 100
+detailed_placement
+check_placement
+
+report_clock_skew
+report_clock_latency
+
+# clock arrival at every register, for the project's skew and insertion check
+set out [open $build_dir/clock_latency.tsv w]
+puts $out "clock\tpin\tlate\tearly"
+foreach clock {core_clk reg_clk} {
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+    puts $out "$clock\t[get_full_name $pin]\t[get_property $pin arrival_max_rise]\t[get_property $pin arrival_min_rise]"
+  }
+}
+close $out
+foreach item $sram_clocks {
+  set pin [get_pins [[lindex $item 0] getName]/clk]
+  puts [format "sram clock %s late %.1f early %.1f" [get_full_name $pin] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+}
+
+report_worst_slack -max
+report_worst_slack -min
+save_stage 5_cts

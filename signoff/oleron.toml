@@ -1,0 +1,61 @@
+include = "signoff/oleron.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/oleron/1_synth.v"
+def = "build/oleron/7_final.def"
+gds = "build/oleron/oleron.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps in the scan flops, stitches the chains and gates scan_out after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from core_clk to reg_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+reason = "each reset pin is asynchronous and enters its own domain through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.cmd_req", "u_regs.ev_ack", "u_regs.u_reg_reset_sync.q"]
+reason = "the command request, the event acknowledge and the register port's reset state enter core_clk through oleron_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.core_in_reset", "u_regs.busy_out", "u_regs.cmd_ack_core", "u_regs.ev_req"]
+reason = "the core's reset state, busy level, command acknowledge and event request enter reg_clk through oleron_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.width", "u_regs.src_y_lo", "u_regs.src_y_hi", "u_regs.src_c_lo", "u_regs.src_c_hi", "u_regs.dst_y_lo",
+        "u_regs.dst_y_hi", "u_regs.dst_c_lo", "u_regs.dst_c_hi", "u_regs.src_stride", "u_regs.dst_stride",
+        "u_regs.filter_k", "u_regs.clamp_sin", "u_regs.clamp_cos", "u_regs.cmd_start_bit", "u_regs.cmd_orient_bit"]
+reason = "configuration and command bits are held during the handshake, and the core copies them when the synchronised request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ev_data"]
+reason = "event bits are held while the event request is up, and the register port takes them when the synchronised request arrives"
+
+[power]
+mode = "func"
+workload = "test=workload"
