@@ -265,7 +265,10 @@ gyro sample and ORIENT_RESET                        a sample accepted before the
                                                     performed is undone by the reset, one accepted
                                                     after ``csr_ack`` rises is integrated from the
                                                     identity, and the order is free in between
-ORIENT_RESET during a frame                         the frame keeps its matrix
+ORIENT_RESET during a frame                         the frame keeps its matrix and the
+                                                    configuration captured at its START, and
+                                                    the orientation filter takes FILTER_K,
+                                                    CLAMP_SIN and CLAMP_COS from the new copy
 gyro update ending near a START                     the frame takes the matrix register as it
                                                     stands when the core takes the command, so an
                                                     update whose matrix changes before the CTRL

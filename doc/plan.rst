@@ -702,15 +702,17 @@ gyro samples and then START.
 run             cases                 what it adds
 ==============  ====================  =========================================================
 workload        workload (W = 960)    throughput at a 150-cycle read latency, no backpressure
-identity        identity128,          two frames back to back with different pictures, luma
-                identity128b          samples per cycle
+identity        identity128,          three frames back to back with different pictures, luma
+                identity128b,         samples per cycle, grid rows rewritten while corners are
+                identity1024          read
 seam            seam256               20 degrees of yaw, seam inside blocks
 wide            wide7680              3 degrees of yaw, first block row checked
 pole            pole128               60 degrees of pitch, footprints across the pole
 roll            roll256               45 degrees of roll, split reads
 filter          filter128             path filter with a 3-degree clamp
 errors          identity128,          every register, illegal widths, read and write error
-                identity128b          responses, START while busy, writes during a frame
+                identity128b          responses, START while busy, writes and an orientation
+                                      reset with a new configuration during a frame
 backpressure    roll256               random read latency from 20 to 400 cycles, gaps on
                                       every AXI channel, write port held off
 reset_core      pole128, identity128  core reset alone in mid-traffic, first START after it

@@ -32,6 +32,7 @@ CASES = [
     {"name": "workload640", "width": 640, "seed": 1, "gyro": WORKLOAD_GYRO},
     {"name": "identity128", "width": 128, "seed": 2, "gyro": []},
     {"name": "identity128b", "width": 128, "seed": 3, "gyro": []},
+    {"name": "identity1024", "width": 1024, "seed": 10, "gyro": []},
     {"name": "seam256", "width": 256, "seed": 4, "gyro": [(0, 0, 12494, 60000)] * 8},
     {"name": "wide7680", "width": 7680, "seed": 5, "gyro": [(0, 0, 14992, 60000)]},
     {

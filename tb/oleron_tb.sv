@@ -378,6 +378,8 @@ module oleron_tb;
   longint       first_read_cycle = 0;
   longint       last_response_cycle = 0;
   int           read_handshakes = 0;
+  bit           tile_rows_read [logic [39:0]];
+  int           repeated_reads = 0;
 
   always @(posedge core_clk) begin
     int index;
@@ -413,6 +415,8 @@ module oleron_tb;
     if (src_axi_arvalid && src_axi_arready && core_rst_n) begin
       if (read_handshakes == 0) first_read_cycle = core_cycle;
       read_handshakes++;
+      if (tile_rows_read.exists(src_axi_araddr)) repeated_reads++;
+      else tile_rows_read[src_axi_araddr] = 1'b1;
     end
     if (dst_axi_bvalid && dst_axi_bready && core_rst_n) begin
       last_response_cycle = core_cycle;
@@ -529,6 +533,8 @@ module oleron_tb;
       last_block_beat[i] = 0;
     end
     read_handshakes = 0;
+    tile_rows_read.delete();
+    repeated_reads = 0;
     reads_enabled = 1'b1;
     writes_enabled = 1'b1;
   endtask
@@ -636,6 +642,11 @@ module oleron_tb;
     note($sformatf("%s: %0d rows match %s", what, rows_luma + rows_chroma, case_name));
   endtask
 
+  task automatic note_reads(string what);
+    note($sformatf("%s: %0d read bursts, %0d of them repeat a tile row already read in the frame", what,
+                   read_handshakes, repeated_reads));
+  endtask
+
   // frame end at the ports: every burst answered and nothing left in flight
   task automatic check_idle_ports(string what);
     if (reads_outstanding != 0) fail($sformatf("%s: %0d read bursts still outstanding at DONE", what, reads_outstanding));
@@ -722,6 +733,7 @@ module oleron_tb;
     feed_gyro();
     run_frame(0, name, frame_timeout(), 32'h0);
     figure("cycles", $sformatf("%0d", last_response_cycle - start_cycle));
+    note_reads(name);
   endtask
 
   task automatic test_workload();
@@ -764,6 +776,7 @@ module oleron_tb;
     figure("peak_outstanding_reads", $sformatf("%0d", peak_reads));
     figure("read_bursts", $sformatf("%0d", read_bursts));
     figure("read_bytes_per_sample_x100", $sformatf("%0d", longint'(read_bursts) * 3200 / samples));
+    figure("repeated_read_bursts", $sformatf("%0d", repeated_reads));
     figure("polar_block_row_cycles", $sformatf("%0d", polar));
     figure("other_block_row_cycles", $sformatf("%0d", others));
     figure("polar_block_row_share_pct", $sformatf("%0d", polar * 100 / cycles));
@@ -806,6 +819,14 @@ module oleron_tb;
     load_case("identity128b");
     set_layout(0);
     run_frame(0, "identity128b", frame_timeout(), 32'h0);
+
+    // a wider frame, in which the mapper writes grid rows while the sequencer reads corners
+    load_case("identity1024");
+    set_layout(0);
+    program_registers(0, ST_EVENTS);
+    run_frame(0, "identity1024", frame_timeout(), 32'h0);
+    note($sformatf("identity1024: %0d cycles", last_response_cycle - start_cycle));
+    note_reads("identity1024");
   endtask
 
   // first block row of the widest frame, checked without waiting for DONE
@@ -886,6 +907,13 @@ module oleron_tb;
     set_layout(1);
     program_registers(1, ST_EVENTS);
     load_case("identity128");
+
+    // an orientation reset takes a new copy of the configuration, which the running frame must not follow
+    csr_write(REG_CTRL, 32'h2);
+    if (written >= expected_samples / 2)
+      fail($sformatf("frame with error responses: %0d of %0d samples written before the orientation reset",
+                     written, expected_samples));
+    csr_expect(REG_STATUS, 32'h1, 32'h1, "BUSY after the orientation reset during the frame");
     wait_irq("frame with error responses", frame_timeout());
     wait_done_bit("frame with error responses", frame_timeout());
     check_status(32'h2 | (32'h1 << ST_RD_ERR) | (32'h1 << ST_WR_ERR) | (32'h1 << ST_OVERRUN),
