@@ -46,55 +46,59 @@ module oleron_fill (
   end
 
   // tiles in flight, in request order
-  logic [3:0]      entry_plane;
-  logic [3:0][8:0] entry_tc;
-  logic [3:0][8:0] entry_tr;
-  logic [3:0][5:0] entry_slot;
-  logic [2:0]      accept_ptr;
-  logic [2:0]      issue_ptr;
-  logic [2:0]      return_ptr;
-  logic [2:0]      done_ptr;
+  logic [7:0]      entry_plane;
+  logic [7:0][8:0] entry_tc;
+  logic [7:0][8:0] entry_tr;
+  logic [7:0][5:0] entry_slot;
+  logic [3:0]      accept_ptr;
+  logic [3:0]      prepare_ptr;
+  logic [3:0]      return_ptr;
+  logic [3:0]      done_ptr;
+  logic [3:0]      in_flight;
   logic            accept;
-  logic            issue_end;
+  logic            start;
   logic            return_end;
   logic            complete;
 
-  assign req_ready = accept_ptr != {~done_ptr[2], done_ptr[1:0]};
+  // a request is taken only when the tile before it has started its bursts, so a later demand fill
+  // never waits behind more than one queued tile
+  assign in_flight = accept_ptr - done_ptr;
+  assign req_ready = (accept_ptr == prepare_ptr) & ~in_flight[3];
   assign accept = req_valid & req_ready;
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      entry_plane[accept_ptr[1:0]] <= req_plane;
-      entry_tc[accept_ptr[1:0]] <= req_tc;
-      entry_tr[accept_ptr[1:0]] <= req_tr;
-      entry_slot[accept_ptr[1:0]] <= req_slot;
+      entry_plane[accept_ptr[2:0]] <= req_plane;
+      entry_tc[accept_ptr[2:0]] <= req_tc;
+      entry_tr[accept_ptr[2:0]] <= req_tr;
+      entry_slot[accept_ptr[2:0]] <= req_slot;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       accept_ptr <= '0;
-      issue_ptr <= '0;
+      prepare_ptr <= '0;
       return_ptr <= '0;
       done_ptr <= '0;
     end else begin
       if (accept) begin
-        accept_ptr <= accept_ptr + 3'd1;
+        accept_ptr <= accept_ptr + 4'd1;
       end
-      if (issue_end) begin
-        issue_ptr <= issue_ptr + 3'd1;
+      if (start) begin
+        prepare_ptr <= prepare_ptr + 4'd1;
       end
       if (return_end) begin
-        return_ptr <= return_ptr + 3'd1;
+        return_ptr <= return_ptr + 4'd1;
       end
       if (complete) begin
-        done_ptr <= done_ptr + 3'd1;
+        done_ptr <= done_ptr + 4'd1;
       end
     end
   end
 
-  // pole fold of the next tile to issue
-  logic [1:0] next_entry;
+  // pole fold of the next tile to prepare
+  logic [2:0] next_entry;
   logic       next_plane;
   logic [8:0] next_tc;
   logic [8:0] next_tr;
@@ -104,7 +108,7 @@ module oleron_fill (
   logic [9:0] turned;
   logic [9:0] unwrapped;
   logic [8:0] turned_column;
-  assign next_entry = issue_ptr[1:0];
+  assign next_entry = prepare_ptr[2:0];
   assign next_plane = entry_plane[next_entry];
   assign next_tc = entry_tc[next_entry];
   assign next_tr = entry_tr[next_entry];
@@ -115,41 +119,32 @@ module oleron_fill (
   assign unwrapped = turned - {1'b0, width[12:4]};
   assign turned_column = unwrapped[9] ? turned[8:0] : unwrapped[8:0];
 
-  // burst addresses in units of 64 bytes
+  // first burst address of the tile, in units of 64 bytes, prepared while the bursts of the tile before
+  // it go out
   // the first row lies 16*multiplier strides in, one less on a folded tile, and the product takes one
   // multiplier bit a cycle
   typedef enum logic [1:0] {
     IDLE,
     MULTIPLY,
     SUM,
-    SEND
-  } issue_state_t;
+    READY
+  } prepare_state_t;
 
-  issue_state_t state;
-  logic         tile_plane;
-  logic         tile_fold;
-  logic [8:0]   tile_column;
-  logic [7:0]   multiplier;
-  logic [2:0]   multiply_step;
-  logic [25:0]  product;
-  logic [39:6]  column_base;
-  logic [39:6]  line;
-  logic [39:6]  line_next;
-  logic [3:0]   burst;
-  logic         address_valid;
-  logic         address_taken;
-  logic         tile_waiting;
-  assign tile_waiting = issue_ptr != accept_ptr;
-  assign line_next = tile_fold ? line - 34'(stride) : line + 34'(stride);
-  assign src_axi_arvalid = address_valid & rst_n;
-  assign address_taken = src_axi_arvalid & src_axi_arready;
-  assign issue_end = address_taken & (burst == 4'd15);
-  assign src_axi_araddr = {line, tile_column[0], 5'd0};
+  prepare_state_t state;
+  logic           tile_plane;
+  logic           tile_fold;
+  logic [8:0]     tile_column;
+  logic [7:0]     multiplier;
+  logic [2:0]     multiply_step;
+  logic [25:0]    product;
+  logic [39:6]    column_base;
+  logic [39:6]    first_line;
+  logic           tile_waiting;
+  assign tile_waiting = prepare_ptr != accept_ptr;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
-      address_valid <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -163,13 +158,11 @@ module oleron_fill (
           end
         end
         SUM: begin
-          state <= SEND;
-          address_valid <= 1'b1;
+          state <= READY;
         end
         default: begin
-          if (issue_end) begin
+          if (start) begin
             state <= IDLE;
-            address_valid <= 1'b0;
           end
         end
       endcase
@@ -199,16 +192,88 @@ module oleron_fill (
         end
       end
       SUM: begin
-        line <= column_base + {4'd0, product, 4'd0};
-        burst <= '0;
+        first_line <= column_base + {4'd0, product, 4'd0};
       end
       default: begin
-        if (address_taken) begin
-          line <= line_next;
-          burst <= burst + 4'd1;
-        end
       end
     endcase
+  end
+
+  // burst generator, one tile of 16 bursts at a time
+  // the next line is summed over two cycles, low bits first, which fits because bursts leave at most
+  // every other cycle
+  logic        send_valid;
+  logic [3:0]  send_burst;
+  logic        send_fold;
+  logic        send_half;
+  logic [39:6] send_line;
+  logic        send_move;
+  logic        send_sum_ready;
+  logic [18:0] send_low;
+  logic [39:6] send_next;
+
+  assign start = (state == READY) & ~send_valid;
+  assign send_next = {send_line[39:24] + {16{send_fold}} + {15'd0, send_low[18]}, send_low[17:0]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      send_valid <= 1'b0;
+      send_sum_ready <= 1'b0;
+    end else begin
+      if (start) begin
+        send_valid <= 1'b1;
+      end else if (send_move && send_burst == 4'd15) begin
+        send_valid <= 1'b0;
+      end
+      send_sum_ready <= ~start & ~send_move;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    send_low <= {1'b0, send_line[23:6]} + (send_fold ? {1'b0, ~stride} : {1'b0, stride}) + {18'd0, send_fold};
+    if (start) begin
+      send_burst <= '0;
+      send_fold <= tile_fold;
+      send_half <= tile_column[0];
+      send_line <= first_line;
+    end else if (send_move) begin
+      send_burst <= send_burst + 4'd1;
+      send_line <= send_next;
+    end
+  end
+
+  // address register; a burst counts as outstanding from its entry here until its second beat, whose
+  // cycle may already fill the register again, and arready only clears the register, because a burst
+  // every other cycle matches the data channel
+  logic        address_valid;
+  logic [39:6] address_line;
+  logic        address_half;
+  logic [6:0]  outstanding;
+  logic        burst_end;
+
+  assign send_move = send_valid & send_sum_ready & ~address_valid & ((outstanding != 7'd64) | burst_end);
+  assign src_axi_arvalid = address_valid & rst_n;
+  assign src_axi_araddr = {address_line, address_half, 5'd0};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      address_valid <= 1'b0;
+      outstanding <= '0;
+    end else begin
+      if (address_valid) begin
+        address_valid <= ~src_axi_arready;
+      end else begin
+        address_valid <= send_move;
+      end
+      outstanding <= outstanding + {6'd0, send_move} - {6'd0, burst_end};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send_move) begin
+      address_line <= send_line;
+      address_half <= send_half;
+    end
   end
 
   // beat buffer
@@ -216,26 +281,34 @@ module oleron_fill (
   // bank b and needs no multiplexer, and rready waits for the entry of the next beat
   logic [4:0]        beat;
   logic [7:0]        buffer_valid;
-  logic [7:0][1:0]   buffer_tile;
+  logic [7:0][2:0]   buffer_tile;
   logic [7:0]        load;
-  logic              receiving;
+  logic              ready;
   logic              take;
-  assign receiving = return_ptr != accept_ptr;
-  assign src_axi_rready = receiving & ~buffer_valid[beat[2:0]] & rst_n;
+  logic [4:0]        beat_next;
+  logic [7:0]        buffer_next;
+  logic              ready_next;
+
+  // rready is a register, loaded with what the next state of the buffer allows
+  assign src_axi_rready = ready & rst_n;
   assign take = src_axi_rvalid & src_axi_rready;
   assign load = take ? 8'd1 << beat[2:0] : 8'd0;
+  assign burst_end = take & beat[0];
   assign return_end = take & (beat == 5'd31);
+  assign beat_next = take ? beat + 5'd1 : beat;
+  assign buffer_next = load | (buffer_valid & bank_read);
+  assign ready_next = ((return_ptr + {3'd0, return_end}) != (accept_ptr + {3'd0, accept})) & ~buffer_next[beat_next[2:0]];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat <= '0;
       buffer_valid <= '0;
+      ready <= 1'b0;
       ev_rd_err <= 1'b0;
     end else begin
-      if (take) begin
-        beat <= beat + 5'd1;
-      end
-      buffer_valid <= load | (buffer_valid & bank_read);
+      beat <= beat_next;
+      buffer_valid <= buffer_next;
+      ready <= ready_next;
       ev_rd_err <= take & (src_axi_rresp != 2'b00);
     end
   end
@@ -244,8 +317,8 @@ module oleron_fill (
     for (int b = 0; b < 8; b++) begin
       if (load[b]) begin
         bank_wdata[b] <= src_axi_rdata;
-        bank_waddr[b] <= {entry_slot[return_ptr[1:0]], beat[4:3]};
-        buffer_tile[b] <= return_ptr[1:0];
+        bank_waddr[b] <= {entry_slot[return_ptr[2:0]], beat[4:3]};
+        buffer_tile[b] <= return_ptr[2:0];
       end
     end
   end
@@ -258,7 +331,7 @@ module oleron_fill (
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      head_beats[b] = buffer_valid[b] & (buffer_tile[b] == done_ptr[1:0]);
+      head_beats[b] = buffer_valid[b] & (buffer_tile[b] == done_ptr[2:0]);
     end
   end
 
@@ -274,7 +347,7 @@ module oleron_fill (
 
   always_ff @(posedge clk) begin
     if (complete) begin
-      done_slot <= entry_slot[done_ptr[1:0]];
+      done_slot <= entry_slot[done_ptr[2:0]];
     end
   end
 

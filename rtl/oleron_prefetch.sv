@@ -56,7 +56,7 @@ module oleron_prefetch (
     end
   end
 
-  // tile box, at most four by four tiles from its north-west tile
+  // tile box, at most sixteen tiles across and four down from its north-west tile
   logic signed [14:0] bound_first_col;
   logic signed [14:0] bound_last_col;
   logic signed [13:0] bound_first_row;
@@ -65,7 +65,7 @@ module oleron_prefetch (
   logic signed [14:0] last_col;
   logic signed [13:0] first_row;
   logic signed [13:0] last_row;
-  logic [1:0]         col_count;
+  logic [3:0]         col_count;
   logic [1:0]         row_count;
   logic [8:0]         tile_cols;
   logic [8:0]         plane_tile_rows;
@@ -73,7 +73,7 @@ module oleron_prefetch (
   assign tile_cols = width[12:4];
   assign plane_tile_rows = plane ? {2'b00, width[12:6]} : {1'b0, width[12:5]};
 
-  // luma pixel bounds with the interpolation margin
+  // corner bounds in whole luma pixels
   logic signed [14:0] col_a;
   logic signed [14:0] col_b;
   logic signed [13:0] row_a;
@@ -81,24 +81,26 @@ module oleron_prefetch (
 
   always_ff @(posedge clk) begin
     if (state == MARGIN) begin
-      col_a <= $signed({2'b00, corner_col[0]}) + col_low - 15'sd2;
-      col_b <= $signed({2'b00, corner_col[0]}) + col_high + 15'sd2;
-      row_a <= $signed({1'b0, row_low}) - 14'sd1;
-      row_b <= $signed({1'b0, row_high}) + 14'sd1;
+      col_a <= $signed({2'b00, corner_col[0]}) + col_low;
+      col_b <= $signed({2'b00, corner_col[0]}) + col_high;
+      row_a <= $signed({1'b0, row_low});
+      row_b <= $signed({1'b0, row_high});
     end
   end
 
+  // tap bounds: a luma tap lies at most one pixel outside the corner bounds, and chroma taps reach two
+  // sample columns left and three right of them, and one chroma row beyond half the luma rows
   always_comb begin
     if (plane) begin
-      bound_first_col = ((col_a >>> 1) - 15'sd1) <<< 1;
-      bound_last_col = (((col_b >>> 1) + 15'sd1) <<< 1) + 15'sd1;
+      bound_first_col = col_a - 15'sd2;
+      bound_last_col = col_b + 15'sd3;
       bound_first_row = (row_a >>> 1) - 14'sd1;
       bound_last_row = (row_b >>> 1) + 14'sd1;
     end else begin
-      bound_first_col = col_a;
-      bound_last_col = col_b;
-      bound_first_row = row_a;
-      bound_last_row = row_b;
+      bound_first_col = col_a - 15'sd1;
+      bound_last_col = col_b + 15'sd1;
+      bound_first_row = row_a - 14'sd1;
+      bound_last_row = row_b + 14'sd1;
     end
   end
 
@@ -114,7 +116,7 @@ module oleron_prefetch (
   // walk of the box
   logic [8:0]        walk_tc;
   logic signed [9:0] walk_tr;
-  logic [1:0]        walk_col;
+  logic [3:0]        walk_col;
   logic [1:0]        walk_row;
   logic [8:0]        start_tc;
 
@@ -196,7 +198,8 @@ module oleron_prefetch (
     end
   end
 
-  // the box is clipped to four tiles each way and to tile rows -1 .. Hp/16
+  // the box is clipped to sixteen tiles across and at most the frame, four down, and to tile rows
+  // -1 .. Hp/16
   logic signed [10:0] tc_first;
   logic signed [10:0] tc_last;
   logic signed [9:0]  tr_first;
@@ -224,10 +227,12 @@ module oleron_prefetch (
       logic signed [10:0] tc_span;
       logic signed [9:0]  tr_span;
       logic [8:0]         tc_wrapped;
+      logic [3:0]         col_limit;
 
       tc_span = tc_last - tc_first;
       tr_span = tr_last - tr_first;
-      col_count <= (tc_span > 11'sd3) ? 2'd3 : tc_span[1:0];
+      col_limit = (tile_cols > 9'd16) ? 4'd15 : 4'(tile_cols - 9'd1);
+      col_count <= (tc_span > $signed({7'd0, col_limit})) ? col_limit : tc_span[3:0];
       row_count <= (tr_span > 10'sd3) ? 2'd3 : tr_span[1:0];
       if (tc_first < 11'sd0) begin
         tc_wrapped = 9'(tc_first + $signed({2'b00, tile_cols}));
@@ -239,16 +244,16 @@ module oleron_prefetch (
       start_tc <= tc_wrapped;
       walk_tc <= tc_wrapped;
       walk_tr <= tr_first;
-      walk_col <= 2'd0;
+      walk_col <= 4'd0;
       walk_row <= 2'd0;
     end else if (state == TILES && tile_taken) begin
       if (walk_col == col_count) begin
-        walk_col <= 2'd0;
+        walk_col <= 4'd0;
         walk_row <= walk_row + 2'd1;
         walk_tr <= walk_tr + 10'sd1;
         walk_tc <= start_tc;
       end else begin
-        walk_col <= walk_col + 2'd1;
+        walk_col <= walk_col + 4'd1;
         walk_tc <= (walk_tc == tile_cols - 9'd1) ? 9'd0 : (walk_tc + 9'd1);
       end
     end

@@ -11,6 +11,7 @@ module oleron_tcache_window #(
   output logic [LANES-1:0]        fit,
   output logic [3:0][6:0]         col_high,
   output logic [3:0][6:0]         row_high,
+  output logic [15:0][6:0]        set_row,
   output logic [7:0][3:0]         bank_set,
   output logic [7:0][1:0]         bank_row,
   output logic [7:0]              bank_en
@@ -166,7 +167,18 @@ module oleron_tcache_window #(
     end
   end
 
-  // bank 2*(row mod 4) + half reads the window row and block of that row and half
+  // set of a tile: its row bits are turned by bits 3:2 of its column, so that one tile row spreads over
+  // all sets; the tile row that each set holds is worked out here, ahead of the compare
+  always_comb begin
+    for (int s = 0; s < 16; s++) begin
+      logic [1:0] turn;
+      turn = col_high[s % 4][1:0];
+      set_row[s] = ((first_tile_row[1:0] ^ turn) == 2'(s / 4)) ? first_tile_row[8:2] : last_tile_row[8:2];
+    end
+  end
+
+  // bank 2*(row mod 4) + half reads the window row and block of that row and half, in the set of
+  // their tile
   logic [LANES-1:0][3:0] lane_rows;
   logic [LANES-1:0][1:0] lane_halves;
 
@@ -190,7 +202,7 @@ module oleron_tcache_window #(
       row_low = first_low + $signed({4'b0000, row_slot - first_low[1:0]});
       row_tile = row_low[5] ? tile_row[0] : (row_low[4] ? tile_row[2] : tile_row[1]);
       block = (first_block[0] == b[0]) ? first_block : next_block;
-      bank_set[b] = {row_tile[1:0], block[2:1]};
+      bank_set[b] = {row_tile[1:0] ^ block[4:3], block[2:1]};
       bank_row[b] = row_low[3:2];
       bank_en[b] = 1'b0;
       for (int l = 0; l < LANES; l++) begin

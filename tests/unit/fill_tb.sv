@@ -241,7 +241,10 @@ module fill_tb;
       if ($isunknown({req_ready, done_valid, bank_we, arvalid, rready, ev_rd_err, rd_idle})) fail("control output unknown after reset");
 
       // request port
-      if (req_ready !== ((inflight_count - int'(done_valid)) < 4)) fail($sformatf("req_ready %b with %0d tiles in flight", req_ready, inflight_count));
+      // a request is taken while fewer than 8 tiles are in flight and no accepted tile waits for its bursts
+      if (req_ready === 1'b1 && (inflight_count - int'(done_valid)) >= 8) fail($sformatf("req_ready with %0d tiles in flight", inflight_count));
+      if (req_ready !== 1'b1 && inflight_count == 0) fail("req_ready low with no tile in flight");
+      if (expect_ar.size() > 33) fail($sformatf("%0d bursts of accepted tiles not yet sent", expect_ar.size()));
       if (rd_idle !== (inflight_count == 0)) fail($sformatf("rd_idle %b with %0d tiles in flight", rd_idle, inflight_count));
       if (req_valid && req_ready) begin
         tile_t t;

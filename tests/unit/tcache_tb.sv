@@ -562,7 +562,7 @@ module tcache_tb;
       south_groups += int'(south);
       seam_groups += int'(seam);
     end
-    if (rst_n && u_tcache.prefetch_taken && !u_tcache.alloc_done && !u_tcache.u_tags.present) begin
+    if (rst_n && u_tcache.prefetch_taken && !u_tcache.u_tags.present && !u_tcache.u_tags.found) begin
       prefetch_drops++;
     end
   end
@@ -634,8 +634,8 @@ module tcache_tb;
     end
   endtask
 
-  // block A reads the four tiles of set 0 in tile row 0, then the prefetch for block B asks
-  // for tile (0, 4), also in set 0, which must be dropped; block B then needs it on demand
+  // block A reads the four tiles of set 0, (0, 0), (4, 1), (8, 2) and (12, 3), then the prefetch for
+  // block B asks for tile (0, 4), also in set 0, which must be dropped; block B then needs it on demand
 
   task automatic run_drop();
     prefetch_t p;
@@ -646,7 +646,7 @@ module tcache_tb;
       for (int l = 0; l < LANES; l++) begin
         g.c0[l] = 64 * (n % 4) + 3 + l;
         g.c1[l] = g.c0[l] + 1;
-        g.r0[l] = 1 + (n / 4) % 8;
+        g.r0[l] = 16 * (n % 4) + 1 + (n / 4) % 8;
       end
       issue_queue.push_back(g);
     end

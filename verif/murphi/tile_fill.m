@@ -76,6 +76,7 @@ var
   lanes: lanes_state_t;
 
   demand: request_t;
+  ahead: request_t;
   prefetch: request_t;
 
   issue_state: issue_state_t;
@@ -159,6 +160,7 @@ begin
   undefine group_way;
   lanes := RUN;
   clear_request(demand);
+  clear_request(ahead);
   clear_request(prefetch);
   issue_state := FREE;
   undefine issue_tile;
@@ -276,20 +278,36 @@ begin
 end;
 end;
 
--- fill unit: demand fills pass a waiting prefetch
+-- lookahead: while the lanes stall, a tile of a later group may be asked for
+
+ruleset t: tile_t do
+rule "lookahead request"
+  lanes = STALLED & !ahead.valid
+==>
+begin
+  ahead.valid := true;
+  ahead.tile := t;
+end;
+end;
+
+-- fill unit: demand fills pass a waiting lookahead, and both pass a waiting prefetch
 
 rule "fill issue"
-  issue_state = FREE & fill_count < OUTS & (demand.valid | prefetch.valid)
+  issue_state = FREE & fill_count < OUTS & (demand.valid | ahead.valid | prefetch.valid)
 ==>
 var
   w: way_t;
   found: boolean;
   t: tile_t;
   is_demand: boolean;
+  is_ahead: boolean;
 begin
   is_demand := demand.valid;
+  is_ahead := !demand.valid & ahead.valid;
   if is_demand then
     t := demand.tile;
+  elsif is_ahead then
+    t := ahead.tile;
   else
     t := prefetch.tile;
   end;
@@ -297,7 +315,7 @@ begin
   if present(t) then
     found := false;
   else
-    found := victim(!is_demand, w);
+    found := victim(!is_demand & !is_ahead, w);
   end;
   if found then
     assert !line[w].pending "ownership: a way being filled is evicted";
@@ -315,11 +333,13 @@ begin
     issue_tile := t;
     issue_burst := 0;
   end;
-  -- a demand that finds no way waits, a prefetch that finds none is dropped
+  -- a demand that finds no way waits, a lookahead or prefetch that finds none is dropped
   if is_demand then
     if found | present(t) then
       clear_request(demand);
     end;
+  elsif is_ahead then
+    clear_request(ahead);
   else
     clear_request(prefetch);
   end;
@@ -454,7 +474,7 @@ end;
 -- frame start, only after every fill of the frame has ended
 
 rule "frame start"
-  lookup_state = IDLE & fill_count = 0 & issue_state = FREE & !demand.valid & !prefetch.valid
+  lookup_state = IDLE & fill_count = 0 & issue_state = FREE & !demand.valid & !ahead.valid & !prefetch.valid
 ==>
 begin
   for w: way_t do
