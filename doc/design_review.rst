@@ -3,7 +3,9 @@ Oleron-EIS design review
 
 The plan was reviewed against the requirements by reviewers who had no part in it,
 working concrete cases through it by reading and arithmetic. Findings R1 to R16 come
-from the first review of the plan and S1 to S6 from a second review. Each row gives
+from the first review of the plan and S1 to S6 from a second review. T1 to T3 are
+changes to the tile cache made after both reviews, when the workload run on the RTL
+fell short of its figure, and their failing cases were measured. Each row gives
 the failing case, its severity, the fix now in *Oleron-EIS specification* or
 *Oleron-EIS interface*, and the test or run that covers it.
 
@@ -12,8 +14,8 @@ models are ``verif/murphi/tile_fill.m`` (the fill protocol) and
 ``verif/murphi/lookup_pipe.m`` (the lookup pipeline, cycle by cycle), and the run
 records are kept in ``runs/``. The last column gives the state of that coverage on
 the RTL with ``LANES`` = 6, where all twelve bench runs pass bit-exact in the
-simulator, the tile cache unit tests named here pass and both Murphi models find no
-error. Coverage marked not run is planned.
+simulator, the tile cache and fill unit tests named here pass and both Murphi models
+find no error. Coverage marked not run is planned.
 
 .. list-table::
    :header-rows: 1
@@ -32,12 +34,12 @@ error. Coverage marked not run is planned.
        carries 6.8 bytes a cycle, which caps the workload near 2,030 samples per
        1,000 cycles.
      - serious
-     - 64 outstanding bursts (13.6 bytes a cycle). The NoC adapter must accept 64
-       reads.
+     - 64 outstanding bursts, counted as given under T2. The NoC adapter must
+       accept 64 reads.
      - workload run reaching 2,500 samples per 1,000 cycles, printing the peak
        outstanding count
-     - workload run bit-exact, 64 reads outstanding at the peak, 1,275 samples per
-       1,000 cycles (not met)
+     - workload run bit-exact, 64 reads outstanding at the peak, 2,947 samples per
+       1,000 cycles (met)
    * - R2
      - The stall is registered, and an SRAM output is not held across it. A group
        that missed in C5 took its data in C6 from a way whose fill had not arrived,
@@ -63,7 +65,7 @@ error. Coverage marked not run is planned.
        drops a request that finds none. A pending way is never replaced.
      - workload run (that block bit-exact, cycles of the polar block rows printed),
        deadlock checks of both Murphi models
-     - workload run bit-exact, models pass
+     - workload run bit-exact, polar block rows 33% of the cycles, models pass
    * - R4
      - At W = 960 with 20 degrees of yaw, block 28 has west corners at source column
        949.33 and east corners at 21.33. The column step became -29 a sample, and
@@ -95,8 +97,9 @@ error. Coverage marked not run is planned.
        raster order, straddling rows.
      - trial synthesis record (cell count and choice), identity run (luma samples
        per cycle, unrotated)
-     - LANES set to 6 (62,520 synthesized cells against 68,619 at 8), no run record
-       yet; identity run reaches 5.38 luma samples a cycle in its best block
+     - trial synthesis record sets LANES to 6 (62,520 synthesized cells against
+       68,619 at 8), identity run reaches 5.38 luma samples a cycle in its best
+       block
    * - R7
      - After a reset pin fell, the synchronizer and the synchronous reset left the
        handshake outputs at their old values for three edges, so a transfer could
@@ -126,10 +129,14 @@ error. Coverage marked not run is planned.
      - The bank read register is part of the central slices (240 ps SRAM
        clock-to-output and about 200 um of wire fit C6), and the tags and lookup
        sit under the banks. Registers in the channels were not taken, because the
-       gathers would then need a buffered 640-bit bus from four places.
+       gathers would then need a buffered 640-bit bus from four places. The C5
+       group and the held group are looked up in parallel, so the stall register
+       drives only the last multiplexer before the bank addresses.
      - trial placement record (slow-corner timing of C5 and C6)
-     - first placement misses by 137 ps on the path from the stall register to
-       the bank addresses, no run record yet
+     - placement with ideal clocks: the bank address paths have 115 ps of slack,
+       the worst tile cache path (stall register through the hit decision) misses
+       by 3.1 ps and the worst path of the block by 16.7 ps, in the orientation
+       filter. No run record yet, clock tree and routing not run on this RTL
    * - R10
      - Die and core cannot both be 1.6:1 with an equal inset (258 x 161 um with a
        2 um inset gives a die of 1.588:1).
@@ -142,8 +149,10 @@ error. Coverage marked not run is planned.
        rotation cache macro.
      - minor
      - A block keeps its east corners as the next block's west corners.
-     - every bench run (identity run first)
-     - every bench run passes
+     - every bench run (identity run first), identity1024 also rewriting grid rows
+       while corners are read
+     - every bench run passes. A mapper write met a corner read in identity1024
+       once on the RTL before T1 to T3, and this was not checked again after them
    * - R12
      - At W = 64 with 8 lanes a block row takes 384 cycles for 3 grid points, which
        left the mapper no margin at 128 cycles a point.
@@ -157,16 +166,17 @@ error. Coverage marked not run is planned.
        rotation cache rewrites corrupted in simulation.
      - minor
      - The project simulates the macro with its own model.
-     - identity run (two frames back to back, rewriting every rotation cache row and
-       refilling tiles)
+     - identity run (three frames back to back, rewriting every rotation cache row
+       and refilling tiles)
      - identity run passes
    * - R14
      - AXI error responses were inputs that nothing read.
      - minor
      - An error sets a sticky status bit and raises the interrupt when enabled, and
        the data is used.
-     - errors run (an error response on one read burst and one write burst, the
-       frame still bit-exact)
+     - errors run (an error response on one read burst and one write burst, and an
+       orientation reset with a new configuration during that frame, the frame
+       still bit-exact)
      - errors run passes
    * - R15
      - A group window taken from wrapped columns split at the seam. Lanes at columns
@@ -204,7 +214,8 @@ error. Coverage marked not run is planned.
      - serious
      - Frame start clears every valid bit, after the previous frame's fills have
        ended and before the first prefetch, in the model too.
-     - identity run (two frames with different pictures), ``tile_fill.m``
+     - identity run (identity128 and identity128b, two frames with different
+       pictures), ``tile_fill.m``
      - identity run passes
    * - S3
      - A core reset alone during the command handshake either lost the frame without
@@ -244,11 +255,50 @@ error. Coverage marked not run is planned.
      - reset_core and reset_reg pin checks, sign-off timing of the handshake outputs
        against their output delays
      - both reset runs pass, sign-off not run
+   * - T1
+     - Under the workload rotation the blocks of block row 0 share one tile row of
+       60 tiles, which the set index ``{tr[1:0], tc[1:0]}`` put into only 4 sets
+       (16 ways), so the row thrashed. Block row 0 took about 160,000 of the
+       frame's 541,710 cycles.
+     - serious
+     - The set index is ``{tr[1:0] xor tc[3:2], tc[1:0]}``, which spreads a tile row
+       over all 16 sets and still puts any 4 x 4 neighbourhood into 16 different
+       sets.
+     - workload run (cycles of each block row)
+     - workload run bit-exact, block row 0 in 22,205 cycles
+   * - T2
+     - The fill unit counted a tile in flight until its last beat was written and
+       kept at most four, so a tile was requested only when a whole tile had
+       completed. At a 150-cycle latency it sustained 10.3 bytes a cycle against
+       the 13.6 budgeted for 64 bursts.
+     - serious
+     - A burst is counted from its entry into the address register to its second
+       beat, up to 64, with up to 8 tiles in flight, and the next tile's first
+       address is prepared while the bursts of the one before go out.
+     - fill unit test (stream run at a 150-cycle latency, at most 64 bursts
+       outstanding, no request accepted with 8 tiles in flight), workload run
+     - fill unit test passes at 38.9 cycles a tile, 13.2 bytes a cycle, workload
+       run bit-exact
+   * - T3
+     - Demand misses were served one at a time while the lanes stalled, each after
+       a full read latency. Block row 0 spent 149,740 of its cycles stalled on 745
+       misses in turn.
+     - serious
+     - Every missing tile of a read is registered, and while the lanes stall the
+       tap tiles of the groups in C3 to C5 are requested as lookahead fills, behind
+       demand fills and ahead of prefetches. A lookahead fill never takes a pending
+       way or one that the held group hit.
+     - ``tile_fill.m`` (lookahead request for any tile while the lanes stall),
+       workload run
+     - ``tile_fill.m`` passes and fails when a lookahead fill may take a pending
+       way, workload run bit-exact. No unit test aims at lookahead requests
 
 The cost of the block rows around a source pole is not bounded by either review. The
 workload rotation (10 degrees of pitch) puts each source pole near latitude 80
 degrees in the output, where footprints span many tile columns and most reads are
-split or miss. The workload run measures it and prints the cycles of those block
-rows. At 6 lanes they took 63% of the 541,710 cycles, the middle block rows ran at
-about 2.4 samples a cycle, and the source was read at 4.52 bytes a sample against the
-3.3 estimated at unit scale, so this cost holds the figure at 1,275.
+split or miss. The workload run measures it and prints the cycles of the first two
+and last two block rows. Before T1 to T3 these rows took 63% of the 541,710 cycles
+and the figure was 1,275. At 6 lanes they now take 33% of the 234,528 cycles, the
+middle block rows run at about 3.3 samples a cycle, the source is read at 3.72 bytes
+a sample against the 3.3 estimated at unit scale, and the figure is 2,947 samples
+per 1,000 cycles. No analysis bounds the cost for other rotations.

@@ -74,9 +74,9 @@ Scan
 ----
 
 The block has full scan in 12 chains, balanced to within one flop, between
-``scan_in[11:0]`` and ``scan_out[11:0]``. At the first synthesis the 13,635 flops
-give chains of 1,136 or 1,137 flops, so one load takes 1,137 shift cycles (11.4 us
-at 100 MHz). In func mode ``scan_en`` must be held at 0,
+``scan_in[11:0]`` and ``scan_out[11:0]``. The 14,042 flops of the present
+synthesis give chains of 1,170 or 1,171 flops, so one load takes 1,171 shift cycles
+(11.7 us at 100 MHz). In func mode ``scan_en`` must be held at 0,
 and ``scan_out`` is then 0. In shift mode ``scan_en`` is 1, and core_clk and reg_clk
 both run at 100 MHz from their own ports. The two clocks are timed as one synchronous
 pair in shift mode, so the chip must drive them from one test clock with balanced
@@ -87,7 +87,7 @@ Pins and power
 --------------
 
 The outline is a rectangle of width to height 1.6:1 with the long side south, at
-present 282.24 x 176.4 um from the first synthesis. It is fixed at RTL freeze, and
+present 275.184 x 171.99 um from a trial synthesis. It is fixed at RTL freeze, and
 the LEF gives it exactly. Signals use M7 and below. Both AXI ports are on the south
 edge, in the adapter's order from west to east (AR, R, AW, W, B), with data bits
 ascending by byte lane, so the adapter can abut the block without crossing wires. The

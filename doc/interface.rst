@@ -180,9 +180,10 @@ information are ports. Every read burst has ID 0, INCR, 2 beats of 16 bytes
 The constant fields are tied by the NoC adapter (*Oleron-EIS integration notes*, NoC
 adapter).
 
-Reads are issued only while a frame runs. Up to 64 bursts are outstanding, counted
-from the address handshake to the last data beat, and the adapter must accept all of
-them. Because every read has one ID, the data must return in request order.
+Reads are issued only while a frame runs. At most 64 bursts are outstanding, and the
+adapter must accept all of them. The block counts a burst from its entry into its
+address register, which is earlier than the address handshake, to its last data
+beat. Because every read has one ID, the data must return in request order.
 The block counts two beats a burst and does not use ``src_axi_rlast``.
 ``src_axi_rready`` is low while the fill buffer is full and may be low in any cycle.
 A beat with an error response (``src_axi_rresp`` not 0) is reported as RD_ERR, its
@@ -194,11 +195,11 @@ Output write port
 The output write port is an AXI4 manager on core_clk. Every write burst has ID 0,
 INCR, 4 beats of 16 bytes (64 bytes) with every byte written, and its address is
 64-byte aligned. Bursts are issued in the order of the output, and the W beats follow
-the order of the addresses, with ``dst_axi_wlast`` on the fourth beat. The first beat
-of a burst is presented once the burst's address is presented, without waiting for
-``dst_axi_awready``, so a W transfer can complete before its AW transfer. Up to 128
-bursts are outstanding, counted from the AW transfer to the write response.
-``dst_axi_bready`` is high whenever the core is out of reset. An error response
+the order of the addresses, with ``dst_axi_wlast`` on the fourth beat. The beats of a
+burst may be presented from the cycle after its address is first presented, without
+waiting for ``dst_axi_awready``, so all four W transfers of a burst can complete
+before its AW transfer. Up to 128 bursts are outstanding, counted from the AW
+transfer to the write response. ``dst_axi_bready`` is high whenever the core is out of reset. An error response
 (``dst_axi_bresp`` not 0) is reported as WR_ERR, and the frame continues.
 
 Resets

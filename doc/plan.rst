@@ -58,8 +58,8 @@ sequencer              ``oleron_seq``       frame and block order, pass control,
 output lane            ``oleron_lane``      coordinate (C1 to C3), gather and bilinear filter
                        (``LANES`` copies)   (C8 to C12)
 datapath               ``oleron_gather``    bank read register, stall register, lane enables
-tile cache             ``oleron_tcache``    window, tags, lookup, prefetch, demand requests,
-                                            bank ports
+tile cache             ``oleron_tcache``    window, tags, lookup, demand and lookahead
+                                            requests, prefetch, bank ports
 fill unit              ``oleron_fill``      AXI read port, pole fold, fill buffer, bank
                                             writes (inside the tile cache)
 writer                 ``oleron_writer``    packing, AXI write bursts, response count
@@ -325,18 +325,22 @@ Tile rows -1 and Hp/16 are folded. Local row k of tile (tc, -1) holds plane row 
 and local row k of tile (tc, Hp/16) holds plane row Hp-1-k, both at sample columns
 16tc + W/2 (mod W).
 
-The cache holds 64 tiles, 4-way set-associative with 16 sets. The set is
-``{tr[1:0], tc[1:0]}``, taking two's complement bits of tr, and the slot is
-``4*set + way`` (0 .. 63). Tags ``{plane, tc, tr}``, valid and pending bits and the
-least-recently-used state are flops. Row r and sample column c lie in bank
-``2*(r mod 4) + ((c >> 3) & 1)`` at address ``4*slot + (r mod 16)/4``. A bank word
-is 8 samples of one half row, sample c & 7 in bits ``[16*(c & 7) +: 16]``, as
+The cache holds 64 tiles, 4-way set-associative with 16 sets. The set of tile
+(tc, tr) is ``{tr[1:0] xor tc[3:2], tc[1:0]}``, taking two's complement bits of tr,
+and the slot is ``4*set + way`` (0 .. 63). Tags ``{plane, tc[8:2], tr[8:2]}``, valid
+and pending bits and the least-recently-used state are flops. Row r and sample column
+c lie in bank ``2*(r mod 4) + ((c >> 3) & 1)`` at address ``4*slot + (r mod 16)/4``. A
+bank word is 8 samples of one half row, sample c & 7 in bits ``[16*(c & 7) +: 16]``, as
 received from AXI. The bank read register keeps the upper 10 bits of each sample,
 640 bits in all.
 
-Because W/16 is a multiple of 4, tiles that are neighbours in column or row (across
-the seam and the poles too) fall into different sets, so any window of 4 rows by 16
-columns lies in at most four tiles in four different sets.
+Tiles that are neighbours in column differ in tc[1:0], across the seam too because
+W/16 is a multiple of 4. Within one tile column tr[1:0] is XORed with the constant
+tc[3:2], so tiles that are neighbours in row, across the poles too, fall into
+different sets. Any neighbourhood of 4 x 4 tiles therefore falls into 16 different
+sets, and any window of 4 rows by 16 columns lies in at most four tiles in four
+different sets. From W = 256 up, the tiles of one tile row are spread over all 16
+sets.
 
 Window and split reads
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -368,36 +372,68 @@ The source address of plane row r, sample column c, is
 ``base + r*SRC_STRIDE + 2*c``. A tile is filled by 16 bursts of two 16-byte beats,
 one for each tile row in order, at the address of (row, 16tc) after the fold. Beat 0
 carries samples 0 to 7 of the row and beat 1 samples 8 to 15. All reads use one AXI
-ID and data returns in request order. Up to 64 bursts (four tiles) are
-outstanding.
+ID and data returns in request order.
+
+The fill unit holds up to 8 tiles in flight, from the acceptance of the request to
+the completion of the tile. It accepts a new request only once the tile before it has
+started its bursts, so a demand request waits behind at most one queued tile, and it
+prepares the first address of that tile while the bursts of the one before go out. A
+burst is counted as outstanding from its entry into the address register, before the
+address handshake, to its second beat, and at most 64 are outstanding. Bursts enter
+the address register at most every other cycle, which is the rate of the data
+channel.
 
 A way is pending from its allocation, when its tag is written and its valid bit
 cleared, until every beat of its tile has been written into the banks. Beats are
 written only into pending ways, a pending way is never chosen for replacement, and
 fills complete in request order. The following rules govern the tags.
 
-- Frame start clears every valid bit, the marks of used ways and the
+- Frame start clears every valid bit, the marks of used ways, the walk marks and the
   least-recently-used state. It is taken only when no fill, request or prefetch is
   in progress.
-- A lookup in C5 that misses registers a demand request for the first missing tile
-  of the group. Allocation checks again that the tile is neither valid nor pending,
-  so a tile asked for twice is allocated once, and one tile is allocated a cycle.
-  Demand requests go ahead of prefetches.
+- A lookup in C5 that misses registers, one cycle later, every missing tile of that
+  read. These demand requests are allocated one at a time, lowest set first.
+  Allocation checks again that the tile is neither valid nor pending, so a tile asked
+  for twice is allocated once. At most one tile is allocated a cycle, and no way is
+  chosen in the cycle in which the previous choice is written.
+- Requests are allocated in the order demand, lookahead, prefetch.
 - A demand fill takes an empty way of its set that is not pending, else the least
   recently used way that is not pending. It waits while every way of the set is
-  pending, and prefetches are not allocated meanwhile.
+  pending, and lookahead and prefetch requests are not allocated meanwhile.
+- When the lanes stall, the tap tiles of every lane of the groups in C5 (the copy
+  kept for split reads), C4 and C3 are requested in turn as lookahead requests, until
+  the stall ends. A lookahead
+  fill takes an empty way of its set, else the least recently used way that is
+  neither pending nor hit by the held group in the previous cycle. A lookahead
+  request that finds no way is dropped.
 - The prefetcher runs one block ahead. It bounds the next block's source footprint
-  from its four corners, taken modulo W, adds the interpolation margin and requests
-  the missing tiles. It chooses a way as a demand fill does, but never a way used by
-  the current block (a way is marked used when a lookup hits it, and the marks are
-  cleared when the first group of a block is looked up). A prefetch that finds no way
-  is dropped. Near a source pole the block therefore runs on demand fills.
+  from its four corners, taken modulo W, walks the tile box described below row by
+  row from its north-west tile and requests the missing tiles. It chooses a way as a
+  demand fill does, but never a way used by the current block (a way is marked used
+  when a lookup hits it, and the marks are cleared when the first group of a block
+  is looked up) and never a way marked by the last two walks. A prefetch that finds
+  no way is dropped. Near a source pole the block therefore runs on demand and
+  lookahead fills.
+- The walk marks are kept in two banks, which alternate with each block that the
+  prefetcher accepts, the new bank being cleared. A walk marks every way that it
+  fills or finds already holding its tile.
+- The least-recently-used state of a set is updated one cycle after the lookup that
+  hits a way or the tag write that allocates one.
+
+The tile box covers every tap of the block. Let xmin and xmax be the least and
+greatest integer column of the four corners in luma pixels, taken modulo W relative
+to the north-west corner, and ymin and ymax their least and greatest integer row.
+Luma taps then lie in columns xmin-1 to xmax+1 and rows ymin-1 to ymax+1.
+Chroma taps lie in sample columns xmin-2 to xmax+3 and chroma rows floor(ymin/2)-1 to
+floor(ymax/2)+1. The box is clipped to 16 tile columns (or W/16 when fewer) from its
+western tile and 4 tile rows from its northern one, and to tile rows -1 to Hp/16.
 
 Fill beats wait in an 8-entry buffer, entry b holding the beats for bank b, and are
-written into banks that the group in C5 does not read in that cycle. A full buffer
-holds ``src_axi_rready`` low and never stalls the lanes. A read error response is
-reported (*Oleron-EIS interface*, Status and interrupt) and the data is used as
-returned.
+written into banks that the group in C5 does not read in that cycle.
+``src_axi_rready`` is a register, and it is low while the entry for the next beat is
+occupied, so a full buffer holds it low and never stalls the lanes. A read error
+response is reported (*Oleron-EIS interface*, Status and interrupt) and the data is
+used as returned.
 
 Lane pipeline and stall
 -----------------------
@@ -425,7 +461,9 @@ fit one bank read.
 
 The hit decision for the whole group is made in C5 and registered. A tag miss or a
 full writer sets the stall register, which drives every lane's clock-gate enable in
-C6. The register may be replicated, each copy kept through synthesis. A grid row not
+C6. The tags are compared with the group in C5 and with the held group in parallel,
+and the bank addresses of both are formed, so the stall register only selects the
+hit decision and the last multiplexer before the bank addresses. A grid row not
 yet written instead holds the sequencer's issue, and no group enters C1. The enable
 ``en_dn`` (not stalled) gates C6 to C12 and the writer's input, and ``en_up`` (not
 stalled and no further read of a split group) gates the sequencer's issue and C1 to
@@ -503,18 +541,19 @@ Floorplan
 
 The die is a rectangle with a width to height ratio of 1.6:1, long side south, and
 the core is inset by 1.35 um (five rows) on every side. The outline is fixed at RTL
-freeze. The figures below are those of the outline derived from the first synthesis
-of the whole block (Area and power), a die of 282.24 x 176.4 um with a core of
-279.50 x 173.61 um.
+freeze by the rule given in Area and power. The figures below are those of the last
+trial outline, a die of 275.184 x 171.99 um with a core of 272.484 x 169.29 um.
 
 The ten SRAMs stand in one row along the north edge of the core, unrotated, in five
 facing pairs. In each pair the west macro is mirrored, with its pins on its east
 side, and faces the unmirrored east macro across a channel. Neighbouring pairs stand
 back to back. The macro pins are on M4, on the left edge of an unmirrored macro. The
-row is 167.2 um of macros and five channels of 22.41 um, the last of which takes the
-rounding, and it is flush with the west, north and east core edges. Every macro has a
-2 um keep-out, so each channel keeps 18.4 um of rows, more than the 14 um below which
-a row gets no tap cells.
+row is flush with the west, north and east core edges. It holds 167.2 um of macros
+and five channels, each (core width - 167.2 um) / 5 wide, rounded down to the
+0.054 um site, and the last channel takes the rounding. Every macro has a 2 um
+keep-out, so a channel keeps 4 um less of rows than its width. On the trial outline
+the channels are 21.006 um wide and keep 17.0 um of rows, more than the 14 um below
+which a row gets no tap cells.
 Each channel holds its pair's input drivers and hold buffers, and its signals leave
 southwards on M3, M5 and M7. The rotation cache pair stands at the west end, above
 the mapper, and the four bank pairs follow eastwards.
@@ -551,11 +590,11 @@ cut into 12 strips of equal count from west to east, and each chain runs through
 strip in bands. The reg_clk flops, on the west side, form the tails of the westmost
 chains.
 
-The core_clk tree is rooted at the centre of the core and built over the registers
-alone. Each SRAM clock pin is then driven by a buffer of its own in its channel, fed
-from the input of the nearest leaf buffer of the tree, so that the macro is clocked
-ahead of the registers and its inputs gain hold margin. Registers on port paths
-stay near the mean insertion delay. The reg_clk tree serves the register port on the
+The core_clk tree is built from the clock pin on the west edge over the registers
+alone, with its wires on M5. Each SRAM clock pin is then driven by a buffer of its
+own under its channel, fed from the net that drives the nearest leaf buffer of the
+tree, so that the wire up the channel to the macro loads no leaf. Registers on port
+paths stay near the mean insertion delay. The reg_clk tree serves the register port on the
 west side.
 
 Sizes and margins
@@ -583,17 +622,17 @@ Read bandwidth
 At unit scale a luma block reads 33 source rows, which span 3 tile rows, so it brings
 6 new tiles, and a chroma block brings 4. That is 5,120 bytes for 1,536 samples,
 3.3 bytes a sample, or 8.3 bytes a cycle at the 8K60 load against the port's 16
-(estimate). The workload run at 6 lanes read 4.52 bytes a sample, most of the excess in
-the block rows at the source poles. With 64 bursts of 32 bytes outstanding over a round trip of 151 cycles
-(150 cycles of latency and the issue cycle) the port carries 13.6 bytes a cycle, a
-margin of 1.6 over the load.
+(estimate).
 
-The fill unit holds a tile's slot until its last beat is written and keeps at most
-four tiles in flight, so a new tile is requested only when a whole tile has
-completed. Its unit testbench measured 49.85 cycles a tile at a 150-cycle latency,
-10.3 bytes a cycle, which leaves a margin of 1.24 over the 8K60 load. At unit scale
-this limits sustained output to about 3.1 samples a cycle, so the workload figure
-cannot exceed about 3,100 (estimate).
+At a read latency of 150 cycles each of the 64 outstanding bursts of 32 bytes is
+counted for about 153 cycles (Fills and replacement). The fill unit's testbench,
+streaming tiles at that latency without gaps, measures 38.9 cycles a tile, 13.2 bytes
+a cycle, a margin of 1.6 over the 8K60 load.
+
+The testbench's workload run on the RTL at 6 lanes reads 3.72 bytes a sample and
+gives 2,947 output samples per 1,000 core cycles (234,528 cycles for the frame). Its
+middle block rows run at the read bandwidth, at about 3.3 samples a cycle, and the
+first two and last two block rows, around the source poles, take 33% of the cycles.
 
 Write bandwidth
 ~~~~~~~~~~~~~~~
@@ -643,34 +682,48 @@ first estimate was 43,000 synthesized and 50,000 placed cells at 8 lanes. The un
 synthesized alone, without clock gates, and the whole block, at the SS corner and
 941 ps, give the following.
 
-=========================  ======  ========  ==========================
+=========================  ======  ========  ================================
 unit                       cells   um2       note
-=========================  ======  ========  ==========================
+=========================  ======  ========  ================================
 output lane                3,786   532.8     each, 30,288 cells at 8
 writer                     3,483   701.8
 sequencer                  5,106   739.4
 orientation filter         5,691   910.6
 grid mapper                7,178   1,029.6
 register port              1,752   291.9
-fill unit                  3,709   623.9     part of the tile cache
+fill unit                  3,709   623.9     part of the tile cache, with 4
+                                             tiles in flight
 whole block at 8 lanes     82,605  11,206    without clock gates
-whole block at 8 lanes     68,619            clock gates inferred
-whole block at 6 lanes     62,520            clock gates inferred
-=========================  ======  ========  ==========================
+whole block at 8 lanes     68,619  10,002    clock gates inferred
+whole block at 6 lanes     62,520  9,220     clock gates inferred
+whole block at 6 lanes     68,484  9,936     clock gates inferred, tile
+                                             cache with 8 tiles in flight
+                                             and lookahead
+=========================  ======  ========  ================================
 
-Scan, the clock trees and timing repair are expected to add about 15%, giving about
-72,000 placed cells at 6 lanes (estimate), against the limit of 100,000.
+The cell areas exclude the macros. The last row is the RTL as it stands, with 14,042
+registers. Scan, the clock trees and timing repair are expected to add about 15%,
+giving about 79,000 placed cells at 6 lanes (estimate), against the limit of
+100,000.
 
-At the starting utilisation of 52% the core area is (cell area + 14,045 um2) / 0.52,
-which is 48,560 um2 for the first synthesis at 8 lanes without clock gates. A die of 282.24 x 176.4 um (1.6:1) with
-the 1.35 um inset gives a core of 279.50 x 173.61 um (48,531 um2), which the cells and
-macros fill to 52.0%. The trial die of 264 x 165 um, taken before any synthesis, was
-too small. The outline has not yet been derived again from the synthesis at 6 lanes
-with clock gates, which needs less cell area.
+At the starting utilisation of 52% the core area is (cell area + 14,045 um2) / 0.52.
+The die is 1.6:1 with the 1.35 um inset on every side, and it is sized in steps of
+0.432 x 0.27 um, so that the core holds a whole number of rows. The outline is
+derived by this rule from the synthesis of the RTL at its freeze. The trial outlines
+are listed below, and the figures in Floorplan are those of the last.
+
+=====================================  =========  ===================  ================================
+synthesis                              cell um2   die (um)             core (um)
+=====================================  =========  ===================  ================================
+none                                              264 x 165            too small
+8 lanes, without clock gates           11,206     282.24 x 176.4       279.50 x 173.61, 48,531 um2
+6 lanes, clock gates, current RTL      9,936      275.184 x 171.99     272.484 x 169.29, 46,129 um2
+=====================================  =========  ===================  ================================
 
 The static IR drop must stay within 2% of the supply on each rail (14 mV at the
-nominal 0.7 V), measured from the M9 supply pins, with 4 mW for each SRAM macro (40 mW for the ten) and the logic's
-power from the workload activity, which is not yet available.
+nominal 0.7 V), measured from the M9 supply pins, with 4 mW for each SRAM macro
+(40 mW for the ten) and the logic's power from the workload activity, which is not
+yet available.
 
 Verification
 ------------
@@ -724,37 +777,47 @@ The workload run processes a 960 x 480 frame, both poles included, under a rotat
 of about 20 degrees of yaw, 10 degrees of pitch and 5 degrees of roll built up from
 the gyro stream. It reports the output samples (luma and chroma) per 1,000 core
 cycles, counted from the core edge at which the START write's ``csr_ack`` is seen to
-the frame's last write response, together with the peak count of outstanding reads
-and the cycles of the block rows next to the poles. Its activity gives the power.
+the frame's last write response, together with the peak count of outstanding reads,
+the read bytes a sample, the read bursts that repeat a tile row already read in the
+frame and the cycles of the first two and last two block rows. Its activity gives the
+power.
 
 Tile cache models
 ~~~~~~~~~~~~~~~~~
 
 The tile cache rules and the lookup pipeline were model-checked in Murphi before the
-tile cache RTL was written. ``verif/murphi/run.sh`` runs both models with a limit of
-five minutes each, and a model that reports an error, fails to build or runs out of
-time fails.
+tile cache RTL was written, and ``tile_fill.m`` was extended when lookahead requests
+were added. ``verif/murphi/run.sh`` runs both models with a limit of five minutes
+each, and a model that reports an error, fails to build or runs out of time fails.
 
 ``verif/murphi/tile_fill.m`` models the fill protocol as messages: one set of 2 ways
-and 3 tiles, one group at a time, a waiting prefetch and a demand request, 2 tiles in
-flight of 2 bursts of 2 beats on an in-order AR channel 4 deep, a 2-entry fill buffer
-written in any order, completion from the head, the stall and release of the lanes,
-the used marks and frame start. A message that the receiving state does not expect is
-an error. ``verif/murphi/lookup_pipe.m`` models the lookup pipeline cycle by cycle:
-the C5 register, the held group, the SRAM output, the stall and re-read registers,
-the demand request register, tags with valid and pending bits, the LRU state, 2 fills
-in flight and a 2-entry fill buffer that writes only banks not read in that cycle, over
-two sets (2 ways and 3 tiles, 1 way and 2 tiles). Both check the data a group takes
-(every read bank holds the word of the right tile), ownership (no pending way
-replaced, beats only into pending ways, no tile in two ways), order (beats of the
-head fill, bursts and beats in order) and deadlock (from every state the stalled
-group completes, or the pipeline drains).
+and 3 tiles, one group at a time, a waiting prefetch, a demand request and a
+lookahead request, 2 tiles in flight of 2 bursts of 2 beats on an in-order AR channel
+4 deep, a 2-entry fill buffer written in any order, completion from the head, the
+stall and release of the lanes, the used marks and frame start. A lookahead request
+may name any tile, is raised only while the lanes stall, passes a waiting prefetch
+and is dropped when no way is free. A message that the receiving state does not
+expect is an error. ``verif/murphi/lookup_pipe.m`` models the lookup pipeline cycle
+by cycle: the C5 register, the held group, the SRAM output, the stall and re-read
+registers, the demand request register, tags with valid and pending bits, the LRU
+state, 2 fills in flight and a 2-entry fill buffer that writes only banks not read in
+that cycle, over two sets (2 ways and 3 tiles, 1 way and 2 tiles). Both check the
+data a group takes (every read bank holds the word of the right tile), ownership (no
+pending way replaced, beats only into pending ways, no tile in two ways), order
+(beats of the head fill, bursts and beats in order) and deadlock (from every state
+the stalled group completes, or the pipeline drains).
 
 The models leave out C4 (its input is free in the models), windows and splits (a
-split read is one more group to them), the used marks in ``lookup_pipe.m``, more than
-2 ways and 2 fills in flight, the writer's stall together with the grid, 16 bursts a
-tile, read error responses and the AR address. The RTL has 4 ways, 16 sets, 4 tiles
-in flight and an 8-entry buffer.
+split read is one more group to them), the walk marks and the prefetch box, the rule
+that a lookahead fill spares the ways hit by the held group, more than 2 ways and 2
+fills in flight, the writer's stall together with the grid, 16 bursts a tile, read
+error responses and the AR address. ``lookup_pipe.m`` also leaves out the used marks
+and lookahead requests, registers only the first missing tile of a lookup rather
+than every missing tile, and updates the LRU state in the cycle of the lookup rather
+than one cycle later. It looks up one group a cycle, where the RTL compares the C5
+group and the held group in parallel and selects between the results, which gives
+the same function. The RTL has 4 ways, 16 sets, 8 tiles in flight and an 8-entry
+buffer.
 
 Each fault below was put into a model and seen to fail, and each counterexample is a
 test of the tile cache unit testbench.
@@ -772,5 +835,8 @@ demand fill cannot pass
 bursts answered out of order            tile_fill     unexpected message  in-order bench slave
 ======================================  ============  ==================  =====================
 
-Both models run without error, ``tile_fill.m`` over 109,172 states in 1 s and
-``lookup_pipe.m`` over 677,592 states in 180 s.
+A copy of ``tile_fill.m`` whose lookahead fill takes way 0 whether or not it is
+pending fails at once with an ownership error. No unit test repeats that case.
+
+Both models run without error, ``tile_fill.m`` over 288,812 states in 4 s and
+``lookup_pipe.m`` over 677,592 states in 176 s.
