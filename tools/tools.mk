@@ -16,7 +16,8 @@ reference = $(GATESYN) ref --top $(TOP) $(foreach lib,$(3),--lib $(lib)) --black
 
 # $(call equivalence,DIR,LIBERTY_FILES): DIR/in holds ref.v, net.v and the synthesis stages; the checker runs
 # from the real folder, with scan held off and both clocks listed; an x that the reference's findings name may
-# take any value
+# take any value, and the keys that the synthesis hints ask for (clock_gates: as_enables for inferred gates) are
+# added; only a proof passes
 equivalence = cd "$$(realpath $(1))" && { \
 	echo "input_paths:"; \
 	echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
@@ -32,8 +33,10 @@ equivalence = cd "$$(realpath $(1))" && { \
 	echo "control_rule: off"; \
 	echo "constants: {scan_en: 0}"; \
 	echo "hints: ['in/stages']"; \
+	sed -n 's/^\# the job needs //p' in/stages/hints.lec; \
 	echo "threads: $(THREADS)"; \
-	echo "budget_wall_s: 1200"; \
+	echo "budget_wall_s: 600"; \
+	echo "report_json: report.json"; \
 	} > job.yaml && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || (tail -30 eqcheck.log; false)
 
 # $(call unmatched,LOG): a constraint that names nothing is an error of the flow
