@@ -9,6 +9,7 @@ export FLOW_THREADS = $(THREADS)
 export NETLIST = $(BUILD)/1_synth.v
 
 include tools/tools.mk
+include tools/xcheck.mk
 
 LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SLOW_LIBERTY = $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
@@ -19,8 +20,8 @@ SLOW_LIBERTY = $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm
 SETUP = flow/setup.tcl constraints/func.sdc constraints/common.sdc
 STAMP = python3 scripts/stamp.py
 
-.PHONY: synth floorplan pdn place cts route finish gds views eco ci function early eqcheck signoff \
-	check-place check-floorplan check-vt check-slices check-clock test-checks clean FORCE
+.PHONY: synth floorplan pdn place cts route finish gds views eco ci ci-flow function early eqcheck signoff model-test picture \
+	check-place check-floorplan check-vt check-slices test-checks xcheck scan-sim vt-mix clock-report model clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -36,6 +37,7 @@ $(BUILD)/stamps/synth: FORCE
 	@$(STAMP) $@ $(RTL_FILES) tools/synth.tcl constraints/func.sdc constraints/common.sdc
 
 $(BUILD)/1_synth.v: $(BUILD)/stamps/synth
+	rm -rf $(BUILD)/synth/stages
 	@mkdir -p $(BUILD)/synth $(BUILD)/logs
 	$(call synthesize,$(BUILD)/synth,constraints/func.sdc,$(RTL_FILES))
 	cp $(BUILD)/synth/$(TOP).v $@
@@ -76,6 +78,10 @@ $(BUILD)/6_route.odb: $(BUILD)/stamps/route
 $(BUILD)/7_final.odb: $(BUILD)/stamps/finish
 	$(call layout,flow/finish.tcl,$(BUILD)/logs/7_finish.log)
 
+# files that the stages write beside their databases
+$(BUILD)/4_place.def $(BUILD)/4_place.v: $(BUILD)/4_place.odb ;
+$(BUILD)/7_final.def $(BUILD)/7_final.v $(BUILD)/7_final.spef: $(BUILD)/7_final.odb ;
+
 # an ECO round on the finished database: make eco ECO_SCRIPT=eco/NAME.tcl
 eco: $(BUILD)/7_final.odb $(ECO_SCRIPT)
 	test -n "$(ECO_SCRIPT)"
@@ -91,16 +97,15 @@ check-floorplan: $(BUILD)/4_place.odb
 		--chains $(BUILD)/scan_chains.tsv $(FLOORPLAN_RULE_ARGS)
 
 check-vt: $(BUILD)/4_place.odb
-	python3 flow/checks/vt_mix.py $(BUILD)/4_place.def
+	python3 scripts/checks/vt_mix.py $(BUILD)/4_place.def
 
-check-clock: $(BUILD)/5_cts.odb
-	python3 flow/checks/clock_tree.py $(BUILD)/clock_latency.tsv
+SLICE_DESIGN ?= $(BUILD)/4_place.def
+check-slices: $(SLICE_DESIGN)
+	python3 flow/checks/slice_figure.py $(SLICE_DESIGN) $(BUILD)/slices.tsv
 
-check-slices: $(BUILD)/4_place.odb
-	python3 flow/checks/slice_figure.py $(BUILD)/4_place.def $(BUILD)/slices.tsv
-
+SIGNOFF_OUT = build/signoff
 early: $(BUILD)/4_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.def --out $(SIGNOFF_OUT)/ci-early
 
 # the placed netlist against the RTL, with scan held off
 EQ_DIR = $(BUILD)/eqcheck
@@ -122,19 +127,85 @@ test-checks:
 	! python3 flow/checks/floorplan_rules.py --floorplan tests/cases/flow_bad_floorplan.def \
 		--placed tests/cases/flow_bad_floorplan.def --chains tests/cases/flow_bad_chains.tsv \
 		--config tests/cases/flow_bad_config.tcl > $(BUILD)/logs/test_floorplan_rules.log
-	! python3 flow/checks/vt_mix.py tests/cases/flow_bad_floorplan.def > $(BUILD)/logs/test_vt_mix.log
+	! python3 scripts/checks/vt_mix.py tests/cases/flow_bad_floorplan.def > $(BUILD)/logs/test_vt_mix.log
 	! python3 flow/checks/slice_figure.py tests/cases/flow_bad_floorplan.def tests/cases/flow_bad_slices.tsv \
 		> $(BUILD)/logs/test_slice_figure.log
-	! python3 flow/checks/clock_tree.py tests/cases/flow_bad_latency.tsv > $(BUILD)/logs/test_clock_tree.log
+	! python3 scripts/checks/clock_summary.py tests/cases/flow_bad_latency.tsv --scenes ss,ff $(CLOCK_LIMITS) \
+		> $(BUILD)/logs/test_clock_summary.log
 
-# what CI runs on every landing
-ci: test-checks function place check-place check-floorplan check-vt check-slices eqcheck early
+# what CI runs on every landing: the function checks in the background beside the flow through placement,
+# and a failure of either fails the run
+model-test:
+	python3 -m unittest discover -s model
+
+ci: model-test test-checks xcheck
+	rm -rf $(SIGNOFF_OUT)/ci-function && mkdir -p $(BUILD)/logs
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(SIGNOFF_OUT)/ci-function \
+		> $(BUILD)/logs/ci_function.log 2>&1 & function=$$!; \
+	$(MAKE) --no-print-directory ci-flow; flow=$$?; \
+	wait $$function; result=$$?; tail -25 $(BUILD)/logs/ci_function.log; \
+	echo "ci: flow exit $$flow, function checks exit $$result"; test $$flow -eq 0 -a $$result -eq 0
+
+ci-flow:
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory -j 3 eqcheck early check-place check-floorplan check-vt check-slices scan-sim \
+		SCAN_NETLIST=$(BUILD)/4_place.v
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function
 
 signoff: gds views
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_OUT)/$(TOP)
+	$(MAKE) --no-print-directory xcheck scan-sim vt-mix clock-report check-slices SLICE_DESIGN=$(BUILD)/7_final.def
+
+# project checks outside sign-off
+CHECKS = $(BUILD)/checks
+CELL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_FILES = $(addprefix $(CELL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+	asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+CELL_LIBRARIES = --library $(CHECKS)/cells.v $(addprefix --library ,$(CELL_FILES))
+SRAM_MODEL ?= tb/models/fakeram_256x128.sv
+XCHECK_SEED ?= 1
+XCHECK_DESIGN ?= design.json
+SCAN_NETLIST ?= $(BUILD)/7_final.v
+VT_DESIGN ?= $(BUILD)/7_final.def
+CLOCK_STAGE ?= 7_final
+CLOCK_SPEF ?= ss $(BUILD)/7_final.spef ff $(BUILD)/7_final.spef
+CLOCK_LIMITS = --max-skew core_clk=60 --max-skew reg_clk=100 --max-latency core_clk=350 --max-latency reg_clk=350
+
+$(CHECKS)/cells.v: scripts/checks/cell_models.py
+	@mkdir -p $(CHECKS)
+	python3 scripts/checks/cell_models.py $(CELL_FILES) --out $@
+
+xcheck: $(CHECKS)/cells.v
+	python3 scripts/checks/file_list.py --out $(CHECKS)/xcheck/files.f --design $(XCHECK_DESIGN) $(CELL_LIBRARIES) \
+		$(SRAM_MODEL) tests/xcheck/xcheck_tb.sv
+	python3 scripts/checks/run_check.py --name xcheck --log $(CHECKS)/xcheck/sim.log --pass-line "XCHECK PASS" \
+		--timeout 300 -- $(call four_state_sim,$(CHECKS)/xcheck/files.f,xcheck_tb,$(XCHECK_SEED))
+
+scan-sim: $(CHECKS)/cells.v $(SCAN_NETLIST)
+	python3 scripts/checks/scan_chains.py $(SCAN_NETLIST) --top $(TOP) --chains 12 --expect $(BUILD)/scan_chains.tsv \
+		--out-dir $(CHECKS)/scan
+	python3 scripts/checks/file_list.py --out $(CHECKS)/scan/files.f $(CELL_LIBRARIES) --include $(CHECKS)/scan \
+		$(SRAM_MODEL) $(SCAN_NETLIST) tests/xcheck/scan_tb.sv
+	python3 scripts/checks/run_check.py --name scan-sim --log $(CHECKS)/scan/sim.log --pass-line "SCAN PASS" \
+		--timeout 900 -- $(call netlist_sim,$(CHECKS)/scan/files.f,scan_tb)
+
+vt-mix: $(VT_DESIGN)
+	python3 scripts/checks/vt_mix.py $(VT_DESIGN)
+
+clock-report: $(BUILD)/$(CLOCK_STAGE).odb
+	@mkdir -p $(CHECKS)/clock
+	rm -f $(CHECKS)/clock/clock_latency.tsv
+	CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_SPEF="$(CLOCK_SPEF)" CLOCK_REPORT=$(CHECKS)/clock/clock_latency.tsv \
+		python3 scripts/checks/run_check.py --name clock-report --log $(CHECKS)/clock/report.log \
+		--pass-line "clock-report: latency table written" --timeout 900 -- $(call timing_script,scripts/checks/clock_report.tcl)
+	python3 scripts/checks/clock_summary.py $(CHECKS)/clock/clock_latency.tsv --scenes ss,ff $(CLOCK_LIMITS) \
+		--out $(CHECKS)/clock/summary.tsv
+
+# the Murphi models of the fill protocol and the lookup pipeline, outside CI
+model:
+	MODEL_BUILD_DIR=$(BUILD)/model verif/murphi/run.sh
 
 # hand-off views
 $(BUILD)/$(TOP)_%.lib: $(BUILD)/7_final.odb flow/views.tcl
@@ -149,3 +220,8 @@ views: $(BUILD)/7_final.odb $(BUILD)/$(TOP).gds $(BUILD)/$(TOP)_ss.lib $(BUILD)/
 
 clean:
 	rm -rf $(BUILD)
+
+# the layout picture of the README, from the finished DEF
+picture: $(BUILD)/7_final.def
+	DEF=$(BUILD)/7_final.def PNG=$(CURDIR)/doc/layout.png QT_QPA_PLATFORM=offscreen openroad -exit scripts/picture.tcl \
+		> $(BUILD)/logs/picture.log 2>&1

@@ -19,14 +19,32 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L B
 # each SRAM hangs on the register tree: a buffer under its channel takes the net that feeds the nearest leaf
 # buffer (or a higher one), so that the long wire up the channel to the clock pin loads no leaf
 set sram_clock_levels 1
-proc nearest_leaf {x y levels} {
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+# a leaf counts only if tree buffers alone lead from the SRAM's own clock net to it: the gated branches have
+# leaf buffers of the same name, and a leaf behind a clock gate would gate the SRAM's clock
+proc on_tree {net root} {
+  while {$net ne $root} {
+    set driver [clock_driver $net]
+    if {$driver eq "" || ![string match clkbuf* [$driver getName]]} { return 0 }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 1
+}
+
+proc nearest_leaf {x y levels root} {
   set best NULL
   set best_distance 1e18
   foreach inst [$::block getInsts] {
     if {![string match clkbuf_leaf* [$inst getName]]} continue
     lassign [$inst getLocation] bx by
     set distance [expr {abs($bx - $x) + abs($by - $y)}]
-    if {$distance < $best_distance} {
+    if {$distance < $best_distance && [on_tree [[$inst findITerm A] getNet] $root]} {
       set best_distance $distance
       set best $inst
     }
@@ -34,10 +52,7 @@ proc nearest_leaf {x y levels} {
   if {$best eq "NULL"} { return NULL }
   set net [[$best findITerm A] getNet]
   for {set level 1} {$level < $levels} {incr level} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
+    set driver [clock_driver $net]
     if {$driver eq "" || ![string match clkbuf* [$driver getName]]} break
     set net [[$driver findITerm A] getNet]
   }
@@ -55,7 +70,7 @@ foreach item $sram_clocks {
   set under [expr {[[$inst getBBox] yMin] - [ord::microns_to_dbu 3.0]}]
   $buffer setLocation [expr {[$box xMin] + $side}] $under
   $buffer setPlacementStatus PLACED
-  set leaf [nearest_leaf [$box xMin] $under $sram_clock_levels]
+  set leaf [nearest_leaf [$box xMin] $under $sram_clock_levels $net]
   [$buffer findITerm A] connect [expr {$leaf eq "NULL" ? $net : $leaf}]
   set local [odb::dbNet_create $block "sram_clock_${name}_net"]
   $local setSigType CLOCK
@@ -78,21 +93,22 @@ check_placement
 report_clock_skew
 report_clock_latency
 
-# clock arrival at every register, for the project's skew and insertion check
-set out [open $build_dir/clock_latency.tsv w]
-puts $out "clock\tpin\tlate\tearly"
-foreach clock {core_clk reg_clk} {
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
-    puts $out "$clock\t[get_full_name $pin]\t[get_property $pin arrival_max_rise]\t[get_property $pin arrival_min_rise]"
-  }
-}
-close $out
 foreach item $sram_clocks {
   set pin [get_pins [[lindex $item 0] getName]/clk]
   puts [format "sram clock %s late %.1f early %.1f" [get_full_name $pin] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
 }
 
 report_worst_slack -max
+report_worst_slack -min
+
+# shift mode on its own: functional mode holds the scan outputs' gates shut, so only this mode times the chains'
+# last flops into scan_out, and a chain that ends on the shorter reg_clk tree misses hold there
+set_mode shift
+read_sdc constraints/shift.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 0.005
+detailed_placement
+check_placement
 report_worst_slack -min
 save_stage 5_cts

@@ -17,14 +17,14 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # stacked cuts keep the deck's spacing only at these pitches
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 5
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # the SRAMs' supply pins are horizontal M4 bars, which M5 straps cross
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x128 -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 5
 
 pdngen
 

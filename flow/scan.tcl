@@ -194,6 +194,7 @@ proc stitch_chains {count scan_enable} {
 
   set and_master [master_named AND2x2_ASAP7_75t_L]
   set latch_master [master_named DLLx1_ASAP7_75t_L]
+  set buffer_master [master_named BUFx2_ASAP7_75t_L]
   set report {}
   for {set chain 0} {$chain < $count} {incr chain} {
     set segments [lindex $chains $chain]
@@ -236,8 +237,15 @@ proc stitch_chains {count scan_enable} {
     set gate [odb::dbInst_create $::block $and_master "scan_out_gate_$chain"]
     [$gate findITerm A] connect [net_of $previous QN]
     [$gate findITerm B] connect $scan_enable
-    [$gate findITerm Y] connect $port_net
+    set gate_net [new_net "scan_out_gate_${chain}_y"]
+    [$gate findITerm Y] connect $gate_net
     $gate setLocation {*}[$previous getLocation]
+
+    # the port buffer that the port buffering gave the tie went with it
+    set buffer [odb::dbInst_create $::block $buffer_master "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $gate_net
+    [$buffer findITerm Y] connect $port_net
+    $buffer setLocation {*}[$previous getLocation]
     set length 0
     foreach segment $segments { incr length [llength $segment] }
     lappend report [list $chain $length $latches [[lindex $segments 0 0] getName] [$previous getName]]

@@ -7,4 +7,4 @@ read_lef $platform/lef/fakeram_256x128.lef
 read_def $env(DEF)
 
 # supply straps hide the cells, so only the signal layers are drawn
-save_image -resolution 0.3 -display_option {Misc/Detailed\ view true} -display_option {Misc/Instances/Names false} -display_option {Nets/Power false} -display_option {Nets/Ground false} $env(PNG)
+save_image -resolution 0.6 -display_option {Misc/Detailed\ view true} -display_option {Misc/Instances/Names false} -display_option {Nets/Power false} -display_option {Nets/Ground false} $env(PNG)

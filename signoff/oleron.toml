@@ -29,6 +29,21 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from core_clk to reg_clk"
 
+[[allow]]
+what = "constant_output"
+names = ["src_axi_araddr[0]", "src_axi_araddr[1]", "src_axi_araddr[2]", "src_axi_araddr[3]", "src_axi_araddr[4]"]
+reason = "a fill reads one tile row of 32 bytes a burst, so every read address is 32-byte aligned and its five low bits are 0"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_addr[0]", "csr_addr[1]"]
+reason = "registers are 32-bit words at byte addresses, so the two low address bits are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["src_axi_rlast"]
+reason = "every read burst has two beats and the fill unit counts the beats of a tile, so the last-beat flag carries nothing new"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]

@@ -22,7 +22,20 @@ def main():
     parser.add_argument("--design", type=pathlib.Path, default=pathlib.Path("design.json"),
                         help="for the clocks and their periods")
     parser.add_argument("--out", type=pathlib.Path, help="the summary as a table")
+    parser.add_argument("--max-skew", action="append", default=[], metavar="CLOCK=PS",
+                        help="largest register skew of a clock at every corner")
+    parser.add_argument("--max-latency", action="append", default=[], metavar="CLOCK=PS",
+                        help="largest mean insertion delay of a clock at every corner")
     args = parser.parse_args()
+
+    limits = {}
+    for kind, items in (("skew", args.max_skew), ("latency", args.max_latency)):
+        for item in items:
+            clock, _, value = item.partition("=")
+            try:
+                limits[(kind, clock)] = float(value)
+            except ValueError:
+                fail(f"unreadable limit {item!r}")
 
     clocks = {clock["port"]: clock["period_ns"] for clock in json.loads(args.design.read_text())["clocks"]}
     if not args.report.is_file():
@@ -81,6 +94,7 @@ def main():
 
     for note in notes:
         print(f"clock-report: {note}")
+    misses = []
     lines = ["scene\tclock\tregisters\tlatency_min_ps\tlatency_mean_ps\tlatency_max_ps\tskew_ps\tmacros\t"
              "macro_latency_min_ps\tmacro_latency_max_ps"]
     print(f"clock-report: {'corner':6} {'clock':8} {'registers':>9} {'min ps':>8} {'mean ps':>8} {'max ps':>8} "
@@ -94,13 +108,23 @@ def main():
               f"{max(late):8.1f} {skew:8.1f} {len(macro_late):6d} {macro_range:>15}")
         print(f"FIGURE clock_latency_{clock}_{scene}_ps {statistics.mean(late):.1f}")
         print(f"FIGURE clock_skew_{clock}_{scene}_ps {skew:.1f}")
+        if skew > limits.get(("skew", clock), float("inf")):
+            misses.append(f"{clock} at {scene}: skew {skew:.1f} ps over {limits[('skew', clock)]:.0f}")
+        if statistics.mean(late) > limits.get(("latency", clock), float("inf")):
+            misses.append(f"{clock} at {scene}: mean insertion {statistics.mean(late):.1f} ps over "
+                          f"{limits[('latency', clock)]:.0f}")
         lines.append("\t".join(str(field) for field in (
             scene, clock, len(pins), f"{min(late):.1f}", f"{statistics.mean(late):.1f}", f"{max(late):.1f}",
             f"{skew:.1f}", len(macro_late), f"{min(macro_late):.1f}" if macro_late else "-",
             f"{max(macro_late):.1f}" if macro_late else "-")))
     if args.out:
         args.out.write_text("\n".join(lines) + "\n")
-    print("clock-report: PASS, insertion delay and skew recorded for every clock at every corner")
+    for kind, clock in limits:
+        if clock not in clocks:
+            fail(f"a {kind} limit names {clock}, which is not a clock of {args.design}")
+    if misses:
+        fail("; ".join(misses))
+    print("clock-report: PASS, insertion delay and skew recorded for every clock at every corner, within the limits given")
 
 
 if __name__ == "__main__":
