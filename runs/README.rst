@@ -1,0 +1,106 @@
+Runs
+====
+
+Every run that decided something has a record in this folder. Slack is at the SS corner for
+setup and the FF corner for hold, in ps; placement figures use estimated wires and ideal
+clocks, later ones the flow's own timing after the clock tree, and sign-off figures the
+extracted layout. Area is the standard-cell area without the ten SRAMs (14,045 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - setup WNS
+     - setup TNS
+     - hold
+     - overflow
+     - DRC
+     - cell area (um2)
+     - cells
+     - record
+   * - trial synthesis, 8 lanes, no clock gates
+     - ``308f9e7``
+     - synthesis
+     - -77 (estimate)
+     -
+     -
+     -
+     -
+     - 11,139
+     - 81,783
+     - `01-trial-synthesis.rst`_
+   * - trial synthesis, 8 lanes
+     - ``308f9e7``
+     - synthesis
+     - +10 (estimate)
+     -
+     -
+     -
+     -
+     - 10,002
+     - 68,619
+     - `01-trial-synthesis.rst`_
+   * - trial synthesis, 6 lanes
+     - ``139ce1c``
+     - synthesis
+     - +10 (estimate)
+     -
+     -
+     -
+     -
+     - 9,220
+     - 62,520
+     - `01-trial-synthesis.rst`_
+   * - first placement
+     - ``139ce1c``
+     - placement
+     - -137
+     - -2,364
+     - -14
+     -
+     -
+     - 10,178
+     -
+     - `03-tile-cache-closure.rst`_
+   * - first pass to GDS
+     - ``be0f245``
+     - sign-off
+     - +33.7
+     - 0
+     - -53.7 (shift, scan_out[0])
+     - 0
+     - 582 markers, 3 rules
+     - 12,257
+     - 64,086
+     - `02-first-full-pass.rst`_
+   * - tile cache closure
+     - ``0413b00``
+     - placement
+     - -32
+     - -195
+     -
+     -
+     -
+     -
+     - 68,019
+     - `03-tile-cache-closure.rst`_
+   * - frozen RTL, final layout
+     - ``0413b00``
+     - FINAL_STAGE
+     - FINAL_WNS
+     - FINAL_TNS
+     - FINAL_HOLD
+     - FINAL_OVERFLOW
+     - FINAL_DRC
+     - FINAL_AREA
+     - FINAL_CELLS
+     - `05-final.rst`_
+
+.. _01-trial-synthesis.rst: 01-trial-synthesis.rst
+.. _02-first-full-pass.rst: 02-first-full-pass.rst
+.. _03-tile-cache-closure.rst: 03-tile-cache-closure.rst
+.. _05-final.rst: 05-final.rst
+
+The mutants run has its own record, `04-mutants.rst <04-mutants.rst>`_.
