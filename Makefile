@@ -221,7 +221,9 @@ views: $(BUILD)/7_final.odb $(BUILD)/$(TOP).gds $(BUILD)/$(TOP)_ss.lib $(BUILD)/
 clean:
 	rm -rf $(BUILD)
 
-# the layout picture of the README, from the finished DEF
+# the layout picture of the README from the finished DEF, and the congestion estimate of the placement
 picture: $(BUILD)/7_final.def
 	DEF=$(BUILD)/7_final.def PNG=$(CURDIR)/doc/layout.png QT_QPA_PLATFORM=offscreen openroad -exit scripts/picture.tcl \
 		> $(BUILD)/logs/picture.log 2>&1
+	DEF=$(BUILD)/4_place.def PNG=$(CURDIR)/doc/congestion.png QT_QPA_PLATFORM=offscreen openroad -exit scripts/congestion.tcl \
+		> $(BUILD)/logs/congestion.log 2>&1

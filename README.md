@@ -13,6 +13,8 @@ corner with 5% OCV.
 The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/interface.rst);
 the review table is [doc/design_review.rst](doc/design_review.rst) and the notes for chip
 integration are [doc/integration.rst](doc/integration.rst). Runs are recorded in [runs/](runs/).
+The picture and the placement's congestion estimate ([doc/congestion.png](doc/congestion.png))
+are drawn by `make picture` from the final layout.
 
 ## Targets and results
 
