@@ -20,7 +20,7 @@ SLOW_LIBERTY = $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm
 SETUP = flow/setup.tcl constraints/func.sdc constraints/common.sdc
 STAMP = python3 scripts/stamp.py
 
-.PHONY: synth floorplan pdn place cts route finish gds views eco ci ci-flow function early eqcheck signoff model-test picture \
+.PHONY: synth floorplan pdn place cts route finish gds views eco ci ci-flow function early equivalence signoff model-test picture \
 	check-place check-floorplan check-vt check-slices test-checks xcheck scan-sim vt-mix clock-report model clean FORCE
 
 synth: $(BUILD)/1_synth.v
@@ -108,8 +108,8 @@ early: $(BUILD)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.def --out $(SIGNOFF_OUT)/ci-early
 
 # the placed netlist against the RTL, with scan held off
-EQ_DIR = $(BUILD)/eqcheck
-eqcheck: $(BUILD)/4_place.odb
+EQ_DIR = $(BUILD)/equivalence
+equivalence: $(BUILD)/4_place.odb
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(call reference,$(EQ_DIR)/in/ref.v,$(RTL_FILES),$(SLOW_LIBERTY))
 	python3 scripts/drop_ports.py $(BUILD)/4_place.v $(EQ_DIR)/in/net.v scan_out
@@ -148,7 +148,7 @@ ci: model-test test-checks xcheck
 
 ci-flow:
 	$(MAKE) --no-print-directory place
-	$(MAKE) --no-print-directory -j 3 eqcheck early check-place check-floorplan check-vt check-slices scan-sim \
+	$(MAKE) --no-print-directory -j 3 equivalence early check-place check-floorplan check-vt check-slices scan-sim \
 		SCAN_NETLIST=$(BUILD)/4_place.v
 
 function:
