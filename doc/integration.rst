@@ -86,9 +86,8 @@ are timed with 4 ns of input and output delay in shift mode.
 Pins and power
 --------------
 
-The outline is a rectangle of width to height 1.6:1 with the long side south, at
-present 275.184 x 171.99 um from a trial synthesis. It is fixed at RTL freeze, and
-the LEF gives it exactly. Signals use M7 and below. Both AXI ports are on the south
+The outline is a rectangle of width to height 1.6:1 with the long side south,
+275.184 x 171.99 um, fixed at RTL freeze, and the LEF gives it exactly. Signals use M7 and below. Both AXI ports are on the south
 edge, in the adapter's order from west to east (AR, R, AW, W, B), with data bits
 ascending by byte lane, so the adapter can abut the block without crossing wires. The
 gyro stream, register port, interrupt, clocks, resets and scan are on the west edge,

@@ -541,8 +541,8 @@ Floorplan
 
 The die is a rectangle with a width to height ratio of 1.6:1, long side south, and
 the core is inset by 1.35 um (five rows) on every side. The outline is fixed at RTL
-freeze by the rule given in Area and power. The figures below are those of the last
-trial outline, a die of 275.184 x 171.99 um with a core of 272.484 x 169.29 um.
+freeze by the rule given in Area and power: a die of 275.184 x 171.99 um with a core
+of 272.484 x 169.29 um.
 
 The ten SRAMs stand in one row along the north edge of the core, unrotated, in five
 facing pairs. In each pair the west macro is mirrored, with its pins on its east
@@ -710,14 +710,14 @@ At the starting utilisation of 52% the core area is (cell area + 14,045 um2) / 0
 The die is 1.6:1 with the 1.35 um inset on every side, and it is sized in steps of
 0.432 x 0.27 um, so that the core holds a whole number of rows. The outline is
 derived by this rule from the synthesis of the RTL at its freeze. The trial outlines
-are listed below, and the figures in Floorplan are those of the last.
+are listed below; the last is the frozen one.
 
 =====================================  =========  ===================  ================================
 synthesis                              cell um2   die (um)             core (um)
 =====================================  =========  ===================  ================================
 none                                              264 x 165            too small
 8 lanes, without clock gates           11,206     282.24 x 176.4       279.50 x 173.61, 48,531 um2
-6 lanes, clock gates, current RTL      9,936      275.184 x 171.99     272.484 x 169.29, 46,129 um2
+6 lanes, clock gates, frozen RTL       9,925      275.184 x 171.99     272.484 x 169.29, 46,129 um2
 =====================================  =========  ===================  ================================
 
 The static IR drop must stay within 2% of the supply on each rail (14 mV at the
