@@ -34,4 +34,8 @@ clock tree               hold +4.8 ps after repair
 routing                  no router violation; setup +17.6 ps, hold +5.5 ps
 =======================  ==========================================
 
-FINAL_SIGNOFF
+A full sign-off of the rebuilt layout (``signoff run signoff/oleron.toml``) was started on
+it; its verdict is not part of this record yet. A partial run on the same scripts passed
+equiv, slack and electrical: setup +32.9 ps at SS and hold +5.9 ps at FF in func, and the
+shift-mode hold at ``scan_out[0]`` +60 ps at FF after the port buffers and the shift-mode hold
+repair.

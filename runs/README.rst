@@ -88,14 +88,14 @@ extracted layout. Area is the standard-cell area without the ten SRAMs (14,045 u
      - `03-tile-cache-closure.rst`_
    * - frozen RTL, final layout
      - ``0413b00``
-     - FINAL_STAGE
-     - FINAL_WNS
-     - FINAL_TNS
-     - FINAL_HOLD
-     - FINAL_OVERFLOW
-     - FINAL_DRC
-     - FINAL_AREA
-     - FINAL_CELLS
+     - routing, sign-off running
+     - +17.6 (router)
+     - 0
+     - +5.5 (router)
+     - 0
+     - 0 (router)
+     - 
+     - 87,417 placed
      - `05-final.rst`_
 
 .. _01-trial-synthesis.rst: 01-trial-synthesis.rst
