@@ -18,28 +18,28 @@ are drawn by `make picture` from the final layout.
 
 ## Targets and results
 
-Figures come from the commits and runs named in the last column; the records are in
-[runs/](runs/). RTL figures are from the frozen RTL, commit `0413b00`; sign-off figures are from
-the full sign-off run on the first layout (`runs/02-first-full-pass.rst`, RTL before the tile
-cache closure) until the final run's record replaces them.
+RTL figures are from the frozen RTL, commit `0413b00`. Layout figures are from the final
+layout, built from commit `5ef80c4`'s scripts, and its full sign-off run (`runs/05-final.rst`);
+checks of that run that had not finished when this table was written say so.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | core_clk 941 ps, reg_clk 5 ns | setup met at SS, TT and FF in both modes, worst +33.7 ps | sign-off, first pass |
-| hold | met at FF with 8 ps uncertainty | func met; shift -53.7 ps at `scan_out[0]` | sign-off, first pass |
-| uncertainty, derates, port budgets | 28 / 150 / 8 ps, 5% OCV, AXI 330 ps, gyro 420 ps, register port 2.5 ns | sdc, clocks, constrained, exceptions pass | sign-off, first pass |
-| throughput | 2,500 samples per 1,000 cycles (8K60) | 2,948 | bench workload on `0413b00` (CI) |
+| setup | core_clk 941 ps, reg_clk 5 ns at SS with 5% OCV | met in both modes at SS, TT and FF; core_clk +32.9 ps, reg_clk +1,766 ps at SS | final sign-off |
+| hold | met at FF with 8 ps uncertainty | met in both modes; +5.9 ps func, +6.3 ps shift at FF | final sign-off |
+| uncertainty, derates, port budgets | 28 / 150 / 8 ps, 5% OCV, AXI 330 ps, gyro 420 ps, register port 2.5 ns | sdc, clocks, constrained and exceptions pass | final sign-off |
+| throughput | 2,500 samples per 1,000 cycles (8K60) | 2,948 | bench workload on `0413b00` |
 | lanes | 6 or 8, nearest 50,000 placed cells | 6; 68,019 synthesized and 87,417 placed cells | `runs/01-trial-synthesis.rst`, final layout |
 | SLVT share | at most 25% of cells | 1.9% | vt-mix on the final layout |
 | starting utilization | 52% | 51.96% (core 272.484 x 169.29 um, die 275.184 x 171.99 um) | outline of `0413b00` |
-| static IR drop | at most 2% per rail | ir passes | sign-off, first pass |
+| static IR drop | at most 2% per rail, 4 mW a macro | VDD 0.99%, VSS 1.36% | final sign-off |
 | slice placement | 95% of slice registers within 2 um after routing | 100% (1,876 of 1,876) | slice figure on the final layout |
 | scan | 12 chains balanced to within one flop | 1,182 or 1,183 flops a chain, shift simulation passes | CI on `5ef80c4` |
-| macro area | at least 14,000 um2 | 14,045 um2 | sign-off, first pass |
-| DRC | no class beyond a stock block's | 3 rules, at the SRAM pins and the grid's M6 vias | sign-off, first pass |
-| LVS, routing, grid, antenna | clean | pass (antenna: no rules in the kit) | sign-off, first pass |
-| equivalence | netlist equal to the RTL | equiv and rtl pass; CI's own proof of the placed netlist passes | sign-off, first pass; CI |
-| coverage | 90% of lines and branches | pass | CI on `5ef80c4` |
+| macro area | at least 14,000 um2 | 14,045 um2 | first pass sign-off |
+| DRC | no class beyond a stock block's | first pass: M4 markers at the SRAM pin edges only (M6 via markers removed since); final run: see `runs/05-final.rst` | first pass, final sign-off |
+| LVS, routing, grid, placement, macros | clean | pass (antenna: no rules in the kit) | final sign-off |
+| equivalence, crossings, structure | netlist equal to the RTL | equiv, crossings and structure pass; CI's own proof of the placed netlist passes | final sign-off, CI |
+| electrical, power | slew, capacitance, fanout, port buffers | electrical and power pass | final sign-off |
+| coverage | 90% of lines and branches | pass | final sign-off |
 | mutants | 85% of 30, 70% of 20 in control | 76.7% (23 of 30), 80% (16 of 20) | CI on `5ef80c4` |
 
 ## Status
@@ -50,7 +50,7 @@ The block is not signed off. The open items stand in `signoff/pending` with thei
   the choice of prefetched tiles or bits that no output uses (`runs/04-mutants.rst`).
 - DRC at the SRAM pin edges: the kit's abstract of the SRAM, which the GDS keeps for want of a
   drawn macro, has 24 nm signal pins next to its M4 supply bars.
-- The final layout's full sign-off run: see `runs/05-final.rst`.
+- The final layout's DRC, gate-level simulation and rtl checks: see `runs/05-final.rst`.
 
 The RTL is frozen at commit `0413b00`, with 9,925 um2 of synthesized cells, 14,045 um2 of SRAM
 and the outline above, which 52% starting utilization gives at 1.6:1 with the long side south.
