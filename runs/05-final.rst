@@ -34,8 +34,38 @@ clock tree               hold +4.8 ps after repair
 routing                  no router violation; setup +17.6 ps, hold +5.5 ps
 =======================  ==========================================
 
-A full sign-off of the rebuilt layout (``signoff run signoff/oleron.toml``) was started on
-it; its verdict is not part of this record yet. A partial run on the same scripts passed
-equiv, slack and electrical: setup +32.9 ps at SS and hold +5.9 ps at FF in func, and the
-shift-mode hold at ``scan_out[0]`` +60 ps at FF after the port buffers and the shift-mode hold
-repair.
+The full sign-off of the rebuilt layout (``signoff run signoff/oleron.toml -j 6``, 69 minutes)
+ended::
+
+  SIGNOFF FAIL oleron (not signed off): 26 passed; failed: record; open: mutants, drc
+
+======================  ===================================================================
+check                   result
+======================  ===================================================================
+slack                   36 of 36: core_clk setup +32.9 ps at SS, hold +5.9 ps at FF (func),
+                        +6.3 ps at FF (shift); reg_clk setup +1,766 ps
+power, ir               90.9 mW on the workload; static drop VDD 0.99%, VSS 1.36%
+gatesim, rtl, equiv     24 of 24 netlist runs, rtl 7 of 7, equiv 6 of 6
+drc                     open: 188 M4.S.2 and 74 M4.W.5 markers, all at SRAM pin edges
+mutants                 open: 23 of 30 over all modules, 16 of 20 in control logic
+record                  error: ``runs/signoff.csv`` had no row yet
+======================  ===================================================================
+
+Every other check passed: lock, design, bench, size, placement, structure, grid, coverage,
+macros, crossings, lvs, electrical, parasitics, corners, exceptions, clocks, sdc,
+constrained, routing and goals (2,948 samples per 1,000 cycles, 14,045 um2 of macros). The
+run also gave 13,016 um2 of placed cell area on a 46,129 um2 core and 644,470 um of signal
+wire.
+
+The DRC markers lie in the kit's abstract of the SRAM, which the GDS keeps for want of a
+drawn macro: each signal pin is a 24 nm square 24 nm from an M4 supply bar wherever a pin row
+meets a bar. The flow cannot change them, so both rules stand in ``signoff/pending``. The
+record row is there too, until a full run writes ``runs/signoff.csv`` with ``--record``. The
+M6 width markers of the first pass are gone.
+
+The clock tree starts at the west clock pin rather than at the core's centre, because a trunk
+from the centre gave 210 ps of skew on a trial; its skew is 35.9 ps with a mean insertion of
+292.6 ps at SS. The SRAM clock pins hang on the register tree but arrive 264 to 358 ps after
+the root against the registers' mean of 292 ps, not early: the tightest SRAM margin is setup
+into the SRAM inputs (+83 ps), which an early offset would spend, and hold into them passes at
+FF.

@@ -88,12 +88,12 @@ extracted layout. Area is the standard-cell area without the ten SRAMs (14,045 u
      - `03-tile-cache-closure.rst`_
    * - frozen RTL, final layout
      - ``0413b00``
-     - routing, sign-off running
-     - +17.6 (router)
+     - sign-off
+     - +32.9
      - 0
-     - +5.5 (router)
+     - +5.9
      - 0
-     - 0 (router)
+     - 262 markers, 2 rules (SRAM pins)
      - 
      - 87,417 placed
      - `05-final.rst`_

@@ -19,8 +19,7 @@ are drawn by `make picture` from the final layout.
 ## Targets and results
 
 RTL figures are from the frozen RTL, commit `0413b00`. Layout figures are from the final
-layout, built from commit `5ef80c4`'s scripts, and its full sign-off run (`runs/05-final.rst`);
-checks of that run that had not finished when this table was written say so.
+layout, built from commit `5ef80c4`'s scripts, and its full sign-off run (`runs/05-final.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -34,28 +33,34 @@ checks of that run that had not finished when this table was written say so.
 | static IR drop | at most 2% per rail, 4 mW a macro | VDD 0.99%, VSS 1.36% | final sign-off |
 | slice placement | 95% of slice registers within 2 um after routing | 100% (1,876 of 1,876) | slice figure on the final layout |
 | scan | 12 chains balanced to within one flop | 1,182 or 1,183 flops a chain, shift simulation passes | CI on `5ef80c4` |
-| macro area | at least 14,000 um2 | 14,045 um2 | first pass sign-off |
-| DRC | no class beyond a stock block's | first pass: M4 markers at the SRAM pin edges only (M6 via markers removed since); final run: see `runs/05-final.rst` | first pass, final sign-off |
+| macro area | at least 14,000 um2 | 14,045 um2 | final sign-off |
+| DRC | no class beyond a stock block's | 188 M4.S.2 and 74 M4.W.5 markers, all at the SRAM pin edges of the kit's abstract | final sign-off |
 | LVS, routing, grid, placement, macros | clean | pass (antenna: no rules in the kit) | final sign-off |
 | equivalence, crossings, structure | netlist equal to the RTL | equiv, crossings and structure pass; CI's own proof of the placed netlist passes | final sign-off, CI |
 | electrical, power | slew, capacitance, fanout, port buffers | electrical and power pass | final sign-off |
 | coverage | 90% of lines and branches | pass | final sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 76.7% (23 of 30), 80% (16 of 20) | CI on `5ef80c4` |
+| mutants | 85% of 30, 70% of 20 in control | 76.7% (23 of 30), 80% (16 of 20) | final sign-off |
+| gate-level simulation | every run on both netlists | 24 of 24 | final sign-off |
+| power | on the workload | 90.9 mW | final sign-off |
 
 ## Status
 
-The block is not signed off. The open items stand in `signoff/pending` with their figures:
+The block is not signed off. The final layout's sign-off run ended with 26 checks passed,
+mutants and DRC open and the record check in error; these stand in `signoff/pending` with
+their figures:
 
 - Mutants over all modules: 23 of 30 caught. The survivors change only the replacement order,
   the choice of prefetched tiles or bits that no output uses (`runs/04-mutants.rst`).
 - DRC at the SRAM pin edges: the kit's abstract of the SRAM, which the GDS keeps for want of a
-  drawn macro, has 24 nm signal pins next to its M4 supply bars.
-- The final layout's DRC, gate-level simulation and rtl checks: see `runs/05-final.rst`.
+  drawn macro, has 24 nm signal pins 24 nm from its M4 supply bars.
+- `runs/signoff.csv` is not written yet; the next full run writes it with `--record`.
 
 The RTL is frozen at commit `0413b00`, with 9,925 um2 of synthesized cells, 14,045 um2 of SRAM
 and the outline above, which 52% starting utilization gives at 1.6:1 with the long side south.
 The block is larger than the planned 50,000 placed cells: 68,019 cells synthesize and 87,417
-are placed with the clock trees, scan and repair. CI runs `make ci` in about 12 minutes.
+are placed with the clock trees, scan and repair. The clock tree starts at the west clock pin
+and the SRAM clocks arrive late rather than early, for the reasons in `runs/05-final.rst`.
+CI runs `make ci` in about 12 minutes.
 
 ## Building and testing
 
