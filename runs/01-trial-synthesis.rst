@@ -4,13 +4,13 @@ Trial synthesis and the lane count
 The whole block was synthesized at the SS corner with LVT and SLVT cells and the
 functional constraints, first at ``LANES`` = 8 (RTL of commit ``308f9e7``).
 
-============================================  ========  =========  ===========  ==========
-run                                           cells     registers  cell area    estimate
-============================================  ========  =========  ===========  ==========
-8 lanes, crossing bounds on every core D pin  81,783    13,635     11,139 um2   -77 ps
-8 lanes, crossing bounds on the register port 68,619    13,757     10,002 um2   met, 10 ps
-6 lanes, crossing bounds on the register port 62,520    13,104      9,220 um2   met, 10 ps
-============================================  ========  =========  ===========  ==========
+=================================================  ========  =========  ===========  ==========
+run                                                cells     registers  cell area    estimate
+=================================================  ========  =========  ===========  ==========
+8 lanes, crossing bounds on every core D pin       81,783    13,635     11,139 um2   -77 ps
+8 lanes, crossing bounds on the register port      68,619    13,757     10,002 um2   met, 10 ps
+6 lanes, crossing bounds on the register port      62,520    13,104      9,220 um2   met, 10 ps
+=================================================  ========  =========  ===========  ==========
 
 Cell area excludes the ten SRAMs (14,045 um2). The estimate column is synthesis's own
 estimate of the placed slack at 941 ps.

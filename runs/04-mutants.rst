@@ -5,14 +5,14 @@ The sign-off command's function group was run on the RTL with all twelve bench r
 
   signoff run signoff/oleron.toml --only lock,design,bench,coverage,mutants -j 6
 
-======================  =============  ==============  =====
-check                   first run      after new tests bar
-======================  =============  ==============  =====
+======================  =============  ===============  =====
+check                   first run      after new tests  bar
+======================  =============  ===============  =====
 bench                   16 of 16       16 of 16
-coverage                pass           pass            90%
-mutants, all            24 of 30       24 of 30        26
-mutants, control        16 of 20       18 of 20        14
-======================  =============  ==============  =====
+coverage                pass           pass             90%
+mutants, all            24 of 30       24 of 30         26
+mutants, control        16 of 20       18 of 20         14
+======================  =============  ===============  =====
 
 Two control survivors got tests. One inverted the fill unit's configuration latch, so that a
 configuration arriving with a command during a frame would redirect the frame's reads. The

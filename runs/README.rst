@@ -94,7 +94,7 @@ extracted layout. Area is the standard-cell area without the ten SRAMs (14,045 u
      - +5.9
      - 0
      - 262 markers, 2 rules (SRAM pins)
-     - 
+     - 13,016
      - 87,417 placed
      - `05-final.rst`_
 
