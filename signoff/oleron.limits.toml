@@ -85,3 +85,15 @@ min = 2500
 [[goal]]
 figure = "macro_area_um2"
 min = 14000
+
+# outline fixed at RTL freeze: 275.184 x 171.99 um, from 52% starting utilization at 1.6:1
+[[goal]]
+figure = "die_area_um2"
+min = 47320
+max = 47330
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.595
+max = 1.605
