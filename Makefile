@@ -21,7 +21,8 @@ SETUP = flow/setup.tcl constraints/func.sdc constraints/common.sdc
 STAMP = python3 scripts/stamp.py
 
 .PHONY: synth floorplan pdn place cts route finish gds views eco ci ci-flow function early equivalence signoff model-test picture \
-	check-place check-floorplan check-vt check-slices test-checks xcheck scan-sim vt-mix clock-report model clean FORCE
+	check-place check-floorplan check-vt check-slices check-views check-view-gds check-view-lef check-view-netlist \
+	pin-order test-checks xcheck scan-sim vt-mix clock-report model clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -132,6 +133,31 @@ test-checks:
 		> $(BUILD)/logs/test_slice_figure.log
 	! python3 scripts/checks/clock_summary.py tests/cases/flow_bad_latency.tsv --scenes ss,ff $(CLOCK_LIMITS) \
 		> $(BUILD)/logs/test_clock_summary.log
+	! python3 flow/checks/floorplan_rules.py --floorplan tests/cases/flow_bad_floorplan.def \
+		--placed tests/cases/flow_bad_floorplan.def --chains tests/cases/flow_bad_chains.tsv \
+		--config tests/cases/flow_bad_config.tcl --pin-order tests/cases/views_bad_pin_order.tsv > $(BUILD)/logs/test_pin_order.log
+	grep -q "FAIL  pins stand where the pin order file .* src_axi_araddr\[0\] is south M5 at 11.000" $(BUILD)/logs/test_pin_order.log
+	! python3 scripts/checks/view_gds.py tests/cases/views_bad_macro.gds > $(BUILD)/logs/test_view_gds.log
+	grep -q "FAIL  fakeram_256x128 is an empty cell" $(BUILD)/logs/test_view_gds.log
+	! python3 scripts/checks/view_lef.py tests/cases/views_bad_pin.lef --table doc/pin_order.tsv > $(BUILD)/logs/test_view_lef.log
+	grep -q "src_axi_rdata\[4\] is south M5 at" $(BUILD)/logs/test_view_lef.log
+	@mkdir -p $(VIEW_CHECKS)/test
+	python3 scripts/checks/view_wrapper.py tests/cases/views_bad_arc.lib --out $(VIEW_CHECKS)/test/wrapper.v
+	VIEW_CORNER=ss VIEW_SOURCE=model VIEW_PORTS="src_axi_rvalid src_axi_rready" VIEW_LIBERTY=tests/cases/views_bad_arc.lib \
+		VIEW_WRAPPER=$(VIEW_CHECKS)/test/wrapper.v VIEW_OUT=$(VIEW_CHECKS)/test/model.tsv python3 scripts/checks/run_check.py \
+		--name "view timing" --log $(VIEW_CHECKS)/test/model.log --pass-line "view timing: done" --timeout 120 \
+		-- sta -no_init -no_splash -exit scripts/checks/view_timing.tcl
+	! python3 scripts/checks/view_compare.py tests/cases/views_bad_block.tsv $(VIEW_CHECKS)/test/model.tsv \
+		--ports "src_axi_rvalid src_axi_rready" --tolerance $(VIEW_TOLERANCE) > $(BUILD)/logs/test_view_timing.log
+	grep -q "FAIL  src_axi_rready output_max differs" $(BUILD)/logs/test_view_timing.log
+	! python3 scripts/checks/view_netlist.py tests/cases/views_bad_netlist.v --config tests/cases/views_bad_signoff.toml \
+		--report tests/cases/views_bad_report.json > $(BUILD)/logs/test_view_netlist.log
+	grep -q "brr_data\[0\]\$$_DFFE_PP_/D on scan_in\[0\] in the netlist" $(BUILD)/logs/test_view_netlist.log
+	VIEW_NETLIST=tests/cases/views_bad_sdc.v VIEW_SDC=tests/cases/views_bad_func.sdc VIEW_ROOT=tests/cases \
+		python3 scripts/checks/run_check.py --name "view sdc" --log $(VIEW_CHECKS)/test/sdc.log \
+		--pass-line "view sdc: views_bad_func.sdc read" --timeout 120 -- sta -no_init -no_splash -exit scripts/checks/view_sdc.tcl
+	! $(VIEW_SDC_CLEAN) $(VIEW_CHECKS)/test/sdc.log > $(BUILD)/logs/test_view_sdc.log
+	grep -q "port 'src_axi_rdata\*' not found" $(BUILD)/logs/test_view_sdc.log
 
 # what CI runs on every landing: the function checks in the background beside the flow through placement,
 # and a failure of either fails the run
@@ -207,16 +233,69 @@ clock-report: $(BUILD)/$(CLOCK_STAGE).odb
 model:
 	MODEL_BUILD_DIR=$(BUILD)/model verif/murphi/run.sh
 
-# hand-off views
-$(BUILD)/$(TOP)_%.lib: $(BUILD)/7_final.odb flow/views.tcl
-	VIEW_CORNER=$* $(call layout,flow/views.tcl,$(BUILD)/logs/views_$*.log)
+# hand-off views, the timing model of one corner or the abstract a session
+$(BUILD)/$(TOP)_ss.lib $(BUILD)/$(TOP)_ff.lib: $(BUILD)/$(TOP)_%.lib: $(BUILD)/7_final.odb flow/views.tcl
+	VIEW=$* $(call layout,flow/views.tcl,$(BUILD)/logs/views_$*.log)
+
+$(BUILD)/$(TOP)_view.lef: $(BUILD)/7_final.odb flow/views.tcl
+	VIEW=lef $(call layout,flow/views.tcl,$(BUILD)/logs/views_lef.log)
 
 VIEWS = build/views
-views: $(BUILD)/7_final.odb $(BUILD)/$(TOP).gds $(BUILD)/$(TOP)_ss.lib $(BUILD)/$(TOP)_ff.lib
-	@mkdir -p $(VIEWS)
-	cp $(BUILD)/$(TOP).gds $(BUILD)/7_final.v $(BUILD)/$(TOP).lef $(VIEWS)/
-	cp $(BUILD)/$(TOP)_ss.lib $(BUILD)/$(TOP)_ff.lib $(BUILD)/7_final.spef $(VIEWS)/
-	cp constraints/func.sdc constraints/shift.sdc constraints/common.sdc $(VIEWS)/
+views: $(BUILD)/7_final.odb $(BUILD)/$(TOP).gds $(BUILD)/$(TOP)_ss.lib $(BUILD)/$(TOP)_ff.lib $(BUILD)/$(TOP)_view.lef
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/constraints
+	cp $(BUILD)/$(TOP).gds $(BUILD)/$(TOP)_ss.lib $(BUILD)/$(TOP)_ff.lib $(VIEWS)/
+	cp $(BUILD)/$(TOP)_view.lef $(VIEWS)/$(TOP).lef
+	cp $(BUILD)/7_final.v $(VIEWS)/$(TOP).v
+	cp $(BUILD)/7_final.spef $(VIEWS)/$(TOP).spef
+	cp constraints/func.sdc constraints/shift.sdc constraints/common.sdc $(VIEWS)/constraints/
+
+# the pin order file, from the final layout
+pin-order: $(BUILD)/7_final.odb
+	python3 scripts/checks/pin_order.py write $(BUILD)/7_final.def --out doc/pin_order.tsv
+
+# each view read back: the GDS and the abstract against the outline, the SRAM cells and the pin order, the models in a wrapper against the
+# block's own timing at their corner, the netlist against the layout that sign-off proved, and both modes' SDC
+VIEW_CHECKS = build/viewsC/checks
+VIEW_SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/$(TOP)/report.json
+VIEW_PORTS = src_axi_rdata[0] src_axi_rdata[127] src_axi_rvalid dst_axi_wready gyro_data[0] gyro_valid csr_wdata[0] \
+	csr_req src_axi_araddr[5] src_axi_rready dst_axi_wdata[127] dst_axi_awvalid gyro_ready csr_rdata[3] csr_ack irq
+VIEW_TOLERANCE = 5
+check-views: check-view-gds check-view-lef check-view-timing-ss check-view-timing-ff check-view-netlist check-view-sdc-func \
+	check-view-sdc-shift
+
+check-view-gds: views
+	python3 scripts/checks/view_gds.py $(VIEWS)/$(TOP).gds
+
+check-view-lef: views
+	python3 scripts/checks/pin_order.py check $(BUILD)/7_final.def --table doc/pin_order.tsv
+	python3 scripts/checks/view_lef.py $(VIEWS)/$(TOP).lef --table doc/pin_order.tsv
+
+check-view-timing-%: views
+	@mkdir -p $(VIEW_CHECKS)/$*
+	python3 scripts/checks/view_wrapper.py $(VIEWS)/$(TOP)_$*.lib --out $(VIEW_CHECKS)/$*/wrapper.v
+	VIEW_CORNER=$* VIEW_SOURCE=block VIEW_PORTS="$(VIEW_PORTS)" VIEW_DATABASE=$(BUILD)/7_final.odb \
+		VIEW_SPEF=$(VIEWS)/$(TOP).spef VIEW_OUT=$(VIEW_CHECKS)/$*/block.tsv python3 scripts/checks/run_check.py \
+		--name "view timing" --log $(VIEW_CHECKS)/$*/block.log --pass-line "view timing: done" --timeout 600 \
+		-- $(call timing_script,scripts/checks/view_timing.tcl)
+	VIEW_CORNER=$* VIEW_SOURCE=model VIEW_PORTS="$(VIEW_PORTS)" VIEW_LIBERTY=$(VIEWS)/$(TOP)_$*.lib \
+		VIEW_WRAPPER=$(VIEW_CHECKS)/$*/wrapper.v VIEW_OUT=$(VIEW_CHECKS)/$*/model.tsv python3 scripts/checks/run_check.py \
+		--name "view timing" --log $(VIEW_CHECKS)/$*/model.log --pass-line "view timing: done" --timeout 300 \
+		-- sta -no_init -no_splash -exit scripts/checks/view_timing.tcl
+	python3 scripts/checks/view_compare.py $(VIEW_CHECKS)/$*/block.tsv $(VIEW_CHECKS)/$*/model.tsv \
+		--ports "$(VIEW_PORTS)" --tolerance $(VIEW_TOLERANCE)
+
+check-view-netlist: views
+	python3 scripts/checks/view_netlist.py $(VIEWS)/$(TOP).v --config $(SIGNOFF_CONFIG) --report $(VIEW_SIGNOFF_REPORT)
+
+check-view-sdc-%: views
+	VIEW_NETLIST=$(VIEWS)/$(TOP).v VIEW_SPEF=$(VIEWS)/$(TOP).spef VIEW_SDC=$(VIEWS)/constraints/$*.sdc VIEW_ROOT=$(VIEWS) \
+		python3 scripts/checks/run_check.py --name "view sdc" --log $(VIEW_CHECKS)/sdc_$*.log \
+		--pass-line "view sdc: $*.sdc read" --timeout 300 -- sta -no_init -no_splash -exit scripts/checks/view_sdc.tcl
+	$(VIEW_SDC_CLEAN) $(VIEW_CHECKS)/sdc_$*.log
+
+# no warning or error may come between the two lines around read_sdc
+VIEW_SDC_CLEAN = awk '/view sdc: reading/ { on = 1; seen = 1 } on && /[Ww]arning|[Ee]rror/ { bad++; print } \
+	/view sdc: .* read$$/ { on = 0; done = 1 } END { exit !(seen && done && !bad) }'
 
 clean:
 	rm -rf $(BUILD)

@@ -2,10 +2,14 @@
 """Holds a placed design and the flow's settings to the floorplan and scan rules of the specification."""
 import argparse
 import csv
+import os
 import re
 import sys
 
 from layout import Design, cell_sizes, tcl_settings
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts", "checks"))
+from pin_order import ordered, read_def, read_table, table_problems  # noqa: E402
 
 SRAMS = ["u_rcache0", "u_rcache1"] + [f"u_bank{i}" for i in range(8)]
 SIGNAL_LAYERS = {f"M{i}" for i in range(1, 8)}
@@ -125,6 +129,13 @@ def pins(rules, design):
     rules.check(not others, f"no pin outside the planned groups ({', '.join(others[:3])})")
 
 
+def pin_order(rules, path, table):
+    die, pins = read_def(path)
+    problems = table_problems(read_table(table), ordered(die, pins))
+    rules.check(not problems, f"pins stand where the pin order file {table} puts them ({len(problems)} differ"
+                              f"{': ' + problems[0] if problems else ''})")
+
+
 def chains(rules, design, table, count):
     with open(table) as handle:
         rows = list(csv.DictReader(handle, delimiter="\t"))
@@ -152,6 +163,7 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF after placement and the scan stitch")
     parser.add_argument("--chains", required=True, help="the stitch's table of chains")
     parser.add_argument("--config", default="flow/config.tcl")
+    parser.add_argument("--pin-order", default="doc/pin_order.tsv", help="the pin order file of the hand-off")
     parser.add_argument("--chain-count", type=int, default=12)
     parser.add_argument("--halo", type=float, default=2.0)
     parser.add_argument("--utilization-tolerance", type=float, default=0.03)
@@ -166,6 +178,7 @@ def main():
     start_utilization(rules, start, sizes, args.utilization_tolerance)
     macros(rules, placed, sizes, args.halo)
     pins(rules, placed)
+    pin_order(rules, args.placed, args.pin_order)
     chains(rules, placed, args.chains, args.chain_count)
     settings_check(rules, "flow/place.tcl")
     if rules.failures:

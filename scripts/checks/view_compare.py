@@ -1,0 +1,56 @@
+#!/usr/bin/env python3
+"""Compares the port timing of a Liberty view in a wrapper with the block's own timing at the same corner."""
+import argparse
+import sys
+
+KINDS = ("setup_required", "hold_required", "output_max", "output_min")
+
+
+def read(path):
+    figures = {}
+    with open(path) as handle:
+        for line in handle:
+            port, kind, value = line.rstrip("\n").split("\t")
+            figures[(port, kind)] = float(value)
+    return figures
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("block", help="figures of the block from its layout and parasitics")
+    parser.add_argument("model", help="figures of the Liberty view in a wrapper")
+    parser.add_argument("--ports", required=True, help="the ports that both must give")
+    parser.add_argument("--tolerance", type=float, required=True, help="ps")
+    args = parser.parse_args()
+
+    block, model = read(args.block), read(args.model)
+    ports = args.ports.split()
+    failures = []
+    print(f"{'port':22} {'figure':16} {'block':>9} {'view':>9} {'diff':>7}")
+    for port in ports:
+        kinds = [kind for kind in KINDS if (port, kind) in block]
+        if len(kinds) != 2:
+            failures.append(f"{port}: the block gives {len(kinds)} figures, wanted 2")
+        for kind in kinds:
+            if (port, kind) not in model:
+                failures.append(f"{port}: the view gives no {kind}")
+                continue
+            difference = model[(port, kind)] - block[(port, kind)]
+            mark = "" if abs(difference) <= args.tolerance else "  FAIL"
+            print(f"{port:22} {kind:16} {block[(port, kind)]:9.2f} {model[(port, kind)]:9.2f} {difference:7.2f}{mark}")
+            if mark:
+                failures.append(f"{port} {kind} differs by {difference:.2f} ps")
+    worst = max((abs(model[key] - block[key]) for key in block if key in model), default=None)
+    if worst is None:
+        failures.append("no figure in common")
+    else:
+        print(f"FIGURE view_timing_worst_ps {worst:.2f}")
+    if failures:
+        for failure in failures[:10]:
+            print("FAIL  " + failure)
+        sys.exit(f"view timing: FAIL, {len(failures)} figures beyond {args.tolerance} ps or missing")
+    print(f"view timing: pass, {len(block)} figures within {args.tolerance} ps")
+
+
+if __name__ == "__main__":
+    main()
