@@ -49,10 +49,12 @@ core_clk   1.0625 GHz  AXI ports and gyro stream
 reg_clk    200 MHz     register port and interrupt, asynchronous to core_clk
 =========  ==========  =====================================================
 
-Each domain has its own active-low reset, ``core_rst_n`` and ``reg_rst_n``, which may
-be asserted asynchronously and must be released synchronously to its clock. The
-minimum pulse and the effect of each reset alone are given in *Oleron-EIS
-interface*, Resets. The two resets need no sequence between them.
+Each domain has its own active-low reset, ``core_rst_n`` and ``reg_rst_n``. Each pin
+reaches its domain only through a two-flop synchronizer (``oleron_sync``), so both its
+falling and its rising edge may come at any time, with no timing relation to any clock,
+provided that the domain's clock runs while the pin is low. The minimum pulse and the
+effect of each reset alone are given in *Oleron-EIS interface*, Resets. The two resets
+need no sequence between them.
 
 The block is timed with the following external delays, each used as input delay and
 as output delay. Every port is driven by a ``BUFx4`` cell and loaded with 2 fF in
@@ -74,26 +76,43 @@ Scan
 ----
 
 The block has full scan in 12 chains, balanced to within one flop, between
-``scan_in[11:0]`` and ``scan_out[11:0]``. The 14,042 flops of the present
-synthesis give chains of 1,170 or 1,171 flops, so one load takes 1,171 shift cycles
-(11.7 us at 100 MHz). In func mode ``scan_en`` must be held at 0,
-and ``scan_out`` is then 0. In shift mode ``scan_en`` is 1, and core_clk and reg_clk
-both run at 100 MHz from their own ports. The two clocks are timed as one synchronous
-pair in shift mode, so the chip must drive them from one test clock with balanced
-delay. The chains pass between the domains through lockup latches. The scan ports
-are timed with 4 ns of input and output delay in shift mode.
+``scan_in[11:0]`` and ``scan_out[11:0]``. The final layout has 14,186 scan flops. Chains 0
+and 1 hold 1,183 flops and the other ten 1,182, so one load takes 1,183 shift cycles
+(11.83 us at 100 MHz). In func mode ``scan_en`` must be held at 0, and ``scan_out`` is then
+0. In shift mode ``scan_en`` is 1, and core_clk and reg_clk both run at 100 MHz from their
+own ports. The two clocks are timed as one synchronous pair in shift mode, so the chip must
+drive them from one test clock with balanced delay. Chain 0 ends in the register port's
+reg_clk flops and passes into them through a lockup latch, the only one in the block. The
+scan ports are timed with 4 ns of input and output delay in shift mode.
 
 Pins and power
 --------------
 
 The outline is a rectangle of width to height 1.6:1 with the long side south,
-275.184 x 171.99 um, fixed at RTL freeze, and the LEF gives it exactly. Signals use M7 and below. Both AXI ports are on the south
-edge, in the adapter's order from west to east (AR, R, AW, W, B), with data bits
-ascending by byte lane, so the adapter can abut the block without crossing wires. The
-gyro stream, register port, interrupt, clocks, resets and scan are on the west edge,
-and the north and east edges have no signal pins. The order and layers are given in *Oleron-EIS specification*, Floorplan. The
-pin placement is written by ``flow/floorplan.tcl`` from that description, and the LEF
-carries the result.
+275.184 x 171.99 um, fixed at RTL freeze. Signals use M7 and below. Both AXI ports are
+on the south edge on M5, in the adapter's order from west to east (AR, R, AW, W, B), with
+data bits ascending by byte lane, so the adapter can abut the block without crossing
+wires. The west edge carries the scan ports, the gyro stream, the clocks and resets, and
+the register port with the interrupt on M4, from south to north, below the SRAM row. The
+north and east edges have no signal pins. Every pin stands on a routing track, so
+neighbouring south pins are 0.72 um apart (0.672 um where the track grid rounds) and west
+pins 0.384 or 0.432 um, with a gap of about five steps between groups.
+
+========  =====  =====  ================================================
+edge      layer  pins   groups in order
+========  =====  =====  ================================================
+south     M5     352    AR, R, AW, W, B (west to east)
+west      M4     175    scan, gyro stream, clocks and resets, register
+                        port and ``irq`` (south to north)
+========  =====  =====  ================================================
+
+The pin order file ``doc/pin_order.tsv`` gives every signal pin with its edge, layer and
+position, west to east on the south edge and then south to north on the west edge. The
+position is the centre of the pin's shape along its edge, in um from the die's south-west
+corner. ``scripts/checks/pin_order.py`` writes the file from the final layout
+(``make pin-order``), and its header line names the DEF that it was written from. The
+floorplan check of CI (``make check-floorplan``) fails when a placed pin differs from the
+file, and the LEF check fails when the abstract does.
 
 The supply pins are the M9 straps of the block's power mesh, ``VDD`` and ``VSS``, and
 M8 and M9 inside the block carry no signals.
@@ -104,25 +123,109 @@ workload activity. The drop of the chip's grid up to those pins adds to the bloc
 own, so the chip's IR budget must allot 2% of each rail to the block and hold the
 drop of its own grid to the block's pins within the remainder.
 
+SRAM macros in the GDS
+----------------------
+
+The kit supplies the ``fakeram_256x128`` macro as an abstract and a timing model only, so
+the hand-off GDS carries each of the ten macros as an empty cell named
+``fakeram_256x128``, placed and oriented as in the layout. Chip assembly must replace that
+cell by name with the macro's own GDS before DRC, LVS or tape-out.
+
 Hand-off views
 --------------
 
-``make views`` builds every view from the checkout and collects them in
-``build/views/``. No view has been built yet.
+``make views`` builds every view from the final layout and collects them in
+``build/views/``. The timing models are written one corner a session, from the routed
+database with its extracted parasitics and the func-mode constraints without a driving
+cell, since the model would otherwise count the driver into every arc. ``make
+check-views`` reads each view back. ``make test-checks`` shows every one of these checks
+failing on a bad input in ``tests/cases/`` (``views_bad_*``).
 
-====================  ===============================================================
-file                  content
-====================  ===============================================================
-``oleron.gds``        routed layout, with the SRAM macros merged
-``oleron.lef``        abstract with pins, obstructions and the M9 supply straps
-``oleron_ss.lib``     timing model at the SS corner (0.63 V, 100 C)
-``oleron_ff.lib``     timing model at the FF corner
-``7_final.v``         routed gate-level netlist, scan stitched
-``7_final.spef``      parasitics extracted from the routed layout
-``func.sdc``,         constraints for func mode and for shift mode, both of which read
-``shift.sdc``,        ``common.sdc``
-``common.sdc``
-====================  ===============================================================
+=========================  ================================  ===============================================
+file                       content                           checked against
+=========================  ================================  ===============================================
+``oleron.gds``             routed layout, SRAMs as empty     the frozen outline, one top cell, ten instances
+                           cells                             of an empty ``fakeram_256x128`` and no other
+                                                             empty cell (the sign-off command's DRC and LVS
+                                                             read the same file)
+``oleron.lef``             abstract with pins, M9 supply     the frozen outline, the specification's pin
+                           straps and obstructions           order and layers, the pin order file, 1.6 um
+                                                             straps at a 16.2 um pitch for each of VDD and
+                                                             VSS over the full core height, and an
+                                                             obstruction over the whole outline on each of
+                                                             M1 to M7
+``oleron_ss.lib``          timing model at SS (0.63 V,       the block's own timing at the same corner from
+                           100 C)                            the routed database and ``oleron.spef``, at
+                                                             16 ports
+``oleron_ff.lib``          timing model at FF                as ``oleron_ss.lib``, at FF
+``oleron.v``               routed netlist, scan stitched     the DEF that the sign-off configuration names
+                                                             as the layout: the same cells with the same
+                                                             masters, every cell pin on the same net
+``oleron.spef``            parasitics of the routed layout   used as the block's parasitics in the model
+                                                             check
+``constraints/func.sdc``,  constraints for func mode and     read by OpenSTA with ``oleron.v`` and
+``constraints/shift.sdc``  shift mode, both sourcing         ``oleron.spef``, with no warning or error in
+                           ``common.sdc``                    either mode
+=========================  ================================  ===============================================
 
-The pin order is part of the LEF, and the slice-placement script (``flow/slices.tcl``)
-is handed over with the views.
+The netlist is written from the same database as the DEF that the sign-off command reads,
+and it holds the same cells, fill and taps included, with the same connections. The
+sign-off command proves the netlist that it extracts from that DEF equal to the
+synthesized netlist, and the synthesized netlist equal to the RTL. The netlist check also
+fails unless the last sign-off report read the DEF as it stands (by its SHA-256) and its
+equivalence check passed. It reads ``build/signoff/oleron/report.json`` unless
+``VIEW_SIGNOFF_REPORT`` names another run.
+
+The model check instantiates the block once in a wrapper, reads the model in OpenSTA and
+compares, at each of 16 ports, the setup and hold required times of an input and the
+latest and earliest arrival at an output with the block's own timing at that corner.
+Both sides count from the clock edge at the block's clock pin, with the same clocks,
+uncertainties, 2 fF loads and ideal input slews. The tolerance is 5 ps. The worst
+difference on the final layout is 3.9 ps at SS and 2.1 ps at FF, at the setup of
+``src_axi_rvalid``, where the model is the more pessimistic, and 5 ps stays under the
+hold uncertainty of 8 ps.
+
+The models hold the block's 5% OCV in their setup and hold constraints, but their
+clock-to-output arcs are nominal. The chip's analysis must therefore apply its own 5%
+derate to cell delays, which reaches the models' arcs, and its own clock uncertainty,
+which the models leave out. The model check applies the same derate and uncertainties in
+the wrapper. The clock latency inside the block is part of the models' arcs, so the chip
+times the block's clock pin as a sink of its own tree. The models leave out the
+exceptions that the constraints give with -through or -to points. These bound the lockup
+latch and the clock-domain crossings, which run between registers inside the block, so
+no port arc depends on them.
+
+The SDC files must be read from ``build/views`` (or a copy with the same layout), since
+the mode files source ``constraints/common.sdc`` by a relative path. They also source the
+sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``), which set each port budget
+against the mean clock arrival of the block's registers.
+
+Slice placement
+---------------
+
+The slice-placement script, ``flow/slices.tcl``, is handed over with the views. It places
+the 1,876 registers of the bank read register (640), the column gathers (480), the row
+gathers (240), the horizontal (192) and vertical (264) interpolation and the output
+registers (60) of the six lanes in bit-ordered slices under the bank row, centred on the
+core. Each group of registers forms one block of slices. A word's bits stand in one column,
+bit j in band j (two rows a band), and the words of a block stand side by side at a pitch
+of at most 1.62 um, so that a block is at most 104 um wide. The blocks stack southwards
+from 3 um below the SRAMs, 1.08 um apart. A register that would overlap a cell already
+placed in its row moves east to the next free site. Every slice register is then fixed
+(FIRM), so global and detailed placement leave it where it is.
+
+The script finds the registers by query. It matches the instance names of the netlist
+against one pattern a block (for example ``brr_data[N]`` for the bank read register and
+``lane N ... c8_colK[N]`` for a column gather), and takes the lane, the word and the bit
+from the match. A block whose pattern matches no register stops the placement with an
+error. On a changed netlist the script needs no edit as long as synthesis keeps these
+register names and widths. A word of another width needs its width in the script's table
+of blocks (``slice_blocks``) to follow, since the bit index is taken modulo that width. It runs inside the placement step (``make place``), which reruns when the
+script or the netlist changes. It writes each register's site to ``slices.tsv`` beside the
+database.
+
+After routing, ``flow/checks/slice_figure.py`` reads the routed DEF and the table of
+sites, and counts the registers whose origin lies within 2 um of its site. It fails below
+95% or on an empty table. On the final layout (``make check-slices
+SLICE_DESIGN=build/oleron/7_final.def``) all 1,876 registers lie within 2 um, and the
+farthest is 0.00 um from its site.
