@@ -128,6 +128,7 @@ module oleron_tb;
   int           ar_gap_pct = 0;
   int           r_gap_pct = 0;
   int           read_error_burst = -1;
+  logic         read_error_window = 1'b0;
   logic [31:0]  random_seed = 1;
   int           reads_outstanding;
   int           peak_reads;
@@ -157,6 +158,7 @@ module oleron_tb;
     .ar_gap_pct       (ar_gap_pct),
     .r_gap_pct        (r_gap_pct),
     .error_burst      (read_error_burst),
+    .error_window     (read_error_window),
     .random_seed      (random_seed),
     .outstanding      (reads_outstanding),
     .peak_outstanding (peak_reads),
@@ -171,6 +173,7 @@ module oleron_tb;
   int           stall_after_beats = 0;
   int           stall_cycles = 0;
   int           write_error_burst = -1;
+  logic         write_error_window = 1'b0;
   logic         store_valid;
   logic         store_plane;
   int           store_row;
@@ -206,6 +209,7 @@ module oleron_tb;
     .stall_after_beats (stall_after_beats),
     .stall_cycles      (stall_cycles),
     .error_burst       (write_error_burst),
+    .error_window      (write_error_window),
     .random_seed       (random_seed ^ 32'h5a5a_0001),
     .store_valid       (store_valid),
     .store_plane       (store_plane),
@@ -226,6 +230,7 @@ module oleron_tb;
   int           done_count;
   logic [31:0]  done_rdata;
   logic         csr_lock = 1'b0;
+  logic         csr_launch_early = 1'b0;
 
   tb_csr_master u_csr (
     .clk           (reg_clk),
@@ -240,6 +245,7 @@ module oleron_tb;
     .command_we    (command_we),
     .command_addr  (command_addr),
     .command_wdata (command_wdata),
+    .launch_early  (csr_launch_early),
     .done_count    (done_count),
     .done_rdata    (done_rdata)
   );
@@ -273,6 +279,8 @@ module oleron_tb;
   int           core_rise_edges = 0;
   int           reg_fall_edges = 0;
   int           reg_rise_edges = 0;
+  int           gyro_transfer_edge = 0;
+  int           csr_ack_edge = 0;
 
   always @(posedge core_clk) begin
     logic window;
@@ -295,6 +303,7 @@ module oleron_tb;
       if (dst_axi_bready !== 1'b0) fail("dst_axi_bready is not low while the core is in reset");
     end
     if (core_rst_n && core_rise_edges >= 4 && !dst_axi_bready) fail("dst_axi_bready is low while the core is out of reset");
+    if (gyro_valid && gyro_ready) gyro_transfer_edge = core_rise_edges;
     if (scan_out !== 12'd0) fail($sformatf("scan_out is 0x%03h in func mode", scan_out));
   end
 
@@ -311,6 +320,29 @@ module oleron_tb;
     end
     if (window && csr_ack !== 1'b0) fail("csr_ack is not low while the register port is in reset");
     if (window && reg_fall_edges >= 4 && irq !== 1'b0) fail("irq is not low while the register port is in reset");
+  end
+
+  // edges from the pin's rise to the edge that raises csr_ack
+  int           csr_ack_core_edge = 0;
+
+  always @(posedge csr_ack) begin
+    csr_ack_edge = reg_rise_edges;
+    csr_ack_core_edge = core_rise_edges;
+  end
+
+  // error responses at the ports, and cycles in which both ports return one
+  int           read_error_beats = 0;
+  int           write_error_responses = 0;
+  int           both_error_cycles = 0;
+
+  always @(posedge core_clk) begin
+    logic read_error;
+    logic write_error;
+    read_error = src_axi_rvalid && src_axi_rready && src_axi_rresp != 2'd0;
+    write_error = dst_axi_bvalid && dst_axi_bready && dst_axi_bresp != 2'd0;
+    if (read_error) read_error_beats++;
+    if (write_error) write_error_responses++;
+    if (read_error && write_error) both_error_cycles++;
   end
 
   // case files
@@ -914,6 +946,16 @@ module oleron_tb;
       fail($sformatf("frame with error responses: %0d of %0d samples written before the orientation reset",
                      written, expected_samples));
     csr_expect(REG_STATUS, 32'h1, 32'h1, "BUSY after the orientation reset during the frame");
+
+    // error responses on both ports at once, so that the two events are raised in one cycle
+    read_error_window = 1'b1;
+    write_error_window = 1'b1;
+    for (int i = 0; i < 3000 && both_error_cycles == 0; i++) @(posedge core_clk);
+    read_error_window = 1'b0;
+    write_error_window = 1'b0;
+    if (both_error_cycles == 0) fail("frame with error responses: no cycle with a read and a write error response");
+    note($sformatf("%0d read and %0d write error responses, %0d cycles with both", read_error_beats,
+                   write_error_responses, both_error_cycles));
     wait_irq("frame with error responses", frame_timeout());
     wait_done_bit("frame with error responses", frame_timeout());
     check_status(32'h2 | (32'h1 << ST_RD_ERR) | (32'h1 << ST_WR_ERR) | (32'h1 << ST_OVERRUN),
@@ -946,6 +988,9 @@ module oleron_tb;
   task automatic test_reset_core();
     logic [31:0] status;
     int taken;
+    int attempts;
+    realtime rise_time;
+    realtime hold_end;
     load_case("pole128");
     set_layout(0);
     program_registers(0, ST_EVENTS);
@@ -963,7 +1008,13 @@ module oleron_tb;
     w_gap_pct = 100;
     for (int i = 0; i < 4000 && !(src_axi_arvalid && dst_axi_wvalid); i++) @(posedge core_clk);
     if (!gyro_valid) fail("reset_core: no gyro sample is waiting at the reset");
-    @(posedge core_clk);
+
+    // a read error just before the pin falls, so that its event is crossing at the reset
+    taken = read_error_beats;
+    read_error_window = 1'b1;
+    for (int i = 0; i < 400 && read_error_beats == taken; i++) @(posedge core_clk);
+    read_error_window = 1'b0;
+    if (read_error_beats == taken) fail("reset_core: no read error response before the reset");
     #(0.3 * core_period) core_rst_n = 1'b0;
     note($sformatf("core reset with %0d reads outstanding, read request %0d, write data %0d, %0d of %0d samples written",
                    reads_outstanding, src_axi_arvalid, dst_axi_wvalid, written, expected_samples));
@@ -974,12 +1025,19 @@ module oleron_tb;
     taken = gyro_accepted;
     #(0.3 * core_period) core_rst_n = 1'b1;
 
-    // the sample held through the reset is taken once gyro_ready rises
+    // the sample held through the reset is taken once, at the first edge with gyro_ready high
     for (int i = 0; i < 200 && gyro_accepted == taken; i++) @(posedge core_clk);
     if (gyro_accepted != taken + 1) fail("reset_core: the gyro sample held through the reset was not taken");
-    note($sformatf("held gyro sample taken %0d core edges after the pin rose", core_rise_edges));
+    if (gyro_transfer_edge != 3)
+      fail($sformatf("reset_core: held gyro sample taken at edge %0d after the pin rose, expected 3", gyro_transfer_edge));
+
+    // ABORTED, and the read error's event either set or dropped
     wait_irq("core reset during a frame", 2000);
-    check_status(32'h1 << ST_ABORTED, "core reset during a frame");
+    csr_read(REG_STATUS, status);
+    if ((status & ~(32'h1 << ST_RD_ERR)) != (32'h1 << ST_ABORTED))
+      fail($sformatf("reset_core: STATUS 0x%08h after the reset, expected ABORTED and perhaps RD_ERR", status));
+    note($sformatf("read error crossing at the core reset: RD_ERR %0d", status[ST_RD_ERR]));
+    csr_write(REG_STATUS, ST_EVENTS);
     reads_enabled = 1'b0;
     writes_enabled = 1'b0;
 
@@ -990,22 +1048,58 @@ module oleron_tb;
     feed_gyro();
     run_frame(0, "pole128 after a core reset", frame_timeout(), 32'h0);
 
-    // a START as soon as the core leaves an idle reset is refused, one after the hold is taken
+    // a core reset while a START crosses to the core cancels it, whether or not the core took it
     load_case("identity128");
     set_layout(0);
+    fork
+      csr_write(REG_CTRL, 32'h1);
+      begin
+        wait (csr_req && csr_we && csr_addr == REG_CTRL);
+        @(posedge reg_clk);
+        #(core_period) core_rst_n = 1'b0;
+      end
+    join
+    core_cycles(40);
+    #(0.3 * core_period) core_rst_n = 1'b1;
+    csr_read(REG_STATUS, status);
+    if (status != (32'h1 << ST_ABORTED))
+      fail($sformatf("reset_core: START cut by a core reset gives STATUS 0x%08h, expected ABORTED alone", status));
+    csr_write(REG_STATUS, ST_EVENTS);
+
+    // a START sampled at the first reg_clk edge after the pin rises is refused, and so is every
+    // START until the register side sees the core out of reset; the first after that runs
     @(posedge core_clk);
     #(0.3 * core_period) core_rst_n = 1'b0;
     core_cycles(40);
-    #(0.3 * core_period) core_rst_n = 1'b1;
-    wait (core_rise_edges >= 2);
-    csr_write(REG_CTRL, 32'h1);
+    prepare_output(0, height, height / 2);
+    fork
+      csr_write(REG_CTRL, 32'h1);
+      begin
+        @(posedge reg_clk);
+        #0.5 core_rst_n = 1'b1;
+        rise_time = $realtime;
+      end
+    join
+    hold_end = rise_time + (2 + 64) * core_period + 4 * 5.0;
+    attempts = 1;
     csr_read(REG_STATUS, status);
-    if (status != (32'h1 << ST_ABORTED))
-      fail($sformatf("reset_core: START right after the reset gives STATUS 0x%08h, expected ABORTED alone", status));
-    csr_write(REG_STATUS, ST_EVENTS);
-    wait (core_rise_edges >= 2 + 64);
-    reg_cycles(4);
-    run_frame(0, "identity128 after an idle core reset", frame_timeout(), 32'h0);
+    while (status != 32'h1) begin
+      if (status != (32'h1 << ST_ABORTED))
+        fail($sformatf("reset_core: START %0d after the reset gives STATUS 0x%08h, expected ABORTED alone", attempts,
+                       status));
+      if ($realtime > hold_end + 30.0)
+        fail($sformatf("reset_core: START still refused %0.1f ns after the pin rose", $realtime - rise_time));
+      csr_write(REG_STATUS, ST_EVENTS);
+      csr_write(REG_CTRL, 32'h1);
+      attempts++;
+      csr_read(REG_STATUS, status);
+    end
+    if (attempts < 2) fail("reset_core: the START at the first edge after the reset was accepted");
+    note($sformatf("first START accepted at attempt %0d, %0.1f ns after the pin rose", attempts, $realtime - rise_time));
+    wait_irq("identity128 after an idle core reset", frame_timeout());
+    check_status(32'h2, "identity128 after an idle core reset");
+    check_idle_ports("identity128 after an idle core reset");
+    check_output("identity128 after an idle core reset");
   endtask
 
   // register traffic that runs through a register reset
@@ -1040,28 +1134,59 @@ module oleron_tb;
   task automatic test_reset_reg();
     logic [31:0] status;
     longint limit;
+    int errors_before;
+    int errors_dropped;
     load_case("seam256");
     set_layout(0);
     program_registers(0, ST_EVENTS);
     feed_gyro();
     prepare_output(0, height, height / 2);
-    start_frame();
+
+    // the pin falls just after the START write is performed: the core still takes the command,
+    // and the write, held through the reset, is performed again and refused while the frame runs
+    fork
+      csr_write(REG_CTRL, 32'h1);
+      begin
+        wait (csr_req && csr_we && csr_addr == REG_CTRL);
+        @(posedge reg_clk);
+        #1.1 reg_rst_n = 1'b0;
+        reg_cycles(5);
+        #1.1 reg_rst_n = 1'b1;
+      end
+    join
+    if (csr_ack_edge != 3)
+      fail($sformatf("reset_reg: START held through the reset acknowledged at edge %0d after the pin rose, expected 3",
+                     csr_ack_edge));
+    csr_read(REG_STATUS, status);
+    if (status != (32'h1 | (32'h1 << ST_OVERRUN)))
+      fail($sformatf("reset_reg: STATUS 0x%08h after a START cut by the reset, expected BUSY and OVERRUN", status));
+    csr_write(REG_STATUS, ST_EVENTS);
     wait (written >= expected_samples / 4);
 
     traffic_run = 1'b1;
     fork
       register_traffic();
     join_none
-    // the pin falls in the cycle in which a request rises
+    // the pin falls in the cycle in which a request rises; read errors raised while the core
+    // sees the register side in reset are dropped
     reg_cycles(7);
     @(posedge csr_req);
     #1.1 reg_rst_n = 1'b0;
     reg_reset_seen = 1'b1;
-    reg_cycles(8);
+    errors_before = read_error_beats;
+    #15.0 read_error_window = 1'b1;
+    reg_cycles(3);
+    read_error_window = 1'b0;
+    reg_cycles(5);
+    errors_dropped = read_error_beats - errors_before;
     #1.1 reg_rst_n = 1'b1;
+    if (errors_dropped == 0) fail("reset_reg: no read error response while the register port was in reset");
+    note($sformatf("%0d read error responses while the register port was in reset", errors_dropped));
     wait (traffic_after == 2);
     traffic_run = 1'b0;
     wait (traffic_stopped);
+    if (read_error_beats != errors_before + errors_dropped)
+      fail("reset_reg: a read error response came after the register reset ended");
 
     // the first accesses after the reset
     for (int i = 0; i < 2; i++) begin
@@ -1098,10 +1223,69 @@ module oleron_tb;
     check_idle_ports("seam256 across a register reset");
     check_output("seam256 across a register reset");
 
-    // the block works normally afterwards
+    // a read sampled at the first reg_clk edge after the pin rises is performed two edges
+    // later and sees the reset value
+    csr_write(REG_WIDTH, 32'(width));
+    @(posedge reg_clk);
+    #1.1 reg_rst_n = 1'b0;
+    reg_cycles(5);
+    #0.1 csr_launch_early = 1'b1;
+    fork
+      csr_read(REG_WIDTH, status);
+      begin
+        @(posedge reg_clk);
+        #1.1 reg_rst_n = 1'b1;
+      end
+    join
+    csr_launch_early = 1'b0;
+    if (csr_ack_edge != 3)
+      fail($sformatf("reset_reg: first read acknowledged at edge %0d after the pin rose, expected 3", csr_ack_edge));
+    if (status != 32'h0) fail($sformatf("reset_reg: WIDTH reads 0x%08h right after the reset, expected 0", status));
+
+    // both resets, the core's released first: the register side leaves its reset while the
+    // core's reset state is still crossing, so STATUS is 0 and a START is refused
+    csr_write(REG_WIDTH, 32'(width));
+    @(posedge core_clk);
+    #(0.3 * core_period) core_rst_n = 1'b0;
+    reg_cycles(2);
+    #1.1 reg_rst_n = 1'b0;
+    reg_cycles(5);
+    @(posedge core_clk);
+    #(0.3 * core_period) core_rst_n = 1'b1;
+    @(posedge reg_clk);
+    #0.1 csr_launch_early = 1'b1;
+    fork
+      csr_read(REG_STATUS, status);
+      begin
+        @(posedge reg_clk);
+        #1.1 reg_rst_n = 1'b1;
+      end
+    join
+    csr_launch_early = 1'b0;
+    if (status != 32'h0) fail($sformatf("reset_reg: STATUS 0x%08h after both resets, expected 0", status));
+    csr_write(REG_CTRL, 32'h1);
+    note($sformatf("START performed %0d core edges after the core pin rose", csr_ack_core_edge));
+    if (csr_ack_core_edge >= 2 + 64) fail("reset_reg: the START came after the core's reset state had crossed");
+    csr_read(REG_STATUS, status);
+    if (status != (32'h1 << ST_ABORTED))
+      fail($sformatf("reset_reg: START while the core's reset state crosses gives STATUS 0x%08h, expected ABORTED",
+                     status));
+    csr_write(REG_STATUS, ST_EVENTS);
+
+    // the block works normally afterwards, from the identity orientation
+    wait (core_rise_edges >= 2 + 64);
+    reg_cycles(4);
     program_registers(0, ST_EVENTS);
-    run_frame(0, "seam256 after a register reset", frame_timeout(), 32'h0);
+    feed_gyro();
+    run_frame(0, "seam256 after both resets", frame_timeout(), 32'h0);
   endtask
+
+  logic         watch_ready = 1'b0;
+  logic         ready_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (watch_ready && gyro_ready) ready_seen = 1'b1;
+  end
 
   // order tested: every sample of the case is taken and its update has ended before the START
   // write; further samples are offered from two reg_clk cycles after that write's acknowledge,
@@ -1110,7 +1294,19 @@ module oleron_tb;
     load_case("filter128");
     set_layout(0);
     program_registers(0, ST_EVENTS);
-    feed_gyro();
+
+    // an orientation reset written while a gyro update runs takes effect when the update ends,
+    // so that sample is undone and the case's samples start from the identity
+    push_gyro(junk_sample(7));
+    wait (gyro_accepted == push_count);
+    ready_seen = 1'b0;
+    watch_ready = 1'b1;
+    csr_write(REG_CTRL, 32'h2);
+    watch_ready = 1'b0;
+    if (ready_seen || gyro_ready) fail("gyro_start: the gyro update ended before the orientation reset reached the core");
+    wait_gyro_idle();
+    for (int i = 0; i < gyro_count; i++) push_gyro(gyro_samples[i]);
+    wait_gyro_idle();
     prepare_output(0, height, height / 2);
     start_frame();
     reg_cycles(2);

@@ -28,6 +28,7 @@ module tb_axi_sink
   input  int                  stall_after_beats,
   input  int                  stall_cycles,
   input  int                  error_burst,
+  input  logic                error_window,
   input  logic [31:0]         random_seed,
 
   output logic                store_valid,
@@ -242,7 +243,7 @@ module tb_axi_sink
       if (!bvalid || bready) begin
         if (b_count > 0 && b_due[b_head] <= cycle + 1) begin
           bvalid <= 1'b1;
-          bresp <= b_error[b_head] ? 2'd2 : 2'd0;
+          bresp <= (b_error[b_head] || error_window) ? 2'd2 : 2'd0;
         end else begin
           bvalid <= 1'b0;
           bresp <= 2'd0;

@@ -26,6 +26,7 @@ module tb_axi_source
   input  int                  ar_gap_pct,
   input  int                  r_gap_pct,
   input  int                  error_burst,
+  input  logic                error_window,
   input  logic [31:0]         random_seed,
 
   output int                  outstanding,
@@ -201,7 +202,7 @@ module tb_axi_source
           rvalid <= 1'b1;
           rdata <= beat_data(head, beat);
           rlast <= (beat == 1);
-          rresp <= queue_error[head] ? 2'd2 : 2'd0;
+          rresp <= (queue_error[head] || error_window) ? 2'd2 : 2'd0;
         end else begin
           rvalid <= 1'b0;
           rlast <= 1'b0;

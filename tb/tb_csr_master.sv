@@ -15,6 +15,7 @@ module tb_csr_master
   input  logic         command_we,
   input  logic [11:0]  command_addr,
   input  logic [31:0]  command_wdata,
+  input  logic         launch_early,
   output int           done_count,
   output logic [31:0]  done_rdata
 );
@@ -58,10 +59,11 @@ module tb_csr_master
     end
 
     // an access that is in flight when the reset falls goes on; a new one waits for the
-    // second edge after the pin rises, so its request is seen in the first cycle out of reset
+    // second edge after the pin rises, so its request is seen in the first cycle out of reset,
+    // or with launch_early starts in the reset, so that the first edge after the pin rises samples it
     case (state)
       IDLE: begin
-        if (command_count != done_count && rise_edges >= 2) begin
+        if (command_count != done_count && (rise_edges >= 2 || launch_early)) begin
           req <= 1'b1;
           we <= command_we;
           addr <= command_addr;
