@@ -133,8 +133,10 @@ Bits 1 to 6 stay set until software writes 1 to them. ``irq`` is the OR over bit
 to 6 of STATUS masked by IRQ_EN, registered, so it follows a change of either one
 reg_clk cycle later. The core's events (DONE, RD_ERR, WR_ERR) cross to STATUS through
 a four-phase handshake and are set 2 reg_clk edges after the register side sees its
-request. Events of one kind that the core raises while an earlier one is being sent
-are merged into one.
+request. Events that the core raises in one cycle, or while an earlier handshake is in
+progress, are sent together in the next handshake and all set, and events of one kind
+among them are merged into one. An event from the core and a refused command in the
+same reg_clk cycle set both bits.
 
 Commands
 ~~~~~~~~
@@ -244,6 +246,39 @@ The first access after each reset is served as follows.
   ``csr_ack`` rises at the third edge after the pin rises. It sees the reset values.
 - No AXI transfer occurs after a core reset until a START is accepted.
 
+Resets during a crossing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset of one domain can meet each of the four crossings between the domains. The
+table gives the outcome of each case.
+
+=============================================  ======================================================
+case                                           outcome
+=============================================  ======================================================
+core reset during a command handshake          The register side ends the handshake when it sees the
+                                               core in reset. ``csr_ack`` of the CTRL write rises
+                                               then, ABORTED is set whether or not the core had taken
+                                               the command, and no frame runs.
+register reset during a command handshake      A performed CTRL write holds its request for at least
+                                               2 reg_clk cycles, so the core always takes the
+                                               command, and the frame runs with its captured
+                                               configuration. If the reset takes effect before the
+                                               handshake ends, ``csr_ack`` of the write does not
+                                               rise. A master that holds the request through the
+                                               reset has the write performed again, and a START is
+                                               then refused with OVERRUN while the frame runs.
+core reset while an event crosses              The event is set or dropped, and the order is free.
+                                               ABORTED is set if BUSY was set.
+register reset while an event crosses          The event is dropped, like every event that the core
+                                               raises while it sees the register side in reset.
+core reset while BUSY crosses                  ABORTED is set and BUSY falls, as under core alone.
+register reset while BUSY crosses              From the first access after the reset, STATUS shows
+                                               BUSY as the core's level and its event bits are 0.
+register reset while the core's reset crosses  The register side leaves its reset with STATUS 0 and
+                                               refuses a START with ABORTED until it sees the core
+                                               out of reset.
+=============================================  ======================================================
+
 Requests that meet
 ------------------
 
@@ -258,7 +293,12 @@ configuration write while a frame runs              lands at once and is used fr
 configuration write during a command handshake      ``csr_ack`` is held until the handshake ends,
                                                     then the write lands, outside that command's
                                                     copy
+START while BUSY is set                             refused with OVERRUN, and the running
+                                                    frame, its configuration and its matrix
+                                                    are unchanged
 STATUS clearing write and a new event in one cycle  the bit stays set
+two events from the core in one cycle               both bits are set
+event and refused command in one reg_clk cycle      both bits are set
 STATUS read while an event arrives                  the order is free
 ORIENT_RESET during a gyro update                   applied when the update ends, ``gyro_ready``
                                                     low until then
@@ -276,7 +316,64 @@ gyro update ending near a START                     the frame takes the matrix r
                                                     write is performed is included, one whose
                                                     matrix changes after ``csr_ack`` rises is not,
                                                     and the order is free in between
-AXI error response during a frame                   the frame completes and sets DONE
+AXI error response during a frame                   RD_ERR or WR_ERR is set when the event
+                                                    crosses, the data of a read beat is used
+                                                    as returned, and the frame completes and
+                                                    sets DONE
 backpressure on the write port                      the lanes stall, and nothing is lost or
                                                     reordered
 ==================================================  =================================================
+
+Verification
+------------
+
+The top-level testbench checks the outcomes above in the following runs, which are
+listed in *Oleron-EIS specification*, Verification. Every access after a reset is
+presented so that it is sampled on the first edge of its clock after the pin rises.
+
+==================================================  ==============  ===================================
+case                                                run             how
+==================================================  ==============  ===================================
+core reset alone, in mid-frame                      reset_core      requests wait on both AXI ports and
+                                                                    the gyro stream at the reset
+gyro sample held through a core reset               reset_core      taken at the third edge after the
+                                                                    pin rises, exactly once
+START on the first edges after a core reset         reset_core      refused with ABORTED until the
+                                                                    register side sees the core, then
+                                                                    accepted and the frame runs
+register reset alone, in mid-frame                  reset_reg       register traffic through the reset
+first register access after a register reset        reset_reg       ``csr_ack`` at the third edge after
+                                                                    the pin rises, reset value read
+core reset during a command handshake               reset_core      pin falls one core cycle after the
+                                                                    CTRL write is performed
+register reset during a command handshake           reset_reg       pin falls just after the START is
+                                                                    performed
+core reset while an event crosses                   reset_core      read error one cycle before the pin
+                                                                    falls
+register reset while an event crosses               reset_reg       read errors while the pin is low
+busy level across either reset                      reset_core,
+                                                    reset_reg
+register reset while the core's reset crosses       reset_reg       both resets, the core's released
+                                                                    first
+configuration write while a frame runs              errors          next frame uses the new layout
+START while BUSY is set                             errors
+two events from the core in one cycle               errors          read and write error responses
+                                                                    accepted in one cycle
+ORIENT_RESET during a frame                         errors
+ORIENT_RESET during a gyro update                   gyro_start      the sample taken before the CTRL
+                                                                    write is undone
+gyro update ending near a START                     gyro_start      the ordered cases only
+AXI error response during a frame                   errors
+backpressure on the write port                      backpressure
+==================================================  ==============  ===================================
+
+The following cases are not checked by any run:
+
+- a configuration write during a command handshake, which the bench's register
+  master never issues because it starts an access only after the previous one ends,
+- a STATUS clearing write and a new event in one cycle, and an event and a refused
+  command in one reg_clk cycle, because the bench cannot place the event's arrival on
+  a given reg_clk edge,
+- the cases whose order is free, in the window where either outcome is correct,
+- a core reset while the register side's reset state crosses to the core, and both
+  resets in any order but the one listed.
