@@ -24,19 +24,30 @@ cells = pya.Layout()
 for name in ("asap7sc7p5t_28_L_220121a.gds", "asap7sc7p5t_28_SL_220121a.gds"):
     cells.read(os.path.join(platform, "gds", name))
 
-# cell views from the DEF are replaced by the drawn cells of the same name; the SRAMs keep their abstract
+# cell views from the DEF are replaced by the drawn cells of the same name
+macros = {"fakeram_256x128"}
 missing = []
+emptied = 0
 for index in list(top.each_child_cell()):
     cell = layout.cell(index)
     drawn = cells.cell(cell.name)
+    if cell.name in macros:
+        # the kit has no layout for its SRAM, so the macro goes out as an empty cell of its own name, which chip
+        # assembly replaces with the macro's GDS; streaming the LEF abstract instead would put its pin stubs on M4
+        cell.clear()
+        emptied += 1
+        continue
     if drawn is None:
-        missing.append(cell.name)
+        if not cell.name.upper().startswith("VIA"):
+            missing.append(cell.name)
         continue
     cell.clear()
     cell.copy_tree(drawn)
-unexpected = sorted({name for name in missing if "_ASAP7_75t_" in name})
-if unexpected:
-    print(f"merge_gds: no drawn cell for {', '.join(unexpected[:5])}", file=sys.stderr)
+if missing:
+    print(f"merge_gds: no drawn cell for {', '.join(sorted(set(missing))[:5])}", file=sys.stderr)
+    raise SystemExit(1)
+if emptied != len(macros):
+    print(f"merge_gds: {emptied} of {len(macros)} macro cells found in the DEF", file=sys.stderr)
     raise SystemExit(1)
 layout.write(out)
 print(f"merge_gds: wrote {out} from {def_path}")
