@@ -53,7 +53,8 @@
       "tb/tb_axi_sink.sv",
       "tb/tb_csr_master.sv",
       "tb/tb_gyro_source.sv",
-      "tb/oleron_tb.sv"
+      "tb/oleron_tb.sv",
+      "tb/tb_prefetch_monitor.sv"
     ],
     "inc": [],
     "data": [

@@ -6,6 +6,9 @@ package tb_pkg;
   string run_name = "";
   int unsigned failures = 0;
 
+  // correction matrix of the case last loaded, M00 to M22
+  int frame_matrix [9];
+
   // the first failure ends the run, so its message is the one to read
   function automatic void fail(string message);
     failures++;

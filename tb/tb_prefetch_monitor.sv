@@ -1,0 +1,370 @@
+module tb_prefetch_monitor (
+  input logic         clk,
+  input logic         rst_n,
+  input logic         arvalid,
+  input logic         arready,
+  input logic [39:0]  araddr,
+  input logic         rvalid,
+  input logic         rready,
+  input logic         awvalid,
+  input logic         awready,
+  input logic [39:0]  awaddr,
+  input logic         csr_req,
+  input logic         csr_we,
+  input logic [11:0]  csr_addr,
+  input logic [31:0]  csr_wdata
+);
+
+  import tb_pkg::*;
+
+  localparam longint TURN = 64'd1 << 28;
+  localparam longint HALF_TURN = 64'd1 << 27;
+  localparam longint QUARTER_TURN = 64'd1 << 26;
+  localparam longint GAIN_INVERSE = 652032874;
+  localparam longint GAIN = 1768195363;
+  localparam longint ATAN [24] = '{
+    33554432, 19808338, 10466182, 5312797, 2666708, 1334654, 667490, 333765,
+    166885, 83443, 41722, 20861, 10430, 5215, 2608, 1304,
+    652, 326, 163, 81, 41, 20, 10, 5
+  };
+
+  function automatic longint wrap_angle(longint value);
+    return ((value + HALF_TURN) & (TURN - 1)) - HALF_TURN;
+  endfunction
+
+  function automatic void rot(longint theta, output longint x, output longint y);
+    longint z;
+    bit     negate;
+    theta = wrap_angle(theta);
+    negate = theta[27] != theta[26];
+    z = negate ? wrap_angle(theta + HALF_TURN) : theta;
+    x = GAIN_INVERSE;
+    y = 0;
+    for (int i = 0; i < 24; i++) begin
+      longint x_next;
+      if (z >= 0) begin
+        x_next = x - (y >>> i);
+        y = y + (x >>> i);
+        z = z - ATAN[i];
+      end else begin
+        x_next = x + (y >>> i);
+        y = y - (x >>> i);
+        z = z + ATAN[i];
+      end
+      x = x_next;
+    end
+    if (negate) begin
+      x = -x;
+      y = -y;
+    end
+  endfunction
+
+  function automatic void vec(longint x_in, longint y_in, output longint angle, output longint radius);
+    longint x;
+    longint y;
+    longint z;
+    x = x_in;
+    y = y_in;
+    z = 0;
+    if (x < 0) begin
+      x = -x;
+      y = -y;
+      z = HALF_TURN;
+    end
+    for (int i = 0; i < 24; i++) begin
+      longint x_next;
+      if (y < 0) begin
+        x_next = x - (y >>> i);
+        y = y + (x >>> i);
+        z = z - ATAN[i];
+      end else begin
+        x_next = x + (y >>> i);
+        y = y - (x >>> i);
+        z = z + ATAN[i];
+      end
+      x = x_next;
+    end
+    angle = wrap_angle(z);
+    radius = x;
+  endfunction
+
+  // grid points of the frame, from the correction matrix of its case
+  int     width = 0;
+  int     ncols = 0;
+  int     nrows = 0;
+  longint grid_col [];
+  longint grid_row [];
+
+  function automatic void rotate(longint d [3], output longint e [3]);
+    for (int r = 0; r < 3; r++) begin
+      e[r] = (longint'(frame_matrix[3 * r]) * d[0] + longint'(frame_matrix[3 * r + 1]) * d[1]
+              + longint'(frame_matrix[3 * r + 2]) * d[2]) >>> 16;
+    end
+  endfunction
+
+  function automatic void build_grid();
+    longint step;
+    step = (64'd1 << 32) / ncols;
+    grid_col = new[(ncols + 1) * (nrows + 1)];
+    grid_row = new[(ncols + 1) * (nrows + 1)];
+    for (int gr = 0; gr <= nrows; gr++) begin
+      longint lat;
+      longint lat_in;
+      longint cos_lat;
+      longint sin_lat;
+      lat = (gr == 0) ? QUARTER_TURN : (gr == nrows) ? -QUARTER_TURN : QUARTER_TURN - ((gr * step) >> 4);
+      lat_in = (gr == 0) ? QUARTER_TURN - (step >> 10) : (gr == nrows) ? -QUARTER_TURN + (step >> 10) : lat;
+      rot(lat, cos_lat, sin_lat);
+      for (int gc = 0; gc <= ncols; gc++) begin
+        longint lon;
+        longint cos_lon;
+        longint sin_lon;
+        longint d [3];
+        longint e [3];
+        longint lon_out;
+        longint radius;
+        longint lat_raw;
+        longint unused;
+        lon = wrap_angle(((gc * step) >> 4) - HALF_TURN);
+        rot(lon, cos_lon, sin_lon);
+        d[0] = (cos_lat * cos_lon) >>> 30;
+        d[1] = (cos_lat * sin_lon) >>> 30;
+        d[2] = sin_lat;
+        rotate(d, e);
+        vec(e[0], e[1], lon_out, radius);
+        vec(radius, (e[2] * GAIN) >>> 30, lat_raw, unused);
+        if (lat_raw > QUARTER_TURN) lat_raw = QUARTER_TURN;
+        if (lat_raw < -QUARTER_TURN) lat_raw = -QUARTER_TURN;
+        if (lat_in != lat) begin
+          longint cos_in;
+          longint sin_in;
+          rot(lat_in, cos_in, sin_in);
+          d[0] = (cos_in * cos_lon) >>> 30;
+          d[1] = (cos_in * sin_lon) >>> 30;
+          d[2] = sin_in;
+          rotate(d, e);
+          vec(e[0], e[1], lon_out, unused);
+        end
+        grid_col[gr * (ncols + 1) + gc] = ((((lon_out + HALF_TURN) % TURN + TURN) % TURN) * width) >> 12;
+        grid_row[gr * (ncols + 1) + gc] = ((QUARTER_TURN - lat_raw) * width) >> 12;
+      end
+    end
+  endfunction
+
+  // tap box of block q in processing order, before the prefetcher clips it to 16 x 4 tiles, because
+  // demand and lookahead fills may lie outside the clipped box
+  function automatic bit in_box(int q, int plane, int tc, int tr);
+    int by;
+    int pass;
+    int bx;
+    int points [4];
+    int col [4];
+    int row [4];
+    int col_low;
+    int col_high;
+    int row_low;
+    int row_high;
+    int first_col;
+    int last_col;
+    int first_row;
+    int last_row;
+    int tc_first;
+    int count;
+    int tr_first;
+    int tr_last;
+    int plane_tile_rows;
+
+    if (q < 0 || q >= 2 * ncols * nrows) return 0;
+    by = q / (2 * ncols);
+    pass = (q / ncols) % 2;
+    bx = q % ncols;
+    if (pass != plane) return 0;
+    points = '{by * (ncols + 1) + bx, by * (ncols + 1) + bx + 1, (by + 1) * (ncols + 1) + bx,
+               (by + 1) * (ncols + 1) + bx + 1};
+    for (int i = 0; i < 4; i++) begin
+      col[i] = int'((grid_col[points[i]] >> 16) & 13'h1fff);
+      row[i] = int'((grid_row[points[i]] >> 16) & 13'h1fff);
+    end
+    col_low = 0;
+    col_high = 0;
+    row_low = row[0];
+    row_high = row[0];
+    for (int i = 1; i < 4; i++) begin
+      int relative;
+      relative = col[i] - col[0];
+      if (relative >= width / 2) relative -= width;
+      else if (relative < -width / 2) relative += width;
+      if (relative < col_low) col_low = relative;
+      if (relative > col_high) col_high = relative;
+      if (row[i] < row_low) row_low = row[i];
+      if (row[i] > row_high) row_high = row[i];
+    end
+    if (plane == 0) begin
+      first_col = col[0] + col_low - 1;
+      last_col = col[0] + col_high + 1;
+      first_row = row_low - 1;
+      last_row = row_high + 1;
+      plane_tile_rows = width / 32;
+    end else begin
+      first_col = col[0] + col_low - 2;
+      last_col = col[0] + col_high + 3;
+      first_row = (row_low >>> 1) - 1;
+      last_row = (row_high >>> 1) + 1;
+      plane_tile_rows = width / 64;
+    end
+    tc_first = first_col >>> 4;
+    count = (last_col >>> 4) - tc_first + 1;
+    if (count > width / 16) count = width / 16;
+    tr_first = first_row >>> 4;
+    if (tr_first < -1) tr_first = -1;
+    tr_last = last_row >>> 4;
+    if (tr_last > plane_tile_rows) tr_last = plane_tile_rows;
+    return tr >= tr_first && tr <= tr_last && ((tc - tc_first) % (width / 16) + width / 16) % (width / 16) < count;
+  endfunction
+
+  // configuration as written, taken at each START
+  logic [39:0] written [4] = '{default: '0};
+  logic [23:0] written_src_stride = '0;
+  logic [23:0] written_dst_stride = '0;
+  logic [12:0] written_width = '0;
+  logic [39:0] base [4];
+  longint      src_stride = 0;
+  longint      dst_stride = 0;
+
+  always @(posedge clk) begin
+    if (csr_req === 1'b1 && csr_we === 1'b1) begin
+      case (csr_addr)
+        REG_SRC_Y_LO: written[0][31:0] <= {csr_wdata[31:6], 6'd0};
+        REG_SRC_Y_HI: written[0][39:32] <= csr_wdata[7:0];
+        REG_SRC_C_LO: written[1][31:0] <= {csr_wdata[31:6], 6'd0};
+        REG_SRC_C_HI: written[1][39:32] <= csr_wdata[7:0];
+        REG_DST_Y_LO: written[2][31:0] <= {csr_wdata[31:6], 6'd0};
+        REG_DST_Y_HI: written[2][39:32] <= csr_wdata[7:0];
+        REG_DST_C_LO: written[3][31:0] <= {csr_wdata[31:6], 6'd0};
+        REG_DST_C_HI: written[3][39:32] <= csr_wdata[7:0];
+        REG_SRC_STRIDE: written_src_stride <= {csr_wdata[23:6], 6'd0};
+        REG_DST_STRIDE: written_dst_stride <= {csr_wdata[23:6], 6'd0};
+        REG_WIDTH: written_width <= csr_wdata[12:0];
+        default: ;
+      endcase
+    end
+  end
+
+  function automatic bit locate(logic [39:0] address, int first, longint stride, int rows [2],
+                                output int plane, output int row, output int col);
+    for (int p = 0; p < 2; p++) begin
+      longint offset;
+      offset = longint'(address) - longint'(base[first + p]);
+      if (offset >= 0 && offset < longint'(rows[p]) * stride) begin
+        plane = p;
+        row = int'(offset / stride);
+        col = int'(offset % stride);
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  longint cycle = 0;
+  longint quiet_until = 0;
+  longint last_activity = 0;
+  bit     start_before = 1'b0;
+  bit     frame_known = 1'b0;
+  bit     burst_waiting = 1'b0;
+  int     bursts = 0;
+  int     beats = 0;
+  int     written_block = 0;
+  int     first_row = 0;
+  int     first_col = 0;
+  int     first_plane = 0;
+  int     tiles_checked = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+
+    if (rst_n !== 1'b1) begin
+      quiet_until <= cycle + 4;
+    end
+    if (rst_n !== 1'b1 || cycle <= quiet_until) begin
+      bursts <= 0;
+      beats <= 0;
+      burst_waiting <= 1'b0;
+      frame_known = 1'b0;
+    end else begin
+
+      // a START that finds the read port idle begins a frame, and one refused during a frame finds it busy
+      if (csr_req === 1'b1 && csr_we === 1'b1 && csr_addr == REG_CTRL && csr_wdata[0] === 1'b1 && !start_before
+          && !burst_waiting && beats == 2 * bursts && cycle > last_activity + 32) begin
+        for (int i = 0; i < 4; i++) base[i] = written[i];
+        src_stride = longint'(written_src_stride);
+        dst_stride = longint'(written_dst_stride);
+        width = int'(written_width);
+        frame_known = width >= 128 && width <= 7680 && width % 64 == 0;
+        if (frame_known) begin
+          ncols = width / 32;
+          nrows = width / 64;
+          build_grid();
+        end
+        written_block = 0;
+      end
+      start_before <= csr_req === 1'b1 && csr_we === 1'b1 && csr_addr == REG_CTRL && csr_wdata[0] === 1'b1;
+
+      if (frame_known && awvalid === 1'b1 && awready === 1'b1) begin
+        int plane;
+        int row;
+        int col;
+        if (locate(awaddr, 2, dst_stride, '{width / 2, width / 4}, plane, row, col)) begin
+          int block;
+          block = (plane == 0 ? row / 32 : row / 16) * 2 * ncols + plane * ncols + col / 64;
+          if (block > written_block) written_block = block;
+        end
+      end
+
+      if (arvalid === 1'b1 && arready === 1'b1) begin
+        int plane;
+        int row;
+        int col;
+        last_activity <= cycle;
+        if (frame_known && locate(araddr, 0, src_stride, '{width / 2, width / 4}, plane, row, col)) begin
+          if (bursts % 16 == 0) begin
+            first_plane = plane;
+            first_row = row;
+            first_col = col / 2;
+          end else if (bursts % 16 == 1) begin
+            int tc;
+            int tr;
+            bit found;
+            if (row == first_row + 1) begin
+              tc = first_col / 16;
+              tr = first_row / 16;
+            end else begin
+              tc = ((first_col + width / 2) % width) / 16;
+              tr = (first_row == 15) ? -1 : (first_plane == 0 ? width / 2 : width / 4) / 16;
+            end
+            // the window around the last block written covers the fill queue and the write buffer
+            found = 0;
+            for (int q = written_block - 3; q <= written_block + 4; q++) begin
+              if (in_box(q, first_plane, tc, tr)) found = 1;
+            end
+            if (!found) begin
+              fail($sformatf("tile (%0d, %0d) of plane %0d fetched outside the boxes of blocks %0d to %0d",
+                             tc, tr, first_plane, written_block - 3, written_block + 4));
+            end
+            tiles_checked++;
+          end
+        end
+        bursts <= bursts + 1;
+      end
+      burst_waiting <= arvalid === 1'b1 && arready !== 1'b1;
+      if (rvalid === 1'b1 && rready === 1'b1) begin
+        last_activity <= cycle;
+        beats <= beats + 1;
+      end
+    end
+  end
+
+  final begin
+    figure("prefetch_tiles_checked", $sformatf("%0d", tiles_checked));
+  end
+
+endmodule
