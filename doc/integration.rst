@@ -49,12 +49,10 @@ core_clk   1.0625 GHz  AXI ports and gyro stream
 reg_clk    200 MHz     register port and interrupt, asynchronous to core_clk
 =========  ==========  =====================================================
 
-Each domain has its own active-low reset, ``core_rst_n`` and ``reg_rst_n``. Each pin
-reaches its domain only through a two-flop synchronizer (``oleron_sync``), so both its
-falling and its rising edge may come at any time, with no timing relation to any clock,
-provided that the domain's clock runs while the pin is low. The minimum pulse and the
-effect of each reset alone are given in *Oleron-EIS interface*, Resets. The two resets
-need no sequence between them.
+Each domain has its own active-low reset, ``core_rst_n`` and ``reg_rst_n``, with no
+timing relation to any clock and no sequence between the two. The rule for the pins,
+their minimum pulse and the effect of each reset alone are given in *Oleron-EIS
+interface*, Resets.
 
 The block is timed with the following external delays, each used as input delay and
 as output delay. Every port is driven by a ``BUFx4`` cell and loaded with 2 fF in

@@ -207,8 +207,9 @@ transfer to the write response. ``dst_axi_bready`` is high whenever the core is 
 Resets
 ------
 
-Each reset pin is asserted low asynchronously and released synchronously to its own
-clock, and must stay low for at least 4 cycles of that clock. After the pin falls, a
+Each reset pin may fall and rise at any time, because it enters its domain through a
+two-flop synchronizer. It must stay low for at least 4 cycles of its domain's clock,
+with that clock running. After the pin falls, a
 transfer on a port of that domain can still complete on the first two clock edges.
 From the third edge on no transfer completes, every handshake output of the domain
 is low, and the logic behind it is in reset. The handshake outputs stay low until at

@@ -594,8 +594,13 @@ chains.
 
 The core_clk tree is built from the clock pin on the west edge over the registers
 alone, with its wires on M5. Each SRAM clock pin is then driven by a buffer of its
-own under its channel, fed from the net that drives the nearest leaf buffer of the
-tree, so that the wire up the channel to the macro loads no leaf. Registers on port
+own under its channel, so that the wire up the channel to the macro loads no leaf.
+The buffer is first fed from the net that drives the nearest leaf buffer, and then
+moves up the tree, one level at a time, until the SRAM's clock arrives 50 ps (the
+macro's hold time) ahead of the registers' mean insertion delay at SS, or the next
+level is the root. A write path into an SRAM then meets the macro's hold time with
+few added buffers. The eastern banks stop above their target, because the trunk from
+the west pin reaches them late. Registers on port
 paths stay near the mean insertion delay. The reg_clk tree serves the register port on the
 west side.
 
@@ -766,14 +771,31 @@ pole            pole128               60 degrees of pitch, footprints across the
 roll            roll256               45 degrees of roll, split reads
 filter          filter128             path filter with a 3-degree clamp
 errors          identity128,          every register, illegal widths, read and write error
-                identity128b          responses, START while busy, writes and an orientation
-                                      reset with a new configuration during a frame
+                identity128b          responses, both in one cycle, START while busy, writes
+                                      and an orientation reset with a new configuration
+                                      during a frame
 backpressure    roll256               random read latency from 20 to 400 cycles, gaps on
                                       every AXI channel, write port held off
-reset_core      pole128, identity128  core reset alone in mid-traffic, first START after it
-reset_reg       seam256               register reset alone in mid-frame, first access after it
-gyro_start      filter128             gyro samples offered around and after the START
+reset_core      pole128, identity128  core reset alone in mid-traffic and during a command
+                                      handshake and an event; a gyro transfer and a START on
+                                      the first edges after it
+reset_reg       seam256               register reset alone in mid-frame and during a command
+                                      handshake and an event; a read on the first reg_clk
+                                      edge after it
+gyro_start      filter128             gyro samples offered around and after the START, an
+                                      orientation reset during a gyro update
 ==============  ====================  =========================================================
+
+Every run also checks each tile read request against the tap boxes of the blocks
+around the block being written, from the grid that the case's correction matrix gives.
+A second build of the same bench adds monitors that look inside the design and runs
+the workload, identity, pole and roll cases. Every write into a tile cache bank must
+equal the read data of its tile row, all 16 bits of each sample. A tile is never
+fetched while a way holds it, an allocation takes an empty way of its set when there
+is one, and a demand fill never replaces a way that was surely used after another
+valid way of the set was last used. A lane group that hits takes at most 14 cycles
+from C1 to the writer. The sign-off command counts this build for coverage and
+mutants, but not at a release.
 
 The workload run processes a 960 x 480 frame, both poles included, under a rotation
 of about 20 degrees of yaw, 10 degrees of pitch and 5 degrees of roll built up from

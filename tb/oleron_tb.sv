@@ -387,6 +387,7 @@ module oleron_tb;
 
     path = {case_folder, "/", name, ".exp.hex"};
     $readmemh(path, case_exp);
+    for (int i = 0; i < 9; i++) frame_matrix[i] = int'(case_exp[i][31:0]);
     // rows of the whole frame, or of the first block row alone (32 luma and 16 chroma rows)
     if (!case_exp[9 + height + height / 2 - 1][32] && case_exp[9 + height + height / 2][32]) exp_full = 1'b1;
     else if (!case_exp[9 + 47][32] && case_exp[9 + 48][32]) exp_full = 1'b0;
@@ -1318,5 +1319,22 @@ module oleron_tb;
     check_output("filter128 with gyro samples during the frame");
     wait_gyro_idle();
   endtask
+
+  tb_prefetch_monitor u_prefetch_monitor (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .arvalid   (src_axi_arvalid),
+    .arready   (src_axi_arready),
+    .araddr    (src_axi_araddr),
+    .rvalid    (src_axi_rvalid),
+    .rready    (src_axi_rready),
+    .awvalid   (dst_axi_awvalid),
+    .awready   (dst_axi_awready),
+    .awaddr    (dst_axi_awaddr),
+    .csr_req   (csr_req),
+    .csr_we    (csr_we),
+    .csr_addr  (csr_addr),
+    .csr_wdata (csr_wdata)
+  );
 
 endmodule
