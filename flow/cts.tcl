@@ -85,6 +85,37 @@ set ::clock_tree_built 1
 load_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# each SRAM's buffer moves up the tree until the SRAM's clock arrives a macro hold time (50 ps in its Liberty view)
+# ahead of the registers' mean, so that a write path into the SRAM meets hold with few or no added buffers
+set register_pins {}
+foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
+  if {![string match *u_macro* [get_full_name $pin]]} { lappend register_pins $pin }
+}
+set register_mean 0.0
+foreach pin $register_pins { set register_mean [expr {$register_mean + [get_property $pin arrival_max_rise]}] }
+set register_mean [expr {$register_mean / [llength $register_pins]}]
+set sram_clock_target [expr {$register_mean - 50.0}]
+puts [format "sram clock target %.1f, a hold time ahead of the mean of %d registers" $sram_clock_target [llength $register_pins]]
+
+for {set round 0} {$round < 10} {incr round} {
+  set moved 0
+  foreach item $sram_clocks {
+    set inst [lindex $item 0]
+    set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+    if {$arrival <= $sram_clock_target} continue
+    set name [lindex [split [$inst getName] .] 0]
+    set input [[$block findInst "sram_clock_$name"] findITerm A]
+    set driver [clock_driver [$input getNet]]
+    if {$driver eq "" || ![string match clkbuf* [$driver getName]]} continue
+    set upper [[$driver findITerm A] getNet]
+    $input disconnect
+    $input connect $upper
+    incr moved
+  }
+  if {$moved == 0} break
+  estimate_parasitics -placement
+}
 repair_design
 repair_timing -setup -hold -hold_margin 0.010 -repair_tns 100
 detailed_placement
