@@ -1,5 +1,5 @@
 TOP = oleron
-THREADS = 4
+THREADS = 8
 BUILD = build/$(TOP)
 RTL_FILES ?= $(shell python3 scripts/design_files.py files)
 SIGNOFF_CONFIG = signoff/$(TOP).toml
@@ -180,9 +180,14 @@ ci-flow:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function
 
+# the sign-off command, then the project's own checks whatever its verdict; SIGNOFF_FLAGS takes --record or --release
+SIGNOFF_JOBS = 6
+SIGNOFF_FLAGS =
 signoff: gds views
-	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_OUT)/$(TOP)
-	$(MAKE) --no-print-directory xcheck scan-sim vt-mix clock-report check-slices SLICE_DESIGN=$(BUILD)/7_final.def
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP) || status=$$?; \
+	$(MAKE) --no-print-directory -k xcheck scan-sim vt-mix clock-report check-slices check-views \
+		SLICE_DESIGN=$(BUILD)/7_final.def || status=1; \
+	echo "signoff: sign-off command and own checks exit $$status"; exit $$status
 
 # project checks outside sign-off
 CHECKS = $(BUILD)/checks
@@ -300,9 +305,8 @@ VIEW_SDC_CLEAN = awk '/view sdc: reading/ { on = 1; seen = 1 } on && /[Ww]arning
 clean:
 	rm -rf $(BUILD)
 
-# the layout picture of the README from the finished DEF, and the congestion estimate of the placement
+# the floorplan picture of the README from the finished DEF, and the congestion estimate of the placement
 picture: $(BUILD)/7_final.def
-	DEF=$(BUILD)/7_final.def PNG=$(CURDIR)/doc/layout.png QT_QPA_PLATFORM=offscreen openroad -exit scripts/picture.tcl \
-		> $(BUILD)/logs/picture.log 2>&1
+	klayout -zz -rd def=$(BUILD)/7_final.def -rd png=$(CURDIR)/doc/layout.png -r scripts/picture.py > $(BUILD)/logs/picture.log 2>&1
 	DEF=$(BUILD)/4_place.def PNG=$(CURDIR)/doc/congestion.png QT_QPA_PLATFORM=offscreen openroad -exit scripts/congestion.tcl \
 		> $(BUILD)/logs/congestion.log 2>&1
