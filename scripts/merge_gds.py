@@ -14,6 +14,8 @@ options.lefdef_config.lef_files = [
                  "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram_256x128.lef")
 ]
 options.lefdef_config.macro_resolution_mode = 1
+# only the LEF files above, never others that lie beside the DEF, such as the block's own abstract
+options.lefdef_config.read_lef_with_def = False
 
 layout = pya.Layout()
 def_path = globals()["def"]
