@@ -245,14 +245,19 @@ $(BUILD)/$(TOP)_ss.lib $(BUILD)/$(TOP)_ff.lib: $(BUILD)/$(TOP)_%.lib: $(BUILD)/7
 $(BUILD)/$(TOP)_view.lef: $(BUILD)/7_final.odb flow/views.tcl
 	VIEW=lef $(call layout,flow/views.tcl,$(BUILD)/logs/views_lef.log)
 
+$(BUILD)/$(TOP)_func.sdc $(BUILD)/$(TOP)_shift.sdc: $(BUILD)/$(TOP)_%.sdc: $(BUILD)/7_final.odb flow/views.tcl $(SETUP) \
+		constraints/shift.sdc
+	VIEW=sdc_$* $(call layout,flow/views.tcl,$(BUILD)/logs/views_sdc_$*.log)
+
 VIEWS = build/views
-views: $(BUILD)/7_final.odb $(BUILD)/$(TOP).gds $(BUILD)/$(TOP)_ss.lib $(BUILD)/$(TOP)_ff.lib $(BUILD)/$(TOP)_view.lef
-	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/constraints
+views: $(BUILD)/7_final.odb $(BUILD)/$(TOP).gds $(BUILD)/$(TOP)_ss.lib $(BUILD)/$(TOP)_ff.lib $(BUILD)/$(TOP)_view.lef \
+		$(BUILD)/$(TOP)_func.sdc $(BUILD)/$(TOP)_shift.sdc
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	cp $(BUILD)/$(TOP).gds $(BUILD)/$(TOP)_ss.lib $(BUILD)/$(TOP)_ff.lib $(VIEWS)/
 	cp $(BUILD)/$(TOP)_view.lef $(VIEWS)/$(TOP).lef
 	cp $(BUILD)/7_final.v $(VIEWS)/$(TOP).v
 	cp $(BUILD)/7_final.spef $(VIEWS)/$(TOP).spef
-	cp constraints/func.sdc constraints/shift.sdc constraints/common.sdc $(VIEWS)/constraints/
+	cp $(BUILD)/$(TOP)_func.sdc $(BUILD)/$(TOP)_shift.sdc $(VIEWS)/
 
 # the pin order file, from the final layout
 pin-order: $(BUILD)/7_final.odb
@@ -293,9 +298,9 @@ check-view-netlist: views
 	python3 scripts/checks/view_netlist.py $(VIEWS)/$(TOP).v --config $(SIGNOFF_CONFIG) --report $(VIEW_SIGNOFF_REPORT)
 
 check-view-sdc-%: views
-	VIEW_NETLIST=$(VIEWS)/$(TOP).v VIEW_SPEF=$(VIEWS)/$(TOP).spef VIEW_SDC=$(VIEWS)/constraints/$*.sdc VIEW_ROOT=$(VIEWS) \
+	VIEW_NETLIST=$(VIEWS)/$(TOP).v VIEW_SPEF=$(VIEWS)/$(TOP).spef VIEW_SDC=$(VIEWS)/$(TOP)_$*.sdc VIEW_ROOT=$(VIEWS) \
 		python3 scripts/checks/run_check.py --name "view sdc" --log $(VIEW_CHECKS)/sdc_$*.log \
-		--pass-line "view sdc: $*.sdc read" --timeout 300 -- sta -no_init -no_splash -exit scripts/checks/view_sdc.tcl
+		--pass-line "view sdc: $(TOP)_$*.sdc read" --timeout 300 -- sta -no_init -no_splash -exit scripts/checks/view_sdc.tcl
 	$(VIEW_SDC_CLEAN) $(VIEW_CHECKS)/sdc_$*.log
 
 # no warning or error may come between the two lines around read_sdc

@@ -16,6 +16,20 @@ if {$view eq "lef"} {
   exit
 }
 
+# constraints of one mode with every helper resolved, so that the chip reads them without the sign-off command's
+# procedures; the port budgets stand at the registers' mean insertion delay of the routed tree
+if {[string match sdc_* $view]} {
+  set mode [string range $view 4 end]
+  source flow/setup.tcl
+  read_db $build_dir/7_final.odb
+  read_spef $build_dir/7_final.spef
+  set ::clock_tree_built 1
+  read_sdc constraints/$mode.sdc
+  set_propagated_clock [all_clocks]
+  write_sdc -no_timestamp $build_dir/oleron_$mode.sdc
+  exit
+}
+
 # timing model of one corner; a session with both corners loaded gives the fast model the slow clock-to-output
 set process [string toupper $view]
 foreach vt {LVT SLVT} {

@@ -14,7 +14,7 @@ link_design oleron
 if {[info exists env(VIEW_SPEF)]} { read_spef $env(VIEW_SPEF) }
 set ::clock_tree_built 1
 
-# from the views folder, since an SDC sources common.sdc by a relative path
+# from the views folder, so that a relative path in an SDC resolves there
 set sdc [file normalize $env(VIEW_SDC)]
 cd $env(VIEW_ROOT)
 puts "view sdc: reading $sdc"
