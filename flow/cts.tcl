@@ -86,36 +86,61 @@ load_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# each SRAM's buffer moves up the tree until the SRAM's clock arrives a macro hold time (50 ps in its Liberty view)
-# ahead of the registers' mean, so that a write path into the SRAM meets hold with few or no added buffers
+# each SRAM's clock moves up the tree until it arrives a macro hold time (50 ps in its Liberty view) ahead of the
+# registers' mean, so that a write path into the SRAM meets hold with few or no added buffers; a tap buffer beside
+# the tree buffer that the SRAM now bypasses drives the long wire to the SRAM's own buffer, so that the higher net
+# gains only one short load and the registers' insertion delay stays where the tree put it
 set register_pins {}
 foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
   if {![string match *u_macro* [get_full_name $pin]]} { lappend register_pins $pin }
 }
-set register_mean 0.0
-foreach pin $register_pins { set register_mean [expr {$register_mean + [get_property $pin arrival_max_rise]}] }
-set register_mean [expr {$register_mean / [llength $register_pins]}]
-set sram_clock_target [expr {$register_mean - 50.0}]
-puts [format "sram clock target %.1f, a hold time ahead of the mean of %d registers" $sram_clock_target [llength $register_pins]]
+proc sram_clock_target {pins} {
+  set total 0.0
+  foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
+  return [expr {$total / [llength $pins] - 50.0}]
+}
 
+set tap_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 for {set round 0} {$round < 10} {incr round} {
+  set target [sram_clock_target $register_pins]
   set moved 0
   foreach item $sram_clocks {
     set inst [lindex $item 0]
     set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
-    if {$arrival <= $sram_clock_target} continue
+    if {$arrival <= $target} continue
     set name [lindex [split [$inst getName] .] 0]
-    set input [[$block findInst "sram_clock_$name"] findITerm A]
+    set tap [$block findInst "sram_tap_$name"]
+    if {$tap eq "NULL"} {
+      set input [[$block findInst "sram_clock_$name"] findITerm A]
+    } else {
+      set input [$tap findITerm A]
+    }
     set driver [clock_driver [$input getNet]]
     if {$driver eq "" || ![string match clkbuf* [$driver getName]]} continue
     set upper [[$driver findITerm A] getNet]
-    $input disconnect
+    if {$tap eq "NULL"} {
+      set tap [odb::dbInst_create $block $tap_buffer "sram_tap_$name"]
+      set feed [odb::dbNet_create $block "sram_tap_${name}_net"]
+      $feed setSigType CLOCK
+      $input disconnect
+      $input connect $feed
+      [$tap findITerm Y] connect $feed
+      set input [$tap findITerm A]
+    } else {
+      $input disconnect
+    }
     $input connect $upper
+    $tap setLocation {*}[$driver getLocation]
+    $tap setPlacementStatus PLACED
     incr moved
   }
+  puts [format "sram clock round %d: target %.1f, %d taps moved up" $round $target $moved]
   if {$moved == 0} break
   estimate_parasitics -placement
 }
+global_connect
+detailed_placement
+estimate_parasitics -placement
 repair_design
 repair_timing -setup -hold -hold_margin 0.010 -repair_tns 100
 detailed_placement
