@@ -5,7 +5,10 @@ The plan was reviewed against the requirements by reviewers who had no part in i
 working concrete cases through it by reading and arithmetic. Findings R1 to R16 come
 from the first review of the plan and S1 to S6 from a second review. T1 to T3 are
 changes to the tile cache made after both reviews, when the workload run on the RTL
-fell short of its figure, and their failing cases were measured. Each row gives
+fell short of its figure, and their failing cases were measured. U1 to U7 come from a
+review of three later changes, given only the requirements, the plan and the
+integration notes: the SRAM clock taps, the hand-off views and the bench's new
+monitors. Each row gives
 the failing case, its severity, the fix now in *Oleron-EIS specification* or
 *Oleron-EIS interface*, and the test or run that covers it.
 
@@ -292,6 +295,72 @@ find no error. Coverage marked not run is planned.
        workload run
      - ``tile_fill.m`` passes and fails when a lookahead fill may take a pending
        way, workload run bit-exact. No unit test aims at lookahead requests
+   * - U1
+     - The port budgets count from the registers' mean clock arrival, 274 ps after
+       the clock pin at SS and 163 ps at FF on the layout then, but the integration
+       notes asked the chip to time the clock pin as a plain sink. An adapter
+       balanced to the pin would see ``src_axi_araddr`` 274 ps past its 330 ps
+       budget at SS, and its inputs' hold at FF would go unchecked.
+     - serious
+     - The integration notes state that the budgets count from the registers, that
+       the chip's tree must reach the clock pin earlier by the mean insertion delay,
+       and the README gives that delay for the released layout.
+     - integration notes; the models' arcs hold the insertion delay
+     - documented, no chip-level run
+   * - U2
+     - The plan gave pin pitches of 0.76 um (south) and 0.45 um (west). With 4
+       pitches between groups the south edge would need 363 x 0.76 = 275.88 um, more
+       than the die, and neither pitch is on the 0.048 um track grid. The layout has
+       0.72 um and 0.384 or 0.432 um.
+     - moderate
+     - The plan now gives the floorplan script's rule (pins spread evenly, then
+       snapped to tracks), and the pin order file gives each position.
+     - CI floorplan check against the pin order file, LEF check
+     - both pass on the final layout
+   * - U3
+     - The abstract closes M1 to M7 over the whole outline, so a pin is reached only
+       on a chip track. A small test block with the same obstruction found no access
+       point when moved 0.016 um off the grid, and a mirrored block puts every south
+       pin half a track off.
+     - moderate
+     - The integration notes ask for R0 with the origin on a multiple of 0.048 um.
+     - test block route (outside the project)
+     - documented
+   * - U4
+     - The hand-off SDC sourced the sign-off command's procedures, which the chip
+       team does not have, so reading it stopped at the ``source`` line.
+     - moderate
+     - ``make views`` writes each mode's constraints from the routed database with
+       every procedure resolved.
+     - view SDC check (both modes read without a warning)
+     - passes
+   * - U5
+     - The SRAM's Liberty view is typical only, and its 50 ps setup and hold times
+       are used unchanged at SS and FF, so the SRAM clock target and the SRAM path
+       slacks rest on typical figures. The kit holds no GDS of the macro.
+     - minor
+     - SRAM path figures are marked as estimates, and the integration notes say
+       that a real memory with the same footprint, pins and timing is needed before
+       tape-out. No derate of the macro's checks was added.
+     - none
+     - open, listed
+   * - U6
+     - The plan said that a lane group that hits takes at most 14 cycles, but a
+       group that needs four bank reads takes 15 or more, and a hit behind a stall
+       waits for the stall.
+     - minor
+     - The rule is stated, and measured, for a group that hits with one bank read
+       and no stall.
+     - lane latency monitor (second build of the bench)
+     - at most 12 cycles in the workload run
+   * - U7
+     - The tap-box check was said to misfire when the prefetcher works on the next
+       plane's first blocks while the writer finishes a block row.
+     - none
+     - No fault: the check counts blocks in processing order, luma and chroma of a
+       block row in turn, so those blocks lie 2 ahead, inside its window of 4.
+     - every bench run
+     - passes
 
 The cost of the block rows around a source pole is not bounded by either review. The
 workload rotation (10 degrees of pitch) puts each source pole near latitude 80

@@ -112,6 +112,12 @@ corner. ``scripts/checks/pin_order.py`` writes the file from the final layout
 floorplan check of CI (``make check-floorplan``) fails when a placed pin differs from the
 file, and the LEF check fails when the abstract does.
 
+The abstract closes M1 to M7 over the whole outline, so a pin can be reached only where
+it stands on a routing track of the chip. The block must be placed in R0 with its origin
+on a multiple of 0.048 um in both directions. A small test block with the same full
+obstruction routed with its origin on that grid, and its router found no access point to
+a pin once the block was moved 0.016 um off it.
+
 The supply pins are the M9 straps of the block's power mesh, ``VDD`` and ``VSS``, and
 M8 and M9 inside the block carry no signals.
 
@@ -127,7 +133,11 @@ SRAM macros in the GDS
 The kit supplies the ``fakeram_256x128`` macro as an abstract and a timing model only, so
 the hand-off GDS carries each of the ten macros as an empty cell named
 ``fakeram_256x128``, placed and oriented as in the layout. Chip assembly must replace that
-cell by name with the macro's own GDS before DRC, LVS or tape-out.
+cell by name with the macro's own GDS before DRC, LVS or tape-out. The kit holds no GDS of
+this macro, so a real memory with the same footprint, pins and timing is needed first.
+Its Liberty view is typical only (0.7 V, 25 C) and is used unchanged at SS and FF, with a
+10% derate on its delays, so every timing figure of a path that starts or ends at an
+SRAM is an estimate until that memory's own views are read.
 
 Hand-off views
 --------------
@@ -161,9 +171,9 @@ file                       content                           checked against
                                                              masters, every cell pin on the same net
 ``oleron.spef``            parasitics of the routed layout   used as the block's parasitics in the model
                                                              check
-``constraints/func.sdc``,  constraints for func mode and     read by OpenSTA with ``oleron.v`` and
-``constraints/shift.sdc``  shift mode, both sourcing         ``oleron.spef``, with no warning or error in
-                           ``common.sdc``                    either mode
+``oleron_func.sdc``,       constraints for func mode and     read by OpenSTA with ``oleron.v`` and
+``oleron_shift.sdc``       shift mode, written from the      ``oleron.spef``, with no warning or error in
+                           routed database                   either mode
 =========================  ================================  ===============================================
 
 The netlist is written from the same database as the DEF that the sign-off command reads,
@@ -193,10 +203,17 @@ exceptions that the constraints give with -through or -to points. These bound th
 latch and the clock-domain crossings, which run between registers inside the block, so
 no port arc depends on them.
 
-The SDC files must be read from ``build/views`` (or a copy with the same layout), since
-the mode files source ``constraints/common.sdc`` by a relative path. They also source the
-sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``), which set each port budget
-against the mean clock arrival of the block's registers.
+The SDC files are written by the timing tool from the routed database with the mode's
+constraints, so every procedure that the constraints in ``constraints/`` use is resolved
+to plain commands. Each port budget is referenced to the clock pin of one register whose
+arrival is the mean of the block's registers, with ``-reference_pin``.
+
+The port budgets count from the clock edge at the block's registers, not at its clock
+pin. The registers' mean insertion delay from ``core_clk`` is given in the README's
+results for the released layout. The chip's tree must reach the block's clock pin that
+much earlier than the NoC adapter's and the gyro bridge's registers, or their budgets lose
+the difference. The models' arcs hold the insertion delay, so the chip's analysis with
+the models shows any such loss.
 
 Slice placement
 ---------------

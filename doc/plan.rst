@@ -455,8 +455,9 @@ C11    vertical interpolation
 C12    round half up, output register
 =====  ==================================================================
 
-A coordinate reaches a filtered sample 10 cycles after C2 on a hit, within the 14
-cycles allowed. In the workload run the lane latency monitor measured at most 12
+A coordinate reaches a filtered sample 10 cycles after C2 when its group hits with
+one bank read and no stall, within the 14 cycles allowed. A group that needs more bank
+reads takes one more cycle for each, and a stall holds it for the stall's length. In the workload run the lane latency monitor measured at most 12
 cycles, from the edge that loads a group into C1 to the edge at which the writer takes
 its samples, over the 244,332 samples whose group hit with one bank read and no stall.
 A lane produces one sample a cycle whenever its group's footprints fit one bank read.
@@ -570,11 +571,16 @@ south-east, next to AW, W and B. The register port, orientation filter, mapper a
 lane coordinate units occupy the west side.
 
 Both AXI ports are on the south edge on M5, in the NoC adapter's order from west to
-east: AR, R, AW, W and B, with data bits ascending by byte lane. Their 352 pins lie
-at a pitch of 0.76 um, with a gap of 4 pitches between groups. The west edge carries
-175 pins on M4 below the SRAM row at a pitch of 0.45 um, from south to north the scan
+east: AR, R, AW, W and B, with data bits ascending by byte lane. Their 352 pins are
+spread evenly from 4 um inside each end of the core's width, with a gap of 4 steps
+between groups, which gives a step of 0.72 um. The west edge carries 175 pins on M4
+below the SRAM row, spread the same way between 4 um above the core's bottom and 2 um
+below the SRAMs' keep-out, a step of about 0.41 um, from south to north the scan
 ports, the gyro stream, the clocks and resets, and the register port with the
-interrupt. The north and east edges have no signal pins. Signals route on M2 to M7,
+interrupt. Each pin then stands on its layer's nearest track, so the steps in the
+layout are 0.72 um (0.672 um where the track grid rounds) on the south edge and 0.384
+or 0.432 um on the west edge. The pin order file of the integration notes gives every
+position. The north and east edges have no signal pins. Signals route on M2 to M7,
 and M1 carries only cell pins and rails.
 
 ==================  =========================================================
@@ -595,12 +601,14 @@ chains.
 The core_clk tree is built from the clock pin on the west edge over the registers
 alone, with its wires on M5. Each SRAM clock pin is then driven by a buffer of its
 own under its channel, so that the wire up the channel to the macro loads no leaf.
-The buffer is first fed from the net that drives the nearest leaf buffer, and then
-moves up the tree, one level at a time, until the SRAM's clock arrives 50 ps (the
-macro's hold time) ahead of the registers' mean insertion delay at SS, or the next
-level is the root. A write path into an SRAM then meets the macro's hold time with
-few added buffers. The eastern banks stop above their target, because the trunk from
-the west pin reaches them late. Registers on port
+The buffer is first fed from the net that drives the nearest leaf buffer. While the
+SRAM's clock arrives later than 50 ps (the macro's hold time) ahead of the registers'
+mean insertion delay at SS, its feed moves up the tree one level at a time, through a
+tap buffer that stands beside the tree buffer it bypasses and drives the long wire to
+the SRAM's own buffer, so that each higher net gains only one short load. A write path
+into an SRAM then meets the macro's hold time with few added buffers. The eastern banks
+stop above their target, because the trunk from the west pin reaches them late.
+Registers on port
 paths stay near the mean insertion delay. The reg_clk tree serves the register port on the
 west side.
 
@@ -793,8 +801,8 @@ the workload, identity, pole and roll cases. Every write into a tile cache bank 
 equal the read data of its tile row, all 16 bits of each sample. A tile is never
 fetched while a way holds it, an allocation takes an empty way of its set when there
 is one, and a demand fill never replaces a way that was surely used after another
-valid way of the set was last used. A lane group that hits takes at most 14 cycles
-from C1 to the writer. The sign-off command counts this build for coverage and
+valid way of the set was last used. A lane group that hits with one bank read and no
+stall takes at most 14 cycles from C1 to the writer. The sign-off command counts this build for coverage and
 mutants, but not at a release.
 
 The workload run processes a 960 x 480 frame, both poles included, under a rotation
