@@ -68,8 +68,8 @@ agree from every state (``SAT proof finished - no model found: SUCCESS``, 9 minu
 argument inverts another bit of the same sum instead. Bit 2 changes the rounded output, and
 the script fails on it with a counterexample in 13 s. The mutant stays in the draw.
 
-Bank monitor, not landed
-------------------------
+Bank monitor
+------------
 
 A monitor bound to the macro model ``fakeram_256x128`` was written to check the tile cache at
 the bank pins, since the mutants check flattens the mutated RTL and leaves only the macros as
@@ -98,17 +98,21 @@ mutant  change                                      first failing line
 Mutants 25 and 30 passed the workload run, because 4,857 of its 5,028 fills are prefetches,
 whose walk and used marks cannot be seen at the pins, and only 21 fills could be judged.
 
-The sign-off command's design check rejects the monitor::
+The sign-off command's design check rejects a bind in the main bench::
 
   FAIL  design       13 of 14 items passed, 2 s
           fail bench/inside: 1 places where the bench reaches inside the design: tb/tb_bank_monitor.sv:74 bind fakeram_256x128
 
-A monitor bound to the testbench top fails the same item (``bind oleron_tb``), so the bench
-can check only what it instantiates and sees at the ports. On the read address channel, a
-check that no tile is fetched twice without another fill of its set between was tried. It
-passed every run without a mutant and caught none of 8, 21 and 91, because a single fill of
-the set can take the tile's way when the other ways are pending or marked. Neither monitor is
-in the bench.
+The monitor therefore runs in a second build of the same bench, declared as an extra bench
+in ``signoff/oleron.toml`` with the workload, identity, pole and roll runs, together with the
+lane latency monitor, which is bound to the RTL's own modules. The sign-off command counts
+that build for coverage and mutants, but not at a release, where the main bench alone must
+reach the bars, and the gate-level runs use the main bench alone. Because the mutants check
+flattens the mutated RTL, the latency monitor sees no mutant; the bank monitor, bound to the
+macro model, sees them all. On the read address channel, a check that no tile is fetched twice
+without another fill of its set between was tried in the main bench. It passed every run
+without a mutant and caught none of 8, 21 and 91, because a single fill of the set can take
+the tile's way when the other ways are pending or marked, and it was dropped.
 
 Prefetch box monitor
 --------------------
@@ -148,10 +152,12 @@ the monitor.
 Still surviving
 ---------------
 
-With the prefetch box monitor in the bench, the draw over all modules should reach 24 of 30,
-still below the bar of 26, and the control draw 17 of 20. The bank write bit (14) does not
-reach the ports. The four replacement-order mutants (8, 21, 25, 30) show there only as a
-different order and timing of fetches, and no rule of the specification that can be checked
-from the ports was found to separate them. In the control draw, the rotation cache write
-collision (102) needs a mapper write in the cycle of a corner read, which no run makes
-reliably, and the reset of the lookahead flag (106) only stops some lookahead requests.
+With the prefetch box monitor in the main bench, the draw over all modules is expected to reach
+24 of 30 at a release, below the bar of 26, and 27 of 30 with the bank monitor's build. The bank
+write bit (14) does not reach the ports. The replacement-order mutants (8, 21, 25, 30) show
+there only as a different order and timing of fetches, and no rule of the specification that
+can be checked from the ports was found to separate them; 25 and 30 also pass the bank monitor,
+because most fills are prefetches whose choice it cannot judge. In the control draw, the
+rotation cache write collision (102) needs a mapper write in the cycle of a corner read, which
+no run makes reliably, and the reset of the lookahead flag (106) only stops some lookahead
+requests. The figures of the full run are in ``06-closure.rst``.

@@ -1,0 +1,114 @@
+Closure
+=======
+
+The final layout of the frozen RTL (``0413b00``) ended its full sign-off with 26 checks
+passed, DRC and mutants open and the record missing (``05-final.rst``). This record covers the
+work from there to the recorded full run. The RTL did not change.
+
+DRC at the SRAMs
+----------------
+
+All 262 markers (188 of M4.S.2 and 74 of M4.W.5) lay inside the ten SRAMs. The kit has no
+layout for ``fakeram_256x128``, and the GDS merge streamed the macro's LEF abstract in its
+place, whose 24 nm signal pins sit 24 nm from the M4 supply bars. The merge now writes each
+SRAM as an empty cell of the macro's name, which chip assembly replaces with the macro's own
+GDS, and fails if a cell other than a via or that macro has no drawn layout. On the unchanged
+layout, ``signoff run signoff/oleron.toml --only drc,lvs`` then gave::
+
+  PASS  lvs          7 of 7 items passed, 349 s
+          note: black boxes with no layout, taken as their LEF pins: fakeram_256x128
+  FAIL  drc          3 of 5 items passed, 2251 s
+          fail pending/rule/M4.S.2: nothing fails under the pending row oleron:drc:rule/M4.S.2: remove the row
+          fail pending/rule/M4.W.5: nothing fails under the pending row oleron:drc:rule/M4.W.5: remove the row
+          note: black boxes with no layout, taken as their LEF pins: fakeram_256x128
+
+Both pending rows were removed.
+
+Where the added cells come from
+-------------------------------
+
+Synthesis gives 68,019 cells, and the final layout had 87,417 placed. The table counts the
+routed DEF's instances by name against the synthesized netlist, with
+``scripts/cell_breakdown.py build/oleron/1_synth.v build/oleron/6_route.def``; taps and fill
+are left out, and "before" is the final layout of ``05-final.rst``. "Synthesized" counts the netlist's own instances that remain after repair
+removed or replaced some of its buffers.
+
+===========================  ==================  ==================
+kind                         before              after (run C1)
+===========================  ==================  ==================
+synthesized, remaining       67,255              67,045
+clock tree                   535                 545
+port buffers                 413                 414
+scan-out gates and buffers   24                  24
+lockup latches               1                   1
+electrical repair            102                 109
+setup repair                 3,955               4,113
+hold repair                  14,289              8,687
+total                        86,574              80,938
+===========================  ==================  ==================
+
+Hold repair is most of the growth. The flow repairs hold three times, each with the SS and FF
+corners loaded, and every miss it repairs is at FF:
+
+================================  ==============  ==============
+repair                            before          after
+================================  ==============  ==============
+after the tree, func mode         12,134          6,544
+after the tree, shift mode        111             140
+after global routing, func mode   2,044           2,003
+================================  ==============  ==============
+
+Tracing each hold buffer chain to its endpoint on the routed DEF showed where they went.
+Before the change, about 10,100 buffers (8 a bit) fed the SRAM write-data inputs, 3,060 the
+scan inputs of the chains (1.2 an endpoint) and 720 other flop data inputs. Scan paths do not
+dominate. The SRAM inputs do, for two reasons. The macro's Liberty view asks for 50 ps of hold
+at every corner, against 29 ps of clock-to-output of a fill unit flop at FF (sign-off's hold
+report), and the
+SRAM clock pins hung on the nearest leaf net of the register tree, with a buffer of their own
+and a long wire up the channel, so that they arrived 35 to 130 ps after the registers' mean at
+SS (``sram clock ... late`` in the tree stage's log).
+
+Trials that hung every SRAM a fixed number of levels higher cut the buffers after the tree
+from 12,134 to between 4,012 and 10,079, with no order in the level, because the tree's
+depth above each leaf differs. The clock-tree script was then changed to move each SRAM's
+feed up one level at a time until the SRAM clock arrives 50 ps, the macro's hold time,
+ahead of the registers' mean at SS, or the root is reached. Four versions were run to the
+tree, three of them to the end of the flow:
+
+====  ==============================================  ===========  ==========  ===========
+run   version                                         hold, tree   setup,      mean
+                                                      stage        tree stage  insertion
+====  ==============================================  ===========  ==========  ===========
+A1    the SRAM's buffer fed from higher nets, target  6,353        +10.4 ps
+      at the registers' mean
+A2    as A1, target 50 ps ahead of the mean           5,839        +7.0 ps     361.9 ps
+B1    as A2, the buffer moved beside the bypassed     11,945       -6.9 ps
+      tree buffer, target taken again each round
+C1    as A2 with a tap buffer beside the bypassed     6,544        +26.7 ps    303.9 ps
+      tree buffer, target taken again each round
+====  ==============================================  ===========  ==========  ===========
+
+A2 met sign-off timing (``--only slack,electrical,clocks``: setup +37.7 ps, hold +5.4 ps),
+but its long wires from the SRAMs' buffers up to trunk nets loaded the trunk, and the
+registers' mean insertion delay at SS rose from 292.6 to 361.9 ps, over the 350 ps of the
+project's clock report (``clock-report: FAIL, core_clk at ss: mean insertion 361.9 ps over
+350``). In B1 the single buffer beside the tree drove the whole wire to the SRAM pin, and
+the eastern banks were clocked at 470 to 582 ps, so it was stopped after the tree. C1 puts a
+tap buffer beside the bypassed tree buffer, which drives the long wire to the SRAM's own
+buffer, so that each higher net gains one short load. Its mean insertion is 303.9 ps, its
+SRAM clocks arrive at 181 to 254 ps at SS, and the eastern banks stop above the target
+because the trunk from the west pin reaches them late.
+
+After routing, C1's SRAM write-data inputs take about 4,780 hold buffers, the scan inputs
+2,830, other flop inputs about 850, and the read paths from the SRAMs none.
+
+=========================  ===========  ===========
+flow figure                before       C1
+=========================  ===========  ===========
+setup after the tree       +11.0 ps     +26.7 ps
+setup after routing        +17.6 ps     +24.0 ps
+hold after routing         +5.5 ps      +5.8 ps
+hold buffers               14,289       8,687
+placed cells               86,574       80,938
+core_clk mean insertion    292.6 ps     303.9 ps
+=========================  ===========  ===========
