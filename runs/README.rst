@@ -97,10 +97,77 @@ extracted layout. Area is the standard-cell area without the ten SRAMs (14,045 u
      - 13,016
      - 87,417 placed
      - `05-final.rst`_
+   * - SRAMs as empty cells in the GDS, drc and lvs only
+     - ``0413b00``
+     - sign-off (drc, lvs)
+     -
+     -
+     -
+     -
+     - 0
+     - 13,016
+     - 87,417 placed
+     - `06-closure.rst`_
+   * - SRAM clock taps 2 to 8 levels above the leaf (6 trials)
+     - ``0413b00``
+     - clock tree
+     - +13.7 to +36.8
+     -
+     - +5.1 to +5.3
+     -
+     -
+     -
+     - 76,341 to 82,587
+     - `06-closure.rst`_
+   * - SRAM clock target at the registers' mean (A1)
+     - ``0413b00``
+     - clock tree
+     - +10.4
+     -
+     - +5.3
+     -
+     -
+     -
+     - 79,348
+     - `06-closure.rst`_
+   * - SRAM clock target 50 ps ahead of the mean (A2)
+     - ``0413b00``
+     - sign-off (slack, electrical, clocks)
+     - +37.7
+     - 0
+     - +5.4
+     - 0
+     -
+     -
+     - 80,203
+     - `06-closure.rst`_
+   * - SRAM buffer beside the bypassed tree buffer (B1), stopped
+     - ``0413b00``
+     - clock tree
+     - -6.9
+     -
+     - -231 before shift repair
+     -
+     -
+     -
+     -
+     - `06-closure.rst`_
+   * - SRAM clock through a tap buffer (C1)
+     - ``0413b00``
+     - routing
+     - +24.0
+     - 0
+     - +5.8
+     - 0
+     -
+     -
+     - 80,938
+     - `06-closure.rst`_
 
 .. _01-trial-synthesis.rst: 01-trial-synthesis.rst
 .. _02-first-full-pass.rst: 02-first-full-pass.rst
 .. _03-tile-cache-closure.rst: 03-tile-cache-closure.rst
 .. _05-final.rst: 05-final.rst
+.. _06-closure.rst: 06-closure.rst
 
 The mutants run has its own record, `04-mutants.rst <04-mutants.rst>`_.

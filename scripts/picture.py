@@ -73,6 +73,8 @@ for item in components.split(";"):
 # pins drawn larger than they are, so that the edges show
 mark = 1.2 * units
 for item in pins.split(";"):
+    if re.search(r"\+ USE (POWER|GROUND)", item):
+        continue
     match = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", item)
     if match:
         x, y = int(match.group(1)), int(match.group(2))
