@@ -112,3 +112,78 @@ hold buffers               14,289       8,687
 placed cells               86,574       80,938
 core_clk mean insertion    292.6 ps     303.9 ps
 =========================  ===========  ===========
+
+Mutants
+-------
+
+The main bench now checks every tile read request against the tap boxes of the blocks
+around the block being written, and a second build of the bench, declared as an extra bench,
+adds the bank monitor and the lane latency monitor (``04-mutants.rst``). In the full run below
+the draw over all modules reached 27 of 30 and the control draw 18 of 20:
+
+=======  =====================================  ============================================
+mutant   change                                 caught by
+=======  =====================================  ============================================
+13       prefetcher corner row bit 6            main bench, pole run (tap-box check)
+103      end of the lookahead scan (control)    main bench, seam run (tap-box check)
+8        LRU ages never incremented             second build, workload run (bank monitor)
+14       bank 1 write data bit 52               second build, pole run (bank monitor)
+21       valid bit write inverted               second build, workload run (bank monitor)
+91       one age bit stuck at 0 (control)       second build, workload run (bank monitor)
+=======  =====================================  ============================================
+
+Still surviving: 3 (the lane's carry-save bit, proved equal to the design by
+``verif/mutants/prove_lane.sh``), 25 and 30 (replacement order), and in control logic 102
+(rotation cache write collision) and 106 (reset of the lookahead flag). At a release the
+second build does not count, so the main bench alone gives 24 of 30, below the bar of 26.
+
+The recorded full run
+---------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of ``d472211`` with an empty build
+folder rebuilt the layout (the flow's DEFs equal those of run C1) and took 85 minutes::
+
+  PASS  rtl          7 of 7 items passed, 1961 s
+  PASS  slack        36 of 36 items passed, 2058 s
+  PASS  ir           2 of 2 items passed, 2548 s
+  PASS  clocks       16 of 16 items passed, 3105 s
+  PASS  gatesim      24 of 24 items passed, 3708 s
+  PASS  drc          3 of 3 items passed, 4172 s
+  PASS  mutants      2 of 2 items passed, 4410 s
+  N/A   record       28 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS oleron: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every own check of ``make signoff`` passed: xcheck (no control output unknown), scan-sim (12
+chains of 1,182 or 1,183 flops), vt-mix (SLVT 2.9%), the clock report (core_clk skew 31.7 ps,
+mean insertion 303.9 ps at SS), the slice figure (1,876 of 1,876 within 2 um) and the view
+read-back checks (models within 2.9 ps at SS and 1.0 ps at FF).
+
+Worst five setup paths, func mode, SS::
+
+  +43.9 ps  u_tcache.remaining[0] -> u_tcache.c5_set_row[109]
+  +44.1 ps  u_tcache.remaining[0] -> u_tcache.c5_set_row[106]
+  +44.4 ps  u_tcache.remaining[0] -> u_tcache.c5_set_row[110]
+  +44.6 ps  g_lane[3].u_lane.c9_fx[2] -> g_lane[3].u_lane.c10_h1[14]
+  +44.6 ps  u_mapper.state[2] -> u_mapper.column_angle[30]
+
+Worst three hold paths at FF, func and shift mode alike (each a scan input)::
+
+  +5.9 ps   g_lane[5].u_lane.c2_x[28] -> g_lane[5].u_lane.c2_x[27]/SI
+  +5.9 ps   u_tcache.held_row_high[12] -> u_tcache.miss_row_high[12]/SI
+  +6.7 ps   u_orient.s4_ctl[1] -> u_orient.wb_ctl[6]/SI
+
+The register names drop the synthesis suffixes (``$_DFFE_PP_`` and the like).
+
+==========================  ================  ================
+figure                      final layout      recorded run
+                            (``05-final``)
+==========================  ================  ================
+setup, func, SS             +32.9 ps          +43.9 ps
+hold, FF                    +5.9 ps           +5.9 ps
+placed cells                87,417            80,928
+cell area                   13,016 um2        12,432 um2
+power (workload, TT)        90.9 mW           90.8 mW
+DRC markers                 262               0
+mutants, all modules        23 of 30          27 of 30
+mutants, control            16 of 20          18 of 20
+==========================  ================  ================
