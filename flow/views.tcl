@@ -16,7 +16,7 @@ if {$view eq "lef"} {
   exit
 }
 
-# constraints of one mode with every helper resolved, so that the chip reads them without the sign-off command's
+# constraints of one mode with every procedure resolved, so that the chip reads them without the sign-off command's
 # procedures; the port budgets stand at the registers' mean insertion delay of the routed tree
 if {[string match sdc_* $view]} {
   set mode [string range $view 4 end]

@@ -78,7 +78,8 @@ from the ports are recorded in `runs/04-mutants.rst`. The release run's result i
 The block is larger than the planned 50,000 placed cells: 68,009 cells synthesize, and hold
 repair, which the SRAMs' 50 ps hold time dominates, adds most of the rest
 (`runs/06-closure.rst`). The clock tree starts at the west clock pin, and the SRAM clocks are
-taken from higher in the tree to arrive ahead of the registers. CI runs `make ci`.
+taken from higher in the tree to arrive ahead of the registers. CI runs `make ci`, which took
+12 minutes 42 seconds from a clean clone of `79fef3a` with an empty HOME.
 
 ## Building and testing
 
