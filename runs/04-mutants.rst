@@ -152,8 +152,9 @@ the monitor.
 Still surviving
 ---------------
 
-With the prefetch box monitor in the main bench, the draw over all modules is expected to reach
-24 of 30 at a release, below the bar of 26, and 27 of 30 with the bank monitor's build. The bank
+With the prefetch box monitor in the main bench, the draw over all modules reached 27 of 30 with
+the bank monitor's build in the recorded full run, and 25 of 30 with the main bench alone in the
+release run, below the bar of 26. The bank
 write bit (14) does not reach the ports. The replacement-order mutants (8, 21, 25, 30) show
 there only as a different order and timing of fetches, and no rule of the specification that
 can be checked from the ports was found to separate them; 25 and 30 also pass the bank monitor,

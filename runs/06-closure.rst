@@ -135,7 +135,8 @@ mutant   change                                 caught by
 Still surviving: 3 (the lane's carry-save bit, proved equal to the design by
 ``verif/mutants/prove_lane.sh``), 25 and 30 (replacement order), and in control logic 102
 (rotation cache write collision) and 106 (reset of the lookahead flag). At a release the
-second build does not count, so the main bench alone gives 24 of 30, below the bar of 26.
+second build does not count, and the main bench alone gave 25 of 30 in the release run below,
+below the bar of 26.
 
 The recorded full run
 ---------------------
@@ -187,3 +188,27 @@ DRC markers                 262               0
 mutants, all modules        23 of 30          27 of 30
 mutants, control            16 of 20          18 of 20
 ==========================  ================  ================
+
+The release run
+---------------
+
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=4`` ran on a clean checkout of
+``9fddeaa`` while the recorded run was ending, and ``runs/signoff.csv`` of ``0acc655``, which
+changes nothing else, was added to its checkout before its record check ran. It took 115
+minutes, with the same layout::
+
+  PASS  gatesim      24 of 24 items passed, 5128 s
+  PASS  drc          3 of 3 items passed, 6107 s
+  FAIL  mutants      1 of 2 items passed, 6381 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+  PASS  record       30 of 30 items passed, 0 s
+  SIGNOFF FAIL oleron (not signed off): 28 passed; failed: mutants
+
+At a release the extra bench does not count, so the bank monitor's catches (8, 14, 21 and 91)
+survive, and the main bench catches 25 of 30 over all modules and 17 of 20 in control logic.
+The mutant numbered 30 in this run's draw was caught, where the recorded run drew a
+replacement-order mutant under that number. Every own check of ``make signoff`` passed, and
+the record check found the run's figures within 2% of ``runs/signoff.csv``.
+
+What was not run: the lane latency monitor and the bank monitor are not in the gate-level
+runs, which use the main bench alone, and no chip-level run has used the views.

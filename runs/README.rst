@@ -163,6 +163,28 @@ extracted layout. Area is the standard-cell area without the ten SRAMs (14,045 u
      -
      - 80,938
      - `06-closure.rst`_
+   * - full sign-off with --record, clean checkout
+     - ``0413b00`` (scripts ``d472211``)
+     - sign-off, SIGNOFF PASS
+     - +43.9
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 12,432
+     - 80,928 placed
+     - `06-closure.rst`_
+   * - release run (--release), clean checkout
+     - ``0413b00`` (scripts ``9fddeaa``)
+     - sign-off, FAIL on mutants at a release (25 of 30)
+     - +43.9
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 12,432
+     - 80,928 placed
+     - `06-closure.rst`_
 
 .. _01-trial-synthesis.rst: 01-trial-synthesis.rst
 .. _02-first-full-pass.rst: 02-first-full-pass.rst

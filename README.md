@@ -58,22 +58,32 @@ main figures. The RTL is frozen at `0413b00` and has not changed since.
 | equivalence, crossings, structure | netlist equal to the RTL | equiv, rtl, crossings and structure pass | sign-off |
 | electrical, power | slew, capacitance, fanout, port buffers | electrical passes; 90.8 mW on the workload at TT (estimate) | electrical, power |
 | coverage | 90% of lines and branches | 99.6% and 99.4% (the main bench alone gives the same) | coverage |
-| mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20), with the second bench build | mutants |
+| mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20), with the second bench build; at a release, main bench alone: 83.3% (25 of 30, not met), 85% (17 of 20) | mutants |
 | gate-level simulation | every run on both netlists | 24 of 24 | gatesim |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and read back; models within 2.9 ps (SS) and 1.0 ps (FF) of the block | own check (check-views) |
 
 ## Status
 
-The block is signed off by `make signoff`: the run above ended SIGNOFF PASS and its own
-checks passed, and `signoff/pending` is empty.
+The block is signed off by `make signoff`: the run above ended SIGNOFF PASS, its own checks
+passed, and `signoff/pending` is empty.
 
-One bar is not met at a release. The sign-off command counts the second build of the bench,
-whose monitors are bound inside the design, for coverage and mutants but not at a release,
-and the main bench may not reach inside the design. With the main bench alone the draw over
-all modules is expected at 24 of 30, below the 26 of the bar: the bank write bit and the
-replacement-order mutants change nothing that the ports show. Three attempts to catch them
-from the ports are recorded in `runs/04-mutants.rst`. The release run's result is in
-`runs/06-closure.rst`.
+Release 1.0 is the commit that adds this paragraph. Its RTL, bench, constraints and flow are
+those of both runs here; the commits after `d472211` change documents, the record file, the
+picture script and one comment. The release
+bars are not all met. `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of `9fddeaa`,
+with `runs/signoff.csv` of `0acc655` added to it before its record check ran (the only
+difference), ended `SIGNOFF FAIL oleron (not signed off): 28 passed; failed: mutants`. At a
+release the sign-off command counts only the main bench, and the main bench may not reach
+inside the design, so the monitors that are bound inside it run in a second build that a
+release leaves out. The main bench alone caught 25 of 30 mutants over all modules (83.3%,
+at least 85% wanted; control 17 of 20). The survivors are the bank write bit (14), which no
+output carries, three replacement-order mutants (8, 21, 25), which change only which tiles
+are fetched and when, and the lane's carry-save bit (3), which is proved equal to the
+design. Three attempts to catch them from the ports are recorded in `runs/04-mutants.rst`:
+the monitor at the SRAM pins (rejected in the main bench by the design check), a check that
+no tile is fetched twice without another fill of its set (no catch), and the tap-box check
+of every tile request (catches 13 and 103). At the release bars the block is therefore not
+signed off, with this check's figure and cause as above.
 
 The block is larger than the planned 50,000 placed cells: 68,009 cells synthesize, and hold
 repair, which the SRAMs' 50 ps hold time dominates, adds most of the rest
