@@ -69,16 +69,15 @@ passed, and `signoff/pending` is empty.
 
 Release 1.0 is the commit that adds this paragraph. Its RTL, bench, constraints and flow are
 those of both runs here; the commits after `d472211` change documents, the record file, the
-picture script and one comment. The release
-bars are not all met. `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of `9fddeaa`,
+picture script and one comment. The release bars are not all met. `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of `9fddeaa`,
 with `runs/signoff.csv` of `0acc655` added to it before its record check ran (the only
 difference), ended `SIGNOFF FAIL oleron (not signed off): 28 passed; failed: mutants`. At a
 release the sign-off command counts only the main bench, and the main bench may not reach
 inside the design, so the monitors that are bound inside it run in a second build that a
 release leaves out. The main bench alone caught 25 of 30 mutants over all modules (83.3%,
 at least 85% wanted; control 17 of 20). The survivors are the bank write bit (14), which no
-output carries, three replacement-order mutants (8, 21, 25), which change only which tiles
-are fetched and when, and the lane's carry-save bit (3), which is proved equal to the
+output carries, three mutants of the tags' ages and valid bits (8, 21, 25), which change
+only which tiles are fetched and when, and the lane's carry-save bit (3), which is proved equal to the
 design. Three attempts to catch them from the ports are recorded in `runs/04-mutants.rst`:
 the monitor at the SRAM pins (rejected in the main bench by the design check), a check that
 no tile is fetched twice without another fill of its set (no catch), and the tap-box check
