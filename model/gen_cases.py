@@ -34,6 +34,10 @@ CASES = [
     {"name": "identity128b", "width": 128, "seed": 3, "gyro": []},
     {"name": "identity1024", "width": 1024, "seed": 10, "gyro": []},
     {"name": "seam256", "width": 256, "seed": 4, "gyro": [(0, 0, 12494, 60000)] * 8},
+    # pure yaw frames at W = 256 for the fetch-once check, 33, 47 and 11 degrees
+    {"name": "yaw256a", "width": 256, "seed": 11, "gyro": [(0, 0, 20615, 60000)] * 8},
+    {"name": "yaw256b", "width": 256, "seed": 12, "gyro": [(0, 0, 29361, 60000)] * 8},
+    {"name": "yaw256c", "width": 256, "seed": 13, "gyro": [(0, 0, 6872, 60000)] * 8},
     {"name": "wide7680", "width": 7680, "seed": 5, "gyro": [(0, 0, 14992, 60000)]},
     {
         "name": "filter128", "width": 128, "seed": 6, "gyro": FILTER_GYRO,

@@ -172,6 +172,7 @@ module oleron_tb;
   int           b_delay_max = 4;
   int           stall_after_beats = 0;
   int           stall_cycles = 0;
+  int           stall_every = 0;
   int           write_error_burst = -1;
   logic         write_error_window = 1'b0;
   logic         store_valid;
@@ -208,6 +209,7 @@ module oleron_tb;
     .b_delay_max       (b_delay_max),
     .stall_after_beats (stall_after_beats),
     .stall_cycles      (stall_cycles),
+    .stall_every       (stall_every),
     .error_burst       (write_error_burst),
     .error_window      (write_error_window),
     .random_seed       (random_seed ^ 32'h5a5a_0001),
@@ -732,7 +734,7 @@ module oleron_tb;
     case (test_name)
       "workload": test_workload();
       "identity": test_identity();
-      "seam": test_single("seam256");
+      "seam": test_seam();
       "wide": test_wide();
       "pole": test_single("pole128");
       "roll": test_single("roll256");
@@ -815,6 +817,28 @@ module oleron_tb;
     figure("polar_block_row_share_pct", $sformatf("%0d", polar * 100 / cycles));
   endtask
 
+  // the seam frame, then three pure yaw frames at W = 256 on which the prefetch monitor also makes its
+  // fetch-once check (seam256 is one too); in the last the write port stalls for 450 cycles after
+  // every 64 beats, so that the lanes stop while the prefetched tiles of the next block arrive
+  task automatic test_seam();
+    string more [3] = '{"yaw256a", "yaw256b", "yaw256c"};
+    test_single("seam256");
+    foreach (more[i]) begin
+      load_case(more[i]);
+      set_layout(0);
+      program_registers(0, ST_EVENTS);
+      feed_gyro();
+      if (more[i] == "yaw256c") begin
+        stall_after_beats = 0;
+        stall_every = 64;
+        stall_cycles = 450;
+      end
+      run_frame(0, more[i], frame_timeout(), 32'h0);
+      stall_cycles = 0;
+      note($sformatf("%s: %0d cycles", more[i], last_response_cycle - start_cycle));
+    end
+  endtask
+
   // two frames back to back with different pictures: a tile kept from the first frame shows
   task automatic test_identity();
     longint luma_cycles;
@@ -865,6 +889,10 @@ module oleron_tb;
   // first block row of the widest frame, checked without waiting for DONE
   task automatic test_wide();
     longint limit;
+    // at this read latency the sequencer reads block corners in the cycles in which the mapper writes
+    // grid row 2 into the same rotation cache macro, twice in block row 0 of this frame
+    read_latency_min = 94;
+    read_latency_max = 94;
     load_case("wide7680");
     set_layout(0);
     program_registers(0, ST_EVENTS);

@@ -27,6 +27,7 @@ module tb_axi_sink
   input  int                  b_delay_max,
   input  int                  stall_after_beats,
   input  int                  stall_cycles,
+  input  int                  stall_every,
   input  int                  error_burst,
   input  logic                error_window,
   input  logic [31:0]         random_seed,
@@ -65,6 +66,7 @@ module tb_axi_sink
   int           beats = 0;
   int           stall_left = 0;
   logic         stalled_once = 0;
+  int           next_stall = 0;
   logic [31:0]  random = 0;
   logic         seeded = 0;
 
@@ -250,10 +252,13 @@ module tb_axi_sink
         end
       end
 
-      // a long data stall fills the writer and stalls the lanes
-      if (!stalled_once && stall_cycles > 0 && beats >= stall_after_beats) begin
+      // a long data stall fills the writer and stalls the lanes; with stall_every it comes again after
+      // that many more beats
+      if (stall_cycles > 0 && beats >= stall_after_beats
+          && (!stalled_once || (stall_every > 0 && beats >= next_stall))) begin
         stalled_once = 1'b1;
         stall_left = stall_cycles;
+        next_stall = beats + stall_every;
       end
       if (stall_left > 0) begin
         stall_left--;

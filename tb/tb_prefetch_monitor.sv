@@ -222,6 +222,147 @@ module tb_prefetch_monitor (
     return tr >= tr_first && tr <= tr_last && ((tc - tc_first) % (width / 16) + width / 16) % (width / 16) < count;
   endfunction
 
+  // Fetch-once check (Tile cache, Fills and replacement). It is made on a frame whose correction is a
+  // pure yaw (a rotation about the polar axis) at W = 256. There a pass (the blocks of one plane in one
+  // block row) taps the same rows in every block, the prefetcher's boxes of the pass lie in at most four
+  // tile rows, and the 16 tile columns of those rows fall one to a set for each value of tc[3:2], so
+  // every set can hold every tile of the pass's boxes at once. A tile that the pass taps and that was
+  // fetched after the pass's first output write is touched (filled or hit) after every tile of earlier
+  // passes was last touched, so a correct least-recently-used choice, or a free way, always takes a
+  // tile of another pass or one of the boxes that no block taps before it takes such a tile, and the
+  // pass never fetches it again. A tile fetched before that write, by the prefetch of the pass's first
+  // block, may be older than the tiles that the previous pass's last block still hits; the first block
+  // touches it if it taps it, and until then the walk marks keep the prefetch of the second block off
+  // it, while no demand or lookahead fill is needed for a tile that the first block's prefetch brought.
+  // Excused therefore: a second fetch of a tile that was first fetched before that write and that the
+  // first block does not tap (it may wait untouched until a later block, the last one across the seam,
+  // taps it), and any fetch of a tile that lies in a box but that no block of the pass taps.
+  localparam int PASSES_MAX = 16;
+  bit     once_frame = 1'b0;
+  bit     written_any = 1'b0;
+  bit     pass_taps [int];
+  bit     first_block_taps [int];
+  int     fetch_pass [int];
+  bit     fetch_early [int];
+  int     once_checked = 0;
+  int     once_frames = 0;
+
+  function automatic longint wrap_difference(longint value);
+    longint full;
+    full = longint'(width) << 16;
+    return ((value + full / 2) % full + full) % full - full / 2;
+  endfunction
+
+  function automatic int tile_key(int pass, int plane, int tc, int tr);
+    return ((pass * 2 + plane) * 64 + (tr + 1)) * 64 + tc;
+  endfunction
+
+  // the taps of every sample of every block, as the lanes compute them (Lane coordinate and filter)
+  function automatic void build_taps();
+    pass_taps.delete();
+    first_block_taps.delete();
+    for (int by = 0; by < nrows; by++) begin
+      for (int plane = 0; plane < 2; plane++) begin
+        for (int bx = 0; bx < ncols; bx++) begin
+          longint cnw;
+          longint rnw;
+          longint dce;
+          longint dcs;
+          longint dcse;
+          longint dre;
+          longint drs;
+          longint drse;
+          int     nw;
+          nw = by * (ncols + 1) + bx;
+          cnw = grid_col[nw];
+          rnw = grid_row[nw];
+          dce = wrap_difference(grid_col[nw + 1] - cnw);
+          dcs = wrap_difference(grid_col[nw + ncols + 1] - cnw);
+          dcse = wrap_difference(grid_col[nw + ncols + 2] - cnw);
+          dre = grid_row[nw + 1] - rnw;
+          drs = grid_row[nw + ncols + 1] - rnw;
+          drse = grid_row[nw + ncols + 2] - rnw;
+          for (int index = 0; index < 1024; index++) begin
+            longint a;
+            longint b;
+            int     component;
+            longint x;
+            longint y;
+            longint px;
+            longint py;
+            longint ix;
+            longint iy;
+            int     c [2];
+            if (plane == 0) begin
+              a = 2 * (index % 32) + 1;
+              b = 2 * (index / 32) + 1;
+              component = 0;
+            end else begin
+              a = 4 * ((index % 32) / 2) + 1;
+              b = 4 * (index / 32) + 2;
+              component = index % 2;
+            end
+            x = cnw + ((((64 - a) * (b * dcs)) + a * ((64 - b) * dce + b * dcse)) >>> 12);
+            y = rnw + ((((64 - a) * (b * drs)) + a * ((64 - b) * dre + b * drse)) >>> 12);
+            if (plane == 0) begin
+              px = x - (64'sd1 <<< 15);
+              py = y - (64'sd1 <<< 15);
+            end else begin
+              px = (x >>> 1) - (64'sd1 <<< 14);
+              py = (y >>> 1) - (64'sd1 <<< 15);
+            end
+            ix = px >>> 16;
+            iy = py >>> 16;
+            if (plane == 0) begin
+              c[0] = int'(((ix % width) + width) % width);
+              c[1] = int'((((ix + 1) % width) + width) % width);
+            end else begin
+              c[0] = 2 * int'(((ix % (width / 2)) + width / 2) % (width / 2)) + component;
+              c[1] = 2 * int'((((ix + 1) % (width / 2)) + width / 2) % (width / 2)) + component;
+            end
+            for (int r = 0; r < 2; r++) begin
+              for (int k = 0; k < 2; k++) begin
+                int key;
+                key = tile_key(by * 2 + plane, plane, c[k] >>> 4, int'((iy + r) >>> 4));
+                pass_taps[key] = 1'b1;
+                if (bx == 0) first_block_taps[key] = 1'b1;
+              end
+            end
+          end
+        end
+      end
+    end
+  endfunction
+
+  // the rows of the prefetcher's boxes of each pass, before and after the clip, must fit the argument above
+  function automatic bit boxes_fit();
+    for (int by = 0; by < nrows; by++) begin
+      for (int plane = 0; plane < 2; plane++) begin
+        int low;
+        int high;
+        low = 1000;
+        high = -1000;
+        for (int tr = -1; tr <= (plane == 0 ? width / 32 : width / 64); tr++) begin
+          for (int bx = 0; bx < ncols; bx++) begin
+            for (int tc = 0; tc < width / 16; tc++) begin
+              if (in_box((by * 2 + plane) * ncols + bx, plane, tc, tr)) begin
+                if (tr < low) low = tr;
+                if (tr > high) high = tr;
+              end
+            end
+          end
+        end
+        if (high - low > 3) return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit pure_yaw();
+    return frame_matrix[2] == 0 && frame_matrix[5] == 0 && frame_matrix[6] == 0 && frame_matrix[7] == 0
+           && frame_matrix[8] == 65536;
+  endfunction
+
   // configuration as written, taken at each START
   logic [39:0] written [4] = '{default: '0};
   logic [23:0] written_src_stride = '0;
@@ -265,6 +406,27 @@ module tb_prefetch_monitor (
     return 1'b0;
   endfunction
 
+  // a tile is fetched for the pass of its plane that the output has reached, or for the next one
+  function automatic void check_once(int plane, int tc, int tr);
+    int written_pass;
+    int pass;
+    int key;
+    bit early;
+    written_pass = written_block / ncols;
+    pass = (written_pass % 2 == plane) ? written_pass : written_pass + 1;
+    early = !written_any || written_block < pass * ncols;
+    key = tile_key(pass, plane, tc, tr);
+    if (pass_taps.exists(key)) begin
+      once_checked++;
+      if (fetch_pass.exists(key) && (!fetch_early[key] || first_block_taps.exists(key))) begin
+        fail($sformatf("tile (%0d, %0d) of plane %0d fetched again in the pass of block row %0d, which taps it", tc, tr,
+                       plane, pass / 2));
+      end
+    end
+    fetch_pass[key] = pass;
+    fetch_early[key] = early;
+  endfunction
+
   longint cycle = 0;
   longint quiet_until = 0;
   longint last_activity = 0;
@@ -300,12 +462,24 @@ module tb_prefetch_monitor (
         dst_stride = longint'(written_dst_stride);
         width = int'(written_width);
         frame_known = width >= 128 && width <= 7680 && width % 64 == 0;
+        once_frame = 1'b0;
         if (frame_known) begin
           ncols = width / 32;
           nrows = width / 64;
           build_grid();
+          // nested, so that the box rows are only computed for a frame of 256 columns
+          if (width == 256 && pure_yaw()) begin
+            if (boxes_fit()) begin
+              once_frame = 1'b1;
+              once_frames++;
+              build_taps();
+              fetch_pass.delete();
+              fetch_early.delete();
+            end
+          end
         end
         written_block = 0;
+        written_any = 1'b0;
       end
       start_before <= csr_req === 1'b1 && csr_we === 1'b1 && csr_addr == REG_CTRL && csr_wdata[0] === 1'b1;
 
@@ -317,6 +491,7 @@ module tb_prefetch_monitor (
           int block;
           block = (plane == 0 ? row / 32 : row / 16) * 2 * ncols + plane * ncols + col / 64;
           if (block > written_block) written_block = block;
+          written_any = 1'b1;
         end
       end
 
@@ -351,6 +526,7 @@ module tb_prefetch_monitor (
                              tc, tr, first_plane, written_block - 3, written_block + 4));
             end
             tiles_checked++;
+            if (once_frame) check_once(first_plane, tc, tr);
           end
         end
         bursts <= bursts + 1;
@@ -365,6 +541,7 @@ module tb_prefetch_monitor (
 
   final begin
     figure("prefetch_tiles_checked", $sformatf("%0d", tiles_checked));
+    if (once_frames > 0) note($sformatf("fetch-once check: %0d frames, %0d fetches of tapped tiles", once_frames, once_checked));
   end
 
 endmodule
