@@ -8,7 +8,8 @@ changes to the tile cache made after both reviews, when the workload run on the 
 fell short of its figure, and their failing cases were measured. U1 to U7 come from a
 review of three later changes, given only the requirements, the plan and the
 integration notes: the SRAM clock taps, the hand-off views and the bench's new
-monitors. Each row gives
+monitors. V1 to V3 come from the checks added to the main bench for release 1.1, whose
+runs on the mutated RTL are recorded in ``runs/04-mutants.rst``. Each row gives
 the failing case, its severity, the fix now in *Oleron-EIS specification* or
 *Oleron-EIS interface*, and the test or run that covers it.
 
@@ -361,6 +362,43 @@ find no error. Coverage marked not run is planned.
        block row in turn, so those blocks lie 2 ahead, inside its window of 4.
      - every bench run
      - passes
+   * - V1
+     - A wrong choice of the replacement order (an age that never grows, an age bit
+       stuck, a bit of the victim choice stuck, the valid bit of the last allocated
+       way held clear) changes only which tiles are fetched and how often, and no
+       check of the main bench saw it: four tag mutants survived it.
+     - minor
+     - The prefetch monitor checks at the read address port that a pass of a pure
+       yaw frame at W = 256 fetches each tile that it taps at most once, with the
+       two cases that the Fills and replacement rules allow excused (*Oleron-EIS
+       specification*, Verification). The seam run adds three such frames, one with
+       the write port held off after every 64 beats.
+     - seam run (seam256, yaw256a, yaw256b, yaw256c) and reset_reg run
+     - passes; the age constant, write_valid, age bit and victim bit mutants each
+       fail the seam run
+   * - V2
+     - No run made a mapper write meet a corner read in one cycle on one rotation
+       cache macro after T1 to T3, so the read's priority went unchecked.
+     - minor
+     - The wide run reads at a fixed latency of 94 cycles, at which the sequencer
+       reads corners twice in the cycle of a grid row write to macro 0 (*Oleron-EIS
+       specification*, Rotation cache); the outcome is in *Oleron-EIS interface*,
+       Requests that meet.
+     - wide run (output rows and tile requests of block row 0)
+     - passes; the collision mutant fails it. The meetings rest on timing that the
+       bench cannot see
+   * - V3
+     - Found by the fetch-once check at fixed read latencies of 2 and 30 cycles: when
+       the next walk starts in the cycle after a walk finds its last tile present,
+       the RTL drops that walk mark, so the next prefetch may take that way and the
+       tile is fetched again for a block that taps it.
+     - minor
+     - None in release 1.1, whose RTL equals release 1.0's. It costs one fetch and
+       changes no data. The RTL fix is to let a mark land in the old bank in the
+       cycle in which the walk banks alternate.
+     - fetch-once check, at the bench's 150-cycle latency only
+     - open; the check fails on the RTL at latencies of 2 and 30 cycles, so the seam
+       run keeps 150
 
 The cost of the block rows around a source pole is not bounded by either review. The
 workload rotation (10 degrees of pitch) puts each source pole near latitude 80

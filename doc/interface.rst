@@ -323,6 +323,8 @@ AXI error response during a frame                   RD_ERR or WR_ERR is set when
                                                     sets DONE
 backpressure on the write port                      the lanes stall, and nothing is lost or
                                                     reordered
+corner read and grid row write in one cycle on one  the read is served, the write follows in the
+rotation cache macro (inside the block)             next cycle, and the output is unchanged
 ==================================================  =================================================
 
 Verification
@@ -366,6 +368,9 @@ ORIENT_RESET during a gyro update                   gyro_start      the sample t
 gyro update ending near a START                     gyro_start      the ordered cases only
 AXI error response during a frame                   errors
 backpressure on the write port                      backpressure
+corner read and grid row write in one cycle         wide            read latency 94 cycles, two
+                                                                    meetings; output rows of block
+                                                                    row 0 and tile requests checked
 ==================================================  ==============  ===================================
 
 The following cases are not checked by any run:

@@ -236,7 +236,18 @@ The last word of a row holds point ncols, which is even, in both halves, and its
 upper half is never read. Row g shares its slot with row g-4, whose last reader is
 block row g-4, so row g is written only after block row g-4 has finished both passes.
 Rows 0 to 3 are free at frame start. A read by the sequencer (stage C1) takes
-priority over a mapper write to the same macro.
+priority over a mapper write to the same macro: the write waits and is made in the
+next cycle, and neither the word read nor any other word changes.
+
+Whether a read and a write meet depends on timing that the rules leave free. Rows 0 to
+3 are written at fixed counts of cycles after the START, a word every 100 cycles
+within a row, while the corner reads follow the lanes, whose pace at the start of a
+frame follows the read latency. In the wide run, at a fixed read latency of 94 cycles,
+the sequencer reads corners twice in the cycle of a grid row write to macro 0. A probe
+outside the bench counted these meetings on the RTL for even latencies from 60 to 130
+cycles: every latency of the form 4k + 2 from 62 to 126 gave one or two, and every
+multiple of 4 gave none. A shift of two cycles in the mapper's or the lanes' timing can
+therefore remove them, and the bench cannot see that it has.
 
 Processing order
 ----------------
@@ -773,8 +784,12 @@ workload        workload (W = 960)    throughput at a 150-cycle read latency, no
 identity        identity128,          three frames back to back with different pictures, luma
                 identity128b,         samples per cycle, grid rows rewritten while corners are
                 identity1024          read
-seam            seam256               20 degrees of yaw, seam inside blocks
-wide            wide7680              3 degrees of yaw, first block row checked
+seam            seam256, yaw256a,     20, 33, 47 and 11 degrees of yaw, seam inside blocks; the
+                yaw256b, yaw256c      last frame with the write port held off for 450 cycles
+                                      after every 64 beats
+wide            wide7680              3 degrees of yaw, first block row checked, reads at a
+                                      94-cycle latency, at which corner reads meet grid row
+                                      writes in the same rotation cache macro
 pole            pole128               60 degrees of pitch, footprints across the pole
 roll            roll256               45 degrees of roll, split reads
 filter          filter128             path filter with a 3-degree clamp
@@ -796,6 +811,26 @@ gyro_start      filter128             gyro samples offered around and after the 
 
 Every run also checks each tile read request against the tap boxes of the blocks
 around the block being written, from the grid that the case's correction matrix gives.
+
+On a frame whose correction is a pure yaw at W = 256, which the seam and reset_reg runs
+hold, every run also checks that a pass (the blocks of one plane in one block row)
+fetches each tile that it taps at most once. Under a pure yaw every block of a pass
+taps the same rows, the boxes of a pass lie in at most four tile rows, and the 16 tile
+columns of those rows fall one to a set for each value of tc[3:2], so every set can
+hold every tile of the pass's boxes at once. A tile that the pass taps and that is
+fetched after the pass's first output write was touched after every tile of the
+earlier passes, so a correct least-recently-used choice takes a tile of another pass,
+or a box tile that no block taps, before it. A tile fetched earlier, by the prefetch of
+the pass's first block while the previous pass's last block still hits its own tiles,
+is excused unless the first block taps it: the first block then touches it, and until
+then the walk marks keep the second block's prefetch off it. A box tile that no block
+of the pass taps is excused too. The check sees only the read and write address ports
+and the register port, so it runs unchanged on the gate-level netlists. It needs the
+walk marks of the Fills and replacement rules; at fixed read latencies of 2 and 30
+cycles the RTL drops a walk's last found mark when the next walk starts in the
+following cycle and then fetches a tapped tile a second time (a fault of the RTL that
+costs one fetch and changes no data, listed in *Oleron-EIS design review* as V3), so
+the seam run keeps the bench's latency of 150 cycles.
 A second build of the same bench adds monitors that look inside the design and runs
 the workload, identity, pole and roll cases. Every write into a tile cache bank must
 equal the read data of its tile row, all 16 bits of each sample. A tile is never

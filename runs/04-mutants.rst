@@ -149,16 +149,116 @@ none                      0 of 12         (5,028 tiles checked in the workload r
 Mutants 8, 14, 21, 25, 30, 91, 102 and 106 pass the workload, identity, pole and roll runs with
 the monitor.
 
+Fetch-once check
+----------------
+
+A clean ``make signoff`` of ``ded7c31`` drew 24 of 30 over all modules with the main bench
+alone. Its survivors there were the carry-save bit (3), the bank write bit (14) and four
+mutants of ``rtl/oleron_tcache_tags.sv``: 8 (the constant of the age increment), 21
+(``write_valid`` inverted in the valid update of one set), 25 (an age register bit stuck at
+1) and 30 (a bit of the victim choice's age stuck at 0). Each changes only which tiles are
+fetched and how often. The attempts below were each run on the mutated RTL of that run: the
+main bench, with the changed bench files, was built against its flattened mutated design
+with the command of ``mutants/bench0/build.log.cmd``, and each mutant's run was repeated
+with the arguments of its ``.cmd`` file (``+verilator+seed+1 +verilator+rand+reset+1
++test=... +period_ns=0.941 +signoff_mutant=N``).
+
+==  =============================================================  ===================================================
+    attempt                                                        result
+==  =============================================================  ===================================================
+1   count the fetches of a whole unrotated frame at W = 128,       no frame of W = 128 fetches every tile once: the
+    where one block row's tiles fit the cache                      cache holds 64 of identity128's 80 tiles, and at
+                                                                   the seam the rules themselves evict a tile of the
+                                                                   shared row (luma tile (3, 1), fetched twice in
+                                                                   every run); mutant 8 adds two fetches, the others
+                                                                   none
+2   a tile is not fetched again unless a tile of the other plane   passes the RTL at 0 to 47 degrees of yaw at
+    was fetched into its set in between, on pure yaw frames at     W = 256, catches 8, 25 and 30; fails the RTL
+    W = 256                                                        at 90 and 135 degrees, where a box tile that the
+                                                                   first block does not tap waits untouched for the
+                                                                   last block and is evicted; dropped
+3   a pass fetches each tile that it taps once, excusing every     passes the RTL at all eight angles, catches only
+    tile first fetched before the pass's first write               25: the tag mutants' extra fetches are of tiles
+                                                                   that the pass's first block taps
+4   as 3, excusing only early tiles that the first block does      passes the RTL at all eight angles (0, 5, 11, 20,
+    not tap (the rule now in the bench)                            33, 47, 90, 135 degrees) at the 150-cycle latency;
+                                                                   catches 25 at 0 to 20 degrees, 8 at 33 and 135,
+                                                                   30 at 33 and 47; 21 at none
+5   4 with the write port held off for 400 or 500 cycles after     passes the RTL and catches 21 at 5, 11 and 20
+    every 56, 64 or 72 beats                                       degrees in all six settings; at 300 cycles after
+                                                                   every 56 or 72 beats 21 survives
+==  =============================================================  ===================================================
+
+Mutant 21 clears the valid bit of the last allocated way of its set while no allocation is
+being written, so the fill of that way is lost only when it completes before the next
+allocation. In a free-running frame the next block's walk always comes first; when the write
+port stops the lanes, the walk stops too and the last prefetched tile's fill completes alone.
+
+The check as it stands in ``tb/tb_prefetch_monitor.sv`` is attempt 4. The seam run holds
+seam256 (20 degrees), yaw256a (33), yaw256b (47) and yaw256c (11, with the stalls of attempt
+5 at 450 cycles after every 64 beats), and it takes 2.2 s. The first failing lines of the
+repeated runs:
+
+======  ==============================================================================
+mutant  first failing line of the seam run
+======  ==============================================================================
+8       ``tile (14, 6) of plane 0 fetched again in the pass of block row 2, which taps it``
+21      ``tile (13, 4) of plane 0 fetched again in the pass of block row 1, which taps it``
+25      ``tile (15, 2) of plane 0 fetched again in the pass of block row 1, which taps it``
+30      ``tile (14, 3) of plane 0 fetched again in the pass of block row 1, which taps it``
+======  ==============================================================================
+
+The unchanged RTL passes all twelve runs, and the mutants 3 and 14 pass the seam run. A probe
+of the same check at other timings found a fault of the RTL. At fixed read latencies of 2 and
+30 cycles, and at a random latency of 20 to 400 cycles with gaps, the check fails on the
+unchanged RTL at 5 to 47 degrees (``tile (15, 4) of plane 0 fetched again in the pass of
+block row 1``), and with the write port held off 300 cycles after every 40 beats at 20 and 90
+degrees. A trace of the tags showed the cause: the walk of block 7 finds tile (15, 4) present
+in the cycle before the next walk starts, and the RTL drops that found mark, so the next
+pass's prefetch takes its way although the Fills and replacement rules forbid a way marked by
+the last two walks. It costs one fetch and changes no data. The RTL stays that of release
+1.0, so the fault is listed as V3 in ``doc/design_review.rst`` and the seam run keeps the
+bench's 150-cycle latency, at which the check passes the RTL.
+
+Rotation cache collision
+------------------------
+
+The control mutant 102 holds the rotation cache write enable up while the sequencer reads, so
+a mapper write in the cycle of a corner read lands at the read address. No run made that
+meeting after the tile cache changes T1 to T3. A probe outside the bench counted, on the RTL,
+the cycles in which a corner read and a write to macro 0 meet: none in any of the twelve runs,
+at most three in identity frames of W = 384 to 960 at read latencies of 60 to 260 cycles
+(most had none), and in the wide run one or two at every read latency of the form 4k + 2
+from 62 to 126 cycles and none at multiples of 4. The wide run now reads at a fixed latency
+of 94 cycles, with two meetings. Mutant 102 then fails the wide run with
+``tile (30, 0) of plane 0 fetched outside the boxes of blocks 8 to 15``, since the overwritten
+corner word moves a later block's box. The meetings rest on the mapper's and the lanes'
+timing, which the bench cannot see, so a change of either can move them.
+
 Still surviving
 ---------------
 
-With the prefetch box monitor in the main bench, the draw over all modules reached 27 of 30 with
-the bank monitor's build in the recorded full run, and 25 of 30 with the main bench alone in the
-release run, below the bar of 26. The bank
-write bit (14) does not reach the ports. The replacement-order mutants (8, 21, 25, 30) show
-there only as a different order and timing of fetches, and no rule of the specification that
-can be checked from the ports was found to separate them; 25 and 30 also pass the bank monitor,
-because most fills are prefetches whose choice it cannot judge. In the control draw, the
-rotation cache write collision (102) needs a mapper write in the cycle of a corner read, which
-no run makes reliably, and the reset of the lookahead flag (106) only stops some lookahead
-requests. The figures of the full run are in ``06-closure.rst``.
+The sign-off command's function group on commit ``8b38748`` (the bench with the fetch-once
+check and the wide run's latency; RTL unchanged)::
+
+  signoff run signoff/oleron.toml --only lock,design,bench,coverage,mutants -j 12
+
+passed all five groups in 6 min 43 s. Its draw differed from the clean run's in one mutant:
+30 was now a stuck enable in the sequencer's row bookkeeping (caught by the tap-box check in
+the pole run). By the main bench alone it caught 28 of 30 over all modules (93.3%) and 18 of
+20 in control logic (90.0%); with the second bench build 29 of 30 and 19 of 20. Mutants 8
+and 21 failed the seam run, 25 the reset_reg run (its seam256 frame), 102 the wide run.
+
+=======  ============  =========================================================================
+mutant   draw          why it survives the main bench
+=======  ============  =========================================================================
+3        all           the lane's carry-save bit, proved equal to the design (above)
+14       all           a bank write bit that the bank read register drops; only the bank
+                       monitor of the second build sees it
+91       control       an age bit of one set held at 0 in the increment; the second build's bank
+                       monitor catches it in the workload run; the fetch-once frames pass with
+                       it, and why was not analysed
+106      control       the reset of the lookahead flag, which only stops some lookahead requests
+=======  ============  =========================================================================
+
+The figures of the full runs are in ``06-closure.rst`` and in the README.
