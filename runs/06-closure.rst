@@ -212,3 +212,29 @@ the record check found the run's figures within 2% of ``runs/signoff.csv``.
 
 What was not run: the lane latency monitor and the bank monitor are not in the gate-level
 runs, which use the main bench alone, and no chip-level run has used the views.
+
+Release 1.1
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran on a clean checkout of ``e47f01f`` with an empty
+build folder and six jobs, and took about 52 minutes. The RTL, constraints and
+flow are those of the release run above, and the final DEF came out byte for byte equal to
+that of the recorded run; only the bench and the documents differ. Excerpt of its log::
+
+  PASS  bench        16 of 16 items passed, 49 s
+  PASS  slack        36 of 36 items passed, 552 s
+  PASS  gatesim      24 of 24 items passed, 2185 s
+  PASS  drc          3 of 3 items passed, 2695 s
+  PASS  mutants      2 of 2 items passed, 2861 s
+  PASS  record       30 of 30 items passed, 0 s
+  SIGNOFF PASS oleron: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  signoff: sign-off command and own checks exit 0
+
+The mutants check, by the main bench alone, caught 28 of 30 over all modules (93.333%, at
+least 85) and 18 of 20 in control logic (90%, at least 70), with one equivalent mutant
+proved in each draw. The survivors were 3, 14, 91 and 106, as in the function group run of
+``8b38748`` (``04-mutants.rst``). The record check found the figures within the limits of
+``runs/signoff.csv``, so that file was not renewed: setup +43.9 ps, hold +5.9 ps, 90.8 mW,
+2,948 samples per 1,000 cycles, as in the recorded run. Every own check of ``make signoff``
+passed, with the same figures as the recorded run (SLVT 2.9%, slices 1,876 of 1,876, core_clk
+skew 31.7 ps at SS).

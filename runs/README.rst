@@ -185,11 +185,34 @@ extracted layout. Area is the standard-cell area without the ten SRAMs (14,045 u
      - 12,432
      - 80,928 placed
      - `06-closure.rst`_
+   * - function group (lock, design, bench, coverage, mutants), fetch-once check
+     - ``0413b00`` (bench ``8b38748``)
+     - sign-off (function group), 28 of 30 and 18 of 20 by the main bench alone
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `04-mutants.rst`_
+   * - release 1.1 run (--release), clean checkout
+     - ``0413b00`` (scripts ``e47f01f``)
+     - sign-off, SIGNOFF PASS at a release (mutants 28 of 30 and 18 of 20)
+     - +43.9
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 12,432
+     - 80,928 placed
+     - `06-closure.rst`_
 
 .. _01-trial-synthesis.rst: 01-trial-synthesis.rst
 .. _02-first-full-pass.rst: 02-first-full-pass.rst
 .. _03-tile-cache-closure.rst: 03-tile-cache-closure.rst
+.. _04-mutants.rst: 04-mutants.rst
 .. _05-final.rst: 05-final.rst
 .. _06-closure.rst: 06-closure.rst
 
-The mutants run has its own record, `04-mutants.rst <04-mutants.rst>`_.
+The mutants runs have their own record, `04-mutants.rst`_.
