@@ -837,6 +837,12 @@ module oleron_tb;
       stall_cycles = 0;
       note($sformatf("%s: %0d cycles", more[i], last_response_cycle - start_cycle));
     end
+    // the four frames are the ones on which the fetch-once and replacement checks run: a run in which
+    // they did not run, or found no tile replaced and fetched again, has not made those checks
+    if (u_prefetch_monitor.once_frames != 4 || u_prefetch_monitor.replace_fetched == 0) begin
+      fail($sformatf("fetch-once and replacement checks ran on %0d frames, with %0d tiles fetched again after replacement; 4 frames and some tiles wanted",
+                     u_prefetch_monitor.once_frames, u_prefetch_monitor.replace_fetched));
+    end
   endtask
 
   // two frames back to back with different pictures: a tile kept from the first frame shows

@@ -247,6 +247,125 @@ module tb_prefetch_monitor (
   int     once_checked = 0;
   int     once_frames = 0;
 
+  // Replacement check (Tile cache, Fills and replacement), on the same frames. Every allocation of a
+  // tile starts a fill at the read address port, in allocation order, so the fills of each set are
+  // seen there. The least-recently-used state of a set ranks its four ways: a touched way (hit by a
+  // lookup, or allocated) becomes the youngest, and the ways younger than it age by one. A way that
+  // is not touched while four other tiles of its set are allocated is therefore the oldest from the
+  // third of them on, and the fourth replaces it unless it is pending, used by the current block,
+  // marked by one of the last two walks or hit by the held group; a later one replaces it then.
+  // The bench sees no lookup, so it bounds them by the output writes: the lanes look up block by
+  // block in processing order, and the writer issues a row's address only once the row's first beat
+  // is in its write buffer (Output writes), so every lookup of block q is made before the first
+  // address of block q + 1, and the write buffer and the lanes hold less than a block, so no lookup
+  // runs more than LOOKUP_AHEAD blocks beyond the last block addressed. A lookup touches the tiles
+  // of its bank read window, which may reach one tile beyond the block's tap box in column and row,
+  // so a tile is taken as possibly touched by every block whose widened box holds it. A walk marks
+  // only tiles of its block's box, and its marks are cleared when the prefetcher accepts the block
+  // two later; the sequencer reads the corners of a block, and so lets the lanes start it, only
+  // once the prefetcher has accepted the block before it. A tile is therefore taken as replaceable
+  // only once the block three after the last block that may touch or mark it has been addressed,
+  // which also clears the used marks. An allocation is made after the fill unit has accepted the tile before it, which it
+  // does only once the tile before that has started its bursts, so it lies between the start of the
+  // fill two before it and the start of its own. A tile is no longer pending once eight beats have
+  // arrived after its last, since the beat buffer's entry for its bank has then been written.
+  // Once the fills show that a tile has been replaced, a block that taps it must fetch it again
+  // before the next block is addressed, since its lookup misses and the data must arrive first.
+  localparam int LOOKUP_AHEAD = 2;
+  bit     block_taps [int];
+  int     replace_count [int];
+  int     replace_seen [int];
+  int     replace_near [int];
+  int     replace_fill [int];
+  int     replace_low [int];
+  bit     replaced [int];
+  int     set_tiles [16][$];
+  int     fill_block [int];
+  int     fill_beats [int];
+  int     fills = 0;
+  int     replace_found = 0;
+  int     replace_fetched = 0;
+
+  function automatic int tile_id(int plane, int tc, int tr);
+    return (plane * 64 + (tr + 1)) * 64 + tc;
+  endfunction
+
+  function automatic int tile_set(int tc, int tr);
+    return (((tr & 3) ^ ((tc >> 2) & 3)) << 2) | (tc & 3);
+  endfunction
+
+  // block q may look up the tile, as a tap or as part of a bank read window
+  function automatic bit may_touch(int q, int plane, int tc, int tr);
+    for (int dr = -1; dr <= 1; dr++) begin
+      for (int dc = -1; dc <= 1; dc++) begin
+        if (in_box(q, plane, tc + dc, tr + dr)) return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // the fill of a tile starts at the read address port: count it against the other tiles of its set
+  function automatic void check_replace(int plane, int tc, int tr, int tile);
+    int id;
+    int set;
+    int low;
+    int high;
+    int earliest;
+    id = tile_id(plane, tc, tr);
+    set = tile_set(tc, tr);
+    high = written_block + LOOKUP_AHEAD;
+    earliest = fills - 2;
+    low = fill_block.exists(earliest) ? fill_block[earliest] : 0;
+    foreach (set_tiles[set][i]) begin
+      int other;
+      int other_plane;
+      int other_tc;
+      int other_tr;
+      bit filled;
+      other = set_tiles[set][i];
+      if (other == id) continue;
+      other_plane = other / 4096;
+      other_tr = (other / 64) % 64 - 1;
+      other_tc = other % 64;
+      for (int q = replace_seen[other] + 1; q <= high; q++) begin
+        if (may_touch(q, other_plane, other_tc, other_tr) && q > replace_near[other]) replace_near[other] = q;
+      end
+      replace_seen[other] = high;
+      // a block that may touch the tile has made its last lookup once the next block writes
+      if (replace_near[other] >= low) begin
+        replace_count[other] = 0;
+      end else if (replace_near[other] >= replace_low[other]) begin
+        replace_count[other] = 1;
+      end else begin
+        replace_count[other]++;
+      end
+      replace_low[other] = low;
+      filled = fill_beats.exists(earliest) && fill_beats[earliest] >= 32 * (replace_fill[other] + 1) + 8;
+      if (replace_count[other] >= 4 && filled && low >= replace_near[other] + 3 && !replaced[other]) begin
+        replaced[other] = 1'b1;
+        replace_found++;
+      end
+    end
+    if (!replace_count.exists(id)) set_tiles[set].push_back(id);
+    if (replaced.exists(id) && replaced[id]) replace_fetched++;
+    replace_count[id] = 0;
+    replace_seen[id] = low - 1;
+    replace_near[id] = -1;
+    replace_low[id] = 1 << 30;
+    replace_fill[id] = tile;
+    replaced[id] = 1'b0;
+  endfunction
+
+  // every lookup of block q has been made: a tile that it taps and that was replaced must have been fetched
+  function automatic void check_replaced_taps(int q);
+    foreach (replaced[id]) begin
+      if (replaced[id] && block_taps.exists(q * 16384 + id)) begin
+        fail($sformatf("tile (%0d, %0d) of plane %0d, tapped by block %0d, was not fetched again after four fills of its set had replaced it",
+                       id % 64, (id / 64) % 64 - 1, id / 4096, q));
+      end
+    end
+  endfunction
+
   function automatic longint wrap_difference(longint value);
     longint full;
     full = longint'(width) << 16;
@@ -261,6 +380,7 @@ module tb_prefetch_monitor (
   function automatic void build_taps();
     pass_taps.delete();
     first_block_taps.delete();
+    block_taps.delete();
     for (int by = 0; by < nrows; by++) begin
       for (int plane = 0; plane < 2; plane++) begin
         for (int bx = 0; bx < ncols; bx++) begin
@@ -326,6 +446,10 @@ module tb_prefetch_monitor (
                 key = tile_key(by * 2 + plane, plane, c[k] >>> 4, int'((iy + r) >>> 4));
                 pass_taps[key] = 1'b1;
                 if (bx == 0) first_block_taps[key] = 1'b1;
+                key = tile_id(plane, c[k] >>> 4, int'((iy + r) >>> 4));
+                if (!block_taps.exists(((by * 2 + plane) * ncols + bx) * 16384 + key)) begin
+                  block_taps[((by * 2 + plane) * ncols + bx) * 16384 + key] = 1'b1;
+                end
               end
             end
           end
@@ -475,11 +599,21 @@ module tb_prefetch_monitor (
               build_taps();
               fetch_pass.delete();
               fetch_early.delete();
+              replace_count.delete();
+              replace_seen.delete();
+              replace_near.delete();
+              replace_fill.delete();
+              replace_low.delete();
+              replaced.delete();
+              for (int i = 0; i < 16; i++) set_tiles[i].delete();
             end
           end
         end
         written_block = 0;
         written_any = 1'b0;
+        fills = 0;
+        fill_block.delete();
+        fill_beats.delete();
       end
       start_before <= csr_req === 1'b1 && csr_we === 1'b1 && csr_addr == REG_CTRL && csr_wdata[0] === 1'b1;
 
@@ -490,6 +624,9 @@ module tb_prefetch_monitor (
         if (locate(awaddr, 2, dst_stride, '{width / 2, width / 4}, plane, row, col)) begin
           int block;
           block = (plane == 0 ? row / 32 : row / 16) * 2 * ncols + plane * ncols + col / 64;
+          if (once_frame) begin
+            for (int q = written_block; q < block; q++) check_replaced_taps(q);
+          end
           if (block > written_block) written_block = block;
           written_any = 1'b1;
         end
@@ -505,6 +642,8 @@ module tb_prefetch_monitor (
             first_plane = plane;
             first_row = row;
             first_col = col / 2;
+            fill_block[fills] = written_block;
+            fill_beats[fills] = beats;
           end else if (bursts % 16 == 1) begin
             int tc;
             int tr;
@@ -526,7 +665,11 @@ module tb_prefetch_monitor (
                              tc, tr, first_plane, written_block - 3, written_block + 4));
             end
             tiles_checked++;
-            if (once_frame) check_once(first_plane, tc, tr);
+            if (once_frame) begin
+              check_once(first_plane, tc, tr);
+              check_replace(first_plane, tc, tr, bursts / 16);
+            end
+            fills++;
           end
         end
         bursts <= bursts + 1;
@@ -542,6 +685,8 @@ module tb_prefetch_monitor (
   final begin
     figure("prefetch_tiles_checked", $sformatf("%0d", tiles_checked));
     if (once_frames > 0) note($sformatf("fetch-once check: %0d frames, %0d fetches of tapped tiles", once_frames, once_checked));
+    if (once_frames > 0) note($sformatf("replacement check: %0d tiles found replaced, %0d of them fetched again", replace_found,
+                                         replace_fetched));
   end
 
 endmodule
