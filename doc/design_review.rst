@@ -8,7 +8,7 @@ changes to the tile cache made after both reviews, when the workload run on the 
 fell short of its figure, and their failing cases were measured. U1 to U7 come from a
 review of three later changes, given only the requirements, the plan and the
 integration notes: the SRAM clock taps, the hand-off views and the bench's new
-monitors. V1 to V3 come from the checks added to the main bench for release 1.1, whose
+monitors. V1 to V4 come from the checks added to the main bench for release 1.1, whose
 runs on the mutated RTL are recorded in ``runs/04-mutants.rst``. Each row gives
 the failing case, its severity, the fix now in *Oleron-EIS specification* or
 *Oleron-EIS interface*, and the test or run that covers it.
@@ -397,8 +397,23 @@ find no error. Coverage marked not run is planned.
        changes no data. The RTL fix is to let a mark land in the old bank in the
        cycle in which the walk banks alternate.
      - fetch-once check, at the bench's 150-cycle latency only
-     - open; the check fails on the RTL at latencies of 2 and 30 cycles, so the seam
-       run keeps 150
+     - open; the check fails on the RTL at fixed latencies of 2, 30 and 250 cycles
+       and at some random latencies, so the seam run keeps 150
+   * - V4
+     - A way whose age stops growing once it is touched (an age bit held at 0 in the
+       increment) is never replaced again, so its set keeps a tile that the rules
+       replace. The tile is then not fetched again when a later block row taps it,
+       which costs no fetch, so the fetch-once check cannot see it: the mutant passed
+       every run of the main bench.
+     - minor
+     - The prefetch monitor follows each set's fills at the read address port on the
+       fetch-once frames and, once four fills of other tiles came while no block that
+       may touch or mark a tile was looked up, requires the next block that taps the
+       tile to fetch it again (*Oleron-EIS specification*, Verification). The seam
+       run fails if the check did not run on its four frames.
+     - seam and reset_reg runs
+     - passes on the RTL, with 1,255 tiles found replaced and 605 fetched again over
+       the seam run; the held age bit and the age constant mutants fail it
 
 The cost of the block rows around a source pole is not bounded by either review. The
 workload rotation (10 degrees of pitch) puts each source pole near latitude 80

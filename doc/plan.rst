@@ -424,7 +424,10 @@ fills complete in request order. The following rules govern the tags.
   when a lookup hits it, and the marks are cleared when the first group of a block
   is looked up) and never a way marked by the last two walks. A prefetch that finds
   no way is dropped. Near a source pole the block therefore runs on demand and
-  lookahead fills.
+  lookahead fills. The sequencer reads the corners of the next block for the
+  prefetcher only once the lanes have started the current block and the prefetcher
+  has accepted the current block's corners, so the prefetcher has accepted a block
+  before the lanes start the block after it.
 - The walk marks are kept in two banks, which alternate with each block that the
   prefetcher accepts, the new bank being cleared. A walk marks every way that it
   fills or finds already holding its tile.
@@ -506,7 +509,8 @@ bytes at::
 
 Beat n carries samples 8n .. 8n+7 of the block row, sample q of the beat in
 ``wdata[16q +: 16]``. A full write buffer stalls the lanes through the stall
-register.
+register. The writer issues the address of a row's burst only once the row's first beat
+is in the write buffer, so the address channel never runs ahead of the lanes.
 
 Clocks, resets and modes
 ------------------------
@@ -826,11 +830,33 @@ is excused unless the first block taps it: the first block then touches it, and 
 then the walk marks keep the second block's prefetch off it. A box tile that no block
 of the pass taps is excused too. The check sees only the read and write address ports
 and the register port, so it runs unchanged on the gate-level netlists. It needs the
-walk marks of the Fills and replacement rules; at fixed read latencies of 2 and 30
-cycles the RTL drops a walk's last found mark when the next walk starts in the
+walk marks of the Fills and replacement rules; at fixed read latencies of 2, 30 and
+250 cycles, and at some random latencies, the RTL drops a walk's last found mark when the next walk starts in the
 following cycle and then fetches a tapped tile a second time (a fault of the RTL that
 costs one fetch and changes no data, listed in *Oleron-EIS design review* as V3), so
 the seam run keeps the bench's latency of 150 cycles.
+
+On the same frames every run also makes a replacement check. The least-recently-used
+state ranks the four ways of a set, so a way that is not touched while four other
+tiles of its set are allocated is the oldest from the third allocation on, and the
+fourth replaces it unless it is pending, used by the current block, marked by one of
+the last two walks or hit by the held group. Every allocation starts a fill at the read
+address port, in order. The bench sees no lookup, and bounds them by the output
+writes: every lookup of a block is made before the first address of the next block,
+because the writer issues a row's address only after the row's first beat, and no
+lookup runs more than two blocks beyond the last block addressed, because the write
+buffer and the lanes hold less than a block. A lookup may touch any tile of its bank
+read window, so a tile is taken as possibly touched by every block whose tap box,
+widened by one tile on every side, holds it, and as replaceable only once the block
+three after the last such block has been addressed, by when that block's walk marks
+and used marks are cleared. An allocation lies between the start of the fill two
+before it and the start of its own (the request register and the fill unit's
+acceptance rule), and a tile is no longer pending once eight more beats have arrived
+after its last. When the fills of a set show that a tile has been replaced, the next
+block that taps it must fetch it again before the block after it is addressed. The
+seam run fails if these checks did not run on its four frames or found no tile fetched
+again after a replacement; over them the bench found 1,255 tiles replaced, 605 of which
+were fetched again.
 A second build of the same bench adds monitors that look inside the design and runs
 the workload, identity, pole and roll cases. Every write into a tile cache bank must
 equal the read data of its tile row, all 16 bits of each sample. A tile is never

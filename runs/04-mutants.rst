@@ -235,6 +235,53 @@ of 94 cycles, with two meetings. Mutant 102 then fails the wide run with
 corner word moves a later block's box. The meetings rest on the mapper's and the lanes'
 timing, which the bench cannot see, so a change of either can move them.
 
+Replacement check
+-----------------
+
+The release run of ``e47f01f`` (``06-closure.rst``) left one tag mutant alive in the control
+draw: 91 holds bit 0 of one way's age at 0 in the increment (set 4, way 3). A probe that
+printed every tile fill of the seam run, on that run's mutated RTL with the bench of
+``e47f01f``, found 1,359 fetches of tapped tiles with the mutant against 1,363 without. The
+only difference is luma tile (12, 2): without the mutant it is fetched twice in each of the
+four frames, with it once. Way 3 of set 4 takes that tile as the fourth fill of its set in
+block row 0; its age then stays 0, so it is never replaced, and when block row 1 taps the tile
+again it still hits, where the rules have replaced it four fills earlier. The mutant saves
+fetches, so no bound on the number of fetches can see it.
+
+The replacement check (attempt 6) follows each set's fills at the read address port and
+requires a tile that the fills show replaced to be fetched again by the next block that taps
+it; its bounds are given in the Verification section of the plan and beside the check in
+``tb/tb_prefetch_monitor.sv``. The bench was built against the mutated RTL of the release run
+as before, and each mutant's run repeated with its ``.cmd`` arguments:
+
+========================================  ================================================
+run                                       result
+========================================  ================================================
+RTL, all twelve runs                      pass; seam run 1,255 tiles found replaced, 605
+                                          fetched again; reset_reg run 614 and 292
+mutant 91, seam and reset_reg runs        fail: ``tile (12, 2) of plane 0, tapped by block
+                                          22, was not fetched again after four fills of its
+                                          set had replaced it``
+mutant 8, seam run                        fail: ``tile (2, 1) of plane 0, tapped by block
+                                          17, was not fetched again ...``
+the other 50 mutants of that draw, seam   no other mutant fails with this check's line
+and reset_reg runs
+RTL, seam run with a fixed read latency   pass at every setting. The fetch-once check,
+of 2, 30, 60, 94 or 250 cycles, a         whose failures this probe printed instead of
+random latency of 20 to 400 with gaps     ending the run, fails on the RTL (V3) at 2 and 30
+(bench seeds 1, 5 and 9), or write gaps   cycles (three lines each), and at 250 cycles and
+of 50%                                    in the random run of seed 5 (one line each, tile
+                                          (15, 4) of block row 1)
+mutant 91, seam run at a fixed latency    fail with the same line
+of 2 and at a random latency
+========================================  ================================================
+
+The seam run also fails if the two checks did not run on its four frames or found no tile
+fetched again after a replacement. That guard was seen to fail once, with the wanted number
+of frames set to 5 in a scratch copy of the bench:
+``fetch-once and replacement checks ran on 4 frames, with 605 tiles fetched again after
+replacement; 4 frames and some tiles wanted``.
+
 Still surviving
 ---------------
 
@@ -247,7 +294,14 @@ passed all five groups in 6 min 43 s. Its draw differed from the clean run's in 
 30 was now a stuck enable in the sequencer's row bookkeeping (caught by the tap-box check in
 the pole run). By the main bench alone it caught 28 of 30 over all modules (93.3%) and 18 of
 20 in control logic (90.0%); with the second bench build 29 of 30 and 19 of 20. Mutants 8
-and 21 failed the seam run, 25 the reset_reg run (its seam256 frame), 102 the wide run.
+and 21 failed the seam run, 25 the reset_reg run (its seam256 frame), 102 the wide run. The
+release run of ``e47f01f`` drew the same mutants and gave the same figures.
+
+The same group on commit ``f7c4f07`` (the replacement check added) passed all five groups in
+5 min 37 s. Its draw took a tag mutant as 30 again (bit 2 of the victim choice's age stuck at
+0, caught by the seam run). By the main bench alone it caught 28 of 30 over all modules
+(93.3%) and 19 of 20 in control logic (95.0%); with the second bench build 29 of 30 and 19 of
+20. Mutants 8, 21 and 30 failed the seam run, 25 and 91 the reset_reg run, 102 the wide run.
 
 =======  ============  =========================================================================
 mutant   draw          why it survives the main bench
@@ -255,9 +309,6 @@ mutant   draw          why it survives the main bench
 3        all           the lane's carry-save bit, proved equal to the design (above)
 14       all           a bank write bit that the bank read register drops; only the bank
                        monitor of the second build sees it
-91       control       an age bit of one set held at 0 in the increment; the second build's bank
-                       monitor catches it in the workload run; the fetch-once frames pass with
-                       it, and why was not analysed
 106      control       the reset of the lookahead flag, which only stops some lookahead requests
 =======  ============  =========================================================================
 
