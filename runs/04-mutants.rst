@@ -140,10 +140,10 @@ build of the mutants check's bench with those two additions.
 mutant                    runs failing    first failing line (workload, else identity)
 ========================  ==============  ===============================================================
 none                      0 of 12         (5,028 tiles checked in the workload run)
-13, prefetch corner row   12 of 12        ``tile (53, 4) of plane 0 fetched outside the boxes of blocks
-                                          -3 to 4``
-103, lookahead scan end   3 of 4 tried    ``tile (0, 0) of plane 0 fetched outside the boxes of blocks
-(control draw)                            -3 to 4``
+13, prefetch corner row   12 of 12        ``tile (53, 4) of plane 0 fetched outside the boxes of
+                                          blocks -3 to 4``
+103 (control), scan end   3 of 4 tried    ``tile (0, 0) of plane 0 fetched outside the boxes of
+                                          blocks -3 to 4`` (the lookahead scan's end)
 ========================  ==============  ===============================================================
 
 Mutants 8, 14, 21, 25, 30, 91, 102 and 106 pass the workload, identity, pole and roll runs with

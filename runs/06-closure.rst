@@ -216,25 +216,28 @@ runs, which use the main bench alone, and no chip-level run has used the views.
 Release 1.1
 -----------
 
-``make signoff SIGNOFF_FLAGS=--release`` ran on a clean checkout of ``e47f01f`` with an empty
-build folder and six jobs, and took about 52 minutes. The RTL, constraints and
-flow are those of the release run above, and the final DEF came out byte for byte equal to
-that of the recorded run; only the bench and the documents differ. Excerpt of its log::
+``make signoff SIGNOFF_FLAGS=--release`` ran twice on clean checkouts with an empty build
+folder and six jobs: on ``e47f01f`` (the fetch-once check), in about 52 minutes, and on
+``19b5575`` (the replacement check added), in about 54 minutes. Both ended SIGNOFF PASS. The
+RTL, constraints and flow are those of the release run above, and both final DEFs came out
+byte for byte equal to that of the recorded run; only the bench and the documents differ.
+Excerpt of the log of ``19b5575``::
 
-  PASS  bench        16 of 16 items passed, 49 s
-  PASS  slack        36 of 36 items passed, 552 s
-  PASS  gatesim      24 of 24 items passed, 2185 s
-  PASS  drc          3 of 3 items passed, 2695 s
-  PASS  mutants      2 of 2 items passed, 2861 s
+  PASS  bench        16 of 16 items passed, 80 s
+  PASS  slack        36 of 36 items passed, 610 s
+  PASS  gatesim      24 of 24 items passed, 2526 s
+  PASS  drc          3 of 3 items passed, 2706 s
+  PASS  mutants      2 of 2 items passed, 2926 s
   PASS  record       30 of 30 items passed, 0 s
   SIGNOFF PASS oleron: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
   signoff: sign-off command and own checks exit 0
 
 The mutants check, by the main bench alone, caught 28 of 30 over all modules (93.333%, at
-least 85) and 18 of 20 in control logic (90%, at least 70), with one equivalent mutant
-proved in each draw. The survivors were 3, 14, 91 and 106, as in the function group run of
-``8b38748`` (``04-mutants.rst``). The record check found the figures within the limits of
-``runs/signoff.csv``, so that file was not renewed: setup +43.9 ps, hold +5.9 ps, 90.8 mW,
-2,948 samples per 1,000 cycles, as in the recorded run. Every own check of ``make signoff``
-passed, with the same figures as the recorded run (SLVT 2.9%, slices 1,876 of 1,876, core_clk
-skew 31.7 ps at SS).
+least 85) in both runs, and 18 of 20 (90%) on ``e47f01f`` and 19 of 20 (95%, at least 70) on
+``19b5575`` in control logic, with one equivalent mutant proved in each draw. The survivors
+were 3, 14, 91 and 106 on ``e47f01f``, and 3, 14 and 106 on ``19b5575``, whose replacement
+check caught 91 in the reset_reg run (``04-mutants.rst``). The record check found the figures
+within the limits of ``runs/signoff.csv``, so that file was not renewed: setup +43.9 ps, hold
++5.9 ps, 90.8 mW, 2,948 samples per 1,000 cycles, as in the recorded run. Every own check of
+``make signoff`` passed in both runs, with the same figures as the recorded run (SLVT 2.9%,
+slices 1,876 of 1,876, core_clk skew 31.7 ps at SS).

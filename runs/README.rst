@@ -196,9 +196,31 @@ extracted layout. Area is the standard-cell area without the ten SRAMs (14,045 u
      -
      -
      - `04-mutants.rst`_
-   * - release 1.1 run (--release), clean checkout
+   * - release run (--release) of the fetch-once bench, clean checkout
      - ``0413b00`` (scripts ``e47f01f``)
      - sign-off, SIGNOFF PASS at a release (mutants 28 of 30 and 18 of 20)
+     - +43.9
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 12,432
+     - 80,928 placed
+     - `06-closure.rst`_
+   * - function group, replacement check added
+     - ``0413b00`` (bench ``f7c4f07``)
+     - sign-off (function group), 28 of 30 and 19 of 20 by the main bench alone
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `04-mutants.rst`_
+   * - release 1.1 run (--release), clean checkout
+     - ``0413b00`` (scripts ``19b5575``)
+     - sign-off, SIGNOFF PASS at a release (mutants 28 of 30 and 19 of 20)
      - +43.9
      - 0
      - +5.9

@@ -35,8 +35,8 @@ power (70.2 of 90.8 mW) and the SRAM clock arrivals.
 The figures come from one `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
 commit `d472211` with an empty build folder (about 85 minutes), which ended
 `SIGNOFF PASS oleron: 28 passed` with every own check passing; `runs/signoff.csv` holds its
-main figures. The release run of release 1.1 (below, commit `e47f01f`) repeated them, the
-mutants row excepted. The RTL is frozen at `0413b00` and has not changed since.
+main figures. The release runs of release 1.1 (below, commits `e47f01f` and `19b5575`)
+repeated them, the mutants row excepted. The RTL is frozen at `0413b00` and has not changed since.
 
 | target | specification | measured | check |
 |---|---|---|---|
@@ -59,7 +59,7 @@ mutants row excepted. The RTL is frozen at `0413b00` and has not changed since.
 | equivalence, crossings, structure | netlist equal to the RTL | equiv, rtl, crossings and structure pass | sign-off |
 | electrical, power | slew, capacitance, fanout, port buffers | electrical passes; 90.8 mW on the workload at TT (estimate) | electrical, power |
 | coverage | 90% of lines and branches | 99.6% and 99.4% (the main bench alone gives the same) | coverage |
-| mutants | 85% of 30, 70% of 20 in control | release 1.1 run, main bench alone: 93.3% (28 of 30), 90% (18 of 20); with the second bench build (function group run of `8b38748`): 96.7% (29 of 30), 95% (19 of 20) | mutants |
+| mutants | 85% of 30, 70% of 20 in control | release run of `19b5575`, main bench alone: 93.3% (28 of 30), 95% (19 of 20); with the second bench build (function group run of `f7c4f07`): 96.7% (29 of 30), 95% (19 of 20) | mutants |
 | gate-level simulation | every run on both netlists | 24 of 24 | gatesim |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and read back; models within 2.9 ps (SS) and 1.0 ps (FF) of the block | own check (check-views) |
 
@@ -69,41 +69,47 @@ The block is signed off by `make signoff`, at the release bars too: the release 
 ended SIGNOFF PASS, its own checks passed, and `signoff/pending` is empty.
 
 Release 1.1 is the commit that adds this paragraph, and its figures come from commit
-`e47f01f`, which differs from it only in documents. `make signoff SIGNOFF_FLAGS=--release`
-on a clean checkout of `e47f01f`, with an empty build folder, took about 52 minutes and ended
+`19b5575`, which differs from it only in documents. `make signoff SIGNOFF_FLAGS=--release`
+on a clean checkout of `19b5575`, with an empty build folder, took about 54 minutes and ended
 `SIGNOFF PASS oleron: 29 passed`, with the line
 `signoff: sign-off command and own checks exit 0`. Its RTL, constraints and flow are those of
 release 1.0, and so is its layout: the final DEF is byte for byte the one of release 1.0's
 runs. Only the bench and the documents changed. Release 1.0 (commit `17bb338`) was not
-signed off at the release bars: its release run failed the mutants check alone. At a release the sign-off command counts
-only the main bench, and the main bench may not reach inside the design, so the monitors that
-are bound inside it run in a second build that a release leaves out.
+signed off at the release bars: its release run failed the mutants check alone. At a release
+the sign-off command counts only the main bench, and the main bench may not reach inside the
+design, so the monitors that are bound inside it run in a second build that a release leaves
+out.
 
 | mutants caught | all modules (30) | control (20) |
 |---|---|---|
 | release 1.0 run, main bench alone | 25 (83.3%, not met) | 17 (85%) |
 | clean run of `ded7c31` (release 1.0 bench), main bench alone | 24 (80.0%) | not recorded |
-| function group run of `8b38748`, main bench alone | 28 (93.3%) | 18 (90%) |
-| function group run of `8b38748`, with the second bench build | 29 (96.7%) | 19 (95%) |
-| release 1.1 run, main bench alone | 28 (93.3%) | 18 (90%) |
+| function group run of `8b38748` (fetch-once check), main bench alone | 28 (93.3%) | 18 (90%) |
+| the same, with the second bench build | 29 (96.7%) | 19 (95%) |
+| release run of `e47f01f` (fetch-once check), main bench alone | 28 (93.3%) | 18 (90%) |
+| function group run of `f7c4f07` (replacement check added), main bench alone | 28 (93.3%) | 19 (95%) |
+| the same, with the second bench build | 29 (96.7%) | 19 (95%) |
+| release run of `19b5575` (release 1.1 bench), main bench alone | 28 (93.3%) | 19 (95%) |
 
-Over the two runs of the release 1.1 bench the main bench alone caught 28 of 30 and 18 of 20
-both times, with the same four survivors, against bars of 26 and 14; over the runs of the
-release 1.0 bench it caught 24 or 25 of 30, since the draw moves between runs.
-The fetch-once check at the read address port catches the three tag mutants that release
-1.0 left (8, 21, 25), and a wide run whose corner reads meet grid row writes catches the
-rotation cache collision (102); each attempt is recorded in `runs/04-mutants.rst`. Still
-surviving the main bench: the lane's carry-save bit (3, proved equal to the design), the
-bank write bit (14, which no output carries), an age bit of one tag set (91) and the reset of
-the lookahead flag (106). The bench also found a fault of the RTL that is not fixed, since
-the RTL is release 1.0's: at some fixed read latencies a walk's last mark is dropped when the
-next walk starts in the following cycle (V3 in `doc/design_review.rst`).
+Over the runs of this bench the main bench alone caught 28 of 30 over all modules and 18 or
+19 of 20 in control logic, against bars of 26 and 14; over the runs of the release 1.0 bench
+it caught 24 or 25 of 30, since the draw moves between runs. The fetch-once check at the read
+address port catches the tag mutants that release 1.0 left (8, 21, 25 and the victim choice
+bit that the draw sometimes takes as 30), the replacement check catches a way whose age stops
+growing (91), and a wide run whose corner reads meet grid row writes catches the rotation
+cache collision (102); each attempt is recorded in `runs/04-mutants.rst`. Still surviving the
+main bench: the lane's carry-save bit (3, proved equal to the design), the bank write bit
+(14, which no output carries) and the reset of the lookahead flag (106). The bench also found
+a fault of the RTL that is not fixed, since the RTL is release 1.0's: at some read latencies
+a walk's last mark is dropped when the next walk starts in the following cycle, which costs a
+fetch and changes no data (V3 in `doc/design_review.rst`).
 
 The block is larger than the planned 50,000 placed cells: 68,009 cells synthesize, and hold
 repair, which the SRAMs' 50 ps hold time dominates, adds most of the rest
 (`runs/06-closure.rst`). The clock tree starts at the west clock pin, and the SRAM clocks are
 taken from higher in the tree to arrive ahead of the registers. CI runs `make ci`, which took
-12 minutes 42 seconds from a clean clone of `79fef3a` with an empty HOME.
+8 minutes 41 seconds from a clean clone of `9fc23d1` with an empty HOME and no environment but
+PATH.
 
 ## Building and testing
 
