@@ -91,9 +91,10 @@ out.
 | the same, with the second bench build | 29 (96.7%) | 19 (95%) |
 | release run of `19b5575` (release 1.1 bench), main bench alone | 28 (93.3%) | 19 (95%) |
 
-Over the runs of this bench the main bench alone caught 28 of 30 over all modules and 18 or
-19 of 20 in control logic, against bars of 26 and 14; over the runs of the release 1.0 bench
-it caught 24 or 25 of 30, since the draw moves between runs. The fetch-once check at the read
+Over the four runs of this job the main bench alone caught 28 of 30 over all modules every
+time, and 18 of 20 in control logic with the fetch-once check, 19 of 20 with the replacement
+check added, against bars of 26 and 14; over the runs of the release 1.0 bench it caught 24
+or 25 of 30, since the draw moves between runs. The fetch-once check at the read
 address port catches the tag mutants that release 1.0 left (8, 21, 25 and the victim choice
 bit that the draw sometimes takes as 30), the replacement check catches a way whose age stops
 growing (91), and a wide run whose corner reads meet grid row writes catches the rotation
