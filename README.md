@@ -109,7 +109,7 @@ The block is larger than the planned 50,000 placed cells: 68,009 cells synthesiz
 repair, which the SRAMs' 50 ps hold time dominates, adds most of the rest
 (`runs/06-closure.rst`). The clock tree starts at the west clock pin, and the SRAM clocks are
 taken from higher in the tree to arrive ahead of the registers. CI runs `make ci`, which took
-8 minutes 41 seconds from a clean clone of `9fc23d1` with an empty HOME and no environment but
+7 minutes 55 seconds from a clean clone of `7e2d681` with an empty HOME and no environment but
 PATH.
 
 ## Building and testing
