@@ -1,0 +1,23 @@
+# steps of the layout scripts that take laypnr's own commands or options; the scripts in flow/ call these procs
+
+# hold repair of the ends under the margin alone: any margin from 0 up otherwise also pads ends that meet it
+# narrowly, for crosstalk that no check of the block asks about
+proc repair_hold_misses {margin} {
+  repair_timing -hold -hold_margin $margin -hold_missed_only
+}
+
+# hold repair on extracted wires of the routed design, with the changed nets routed again in place
+proc repair_hold_routed {margin rules} {
+  repair_routed_timing -hold_margin $margin -hold_args -hold_missed_only -extract_args [list -ext_model_file $rules -exact]
+}
+
+# late arrival of the clock's rising edge at a pin, at one corner
+proc clock_arrival {pin corner} {
+  sta::redirect_string_begin
+  report_arrival -scene $corner $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\(\S+ \^\) r \S+:(\S+)} $text -> late] || $late eq "---"} {
+    error "no arrival of a rising clock edge at [get_full_name $pin]"
+  }
+  return $late
+}
