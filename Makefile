@@ -22,7 +22,7 @@ STAMP = python3 scripts/stamp.py
 
 .PHONY: synth floorplan pdn place cts route finish gds views eco ci ci-flow function early equivalence signoff model-test picture \
 	check-place check-floorplan check-vt check-slices check-views check-view-gds check-view-lef check-view-netlist \
-	pin-order test-checks xcheck scan-sim vt-mix clock-report model clean FORCE
+	pin-order test-checks xcheck scan-sim vt-mix clock-report hold-trace model clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -53,10 +53,10 @@ $(BUILD)/stamps/place: $(BUILD)/3_pdn.odb FORCE
 	@$(STAMP) $@ $< flow/place.tcl flow/scan.tcl flow/slices.tcl $(SETUP)
 
 $(BUILD)/stamps/cts: $(BUILD)/4_place.odb FORCE
-	@$(STAMP) $@ $< flow/cts.tcl $(SETUP)
+	@$(STAMP) $@ $< flow/cts.tcl flow/scan.tcl tools/layout_hooks.tcl $(SETUP)
 
 $(BUILD)/stamps/route: $(BUILD)/5_cts.odb FORCE
-	@$(STAMP) $@ $< flow/route.tcl $(SETUP)
+	@$(STAMP) $@ $< flow/route.tcl tools/layout_hooks.tcl $(SETUP)
 
 $(BUILD)/stamps/finish: $(BUILD)/6_route.odb FORCE
 	@$(STAMP) $@ $< flow/finish.tcl $(SETUP)
@@ -129,6 +129,9 @@ test-checks:
 		--placed tests/cases/flow_bad_floorplan.def --chains tests/cases/flow_bad_chains.tsv \
 		--config tests/cases/flow_bad_config.tcl > $(BUILD)/logs/test_floorplan_rules.log
 	! python3 scripts/checks/vt_mix.py tests/cases/flow_bad_floorplan.def > $(BUILD)/logs/test_vt_mix.log
+	! python3 scripts/hold_trace.py tests/cases/flow_bad_hold.def --max-total 1 --max-sram 0 --max-scan 0 \
+		> $(BUILD)/logs/test_hold_trace.log
+	grep -q "FAIL, hold buffers: 2 over 1; on SRAM inputs: 1 over 0; on scan inputs: 1 over 0" $(BUILD)/logs/test_hold_trace.log
 	! python3 flow/checks/slice_figure.py tests/cases/flow_bad_floorplan.def tests/cases/flow_bad_slices.tsv \
 		> $(BUILD)/logs/test_slice_figure.log
 	! python3 scripts/checks/clock_summary.py tests/cases/flow_bad_latency.tsv --scenes ss,ff $(CLOCK_LIMITS) \
@@ -185,7 +188,7 @@ SIGNOFF_JOBS = 6
 SIGNOFF_FLAGS =
 signoff: gds views
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP) || status=$$?; \
-	$(MAKE) --no-print-directory -k xcheck scan-sim vt-mix clock-report check-slices check-views \
+	$(MAKE) --no-print-directory -k xcheck scan-sim vt-mix clock-report hold-trace check-slices check-views \
 		SLICE_DESIGN=$(BUILD)/7_final.def || status=1; \
 	echo "signoff: sign-off command and own checks exit $$status"; exit $$status
 
@@ -202,7 +205,7 @@ SCAN_NETLIST ?= $(BUILD)/7_final.v
 VT_DESIGN ?= $(BUILD)/7_final.def
 CLOCK_STAGE ?= 7_final
 CLOCK_SPEF ?= ss $(BUILD)/7_final.spef ff $(BUILD)/7_final.spef
-CLOCK_LIMITS = --max-skew core_clk=60 --max-skew reg_clk=100 --max-latency core_clk=350 --max-latency reg_clk=350
+CLOCK_LIMITS = --max-skew core_clk=60 --max-skew reg_clk=100 --max-latency core_clk=270 --max-latency reg_clk=350
 
 $(CHECKS)/cells.v: scripts/checks/cell_models.py
 	@mkdir -p $(CHECKS)
@@ -224,6 +227,13 @@ scan-sim: $(CHECKS)/cells.v $(SCAN_NETLIST)
 
 vt-mix: $(VT_DESIGN)
 	python3 scripts/checks/vt_mix.py $(VT_DESIGN)
+
+# hold buffers by the kind of endpoint that they delay, against the bounds of release 1.2
+HOLD_DESIGN ?= $(BUILD)/7_final.def
+HOLD_LIMITS = --max-total 4000 --max-sram 1000 --max-scan 1500
+hold-trace: $(HOLD_DESIGN)
+	@mkdir -p $(CHECKS)/hold
+	python3 scripts/hold_trace.py $(HOLD_DESIGN) $(HOLD_LIMITS) --per-endpoint $(CHECKS)/hold/endpoints.tsv
 
 clock-report: $(BUILD)/$(CLOCK_STAGE).odb
 	@mkdir -p $(CHECKS)/clock

@@ -1,81 +1,94 @@
 source flow/setup.tcl
+source flow/scan.tcl
+source tools/layout_hooks.tcl
 load_stage 4_place
 set block [ord::get_db_block]
+set clock_net [$block findNet core_clk]
 
-# the SRAMs leave the tree for now, so that the builder balances registers alone
-set sram_clocks {}
+# the SRAM row stands in facing pairs, west macro mirrored, each pair's pins across one channel
+set srams {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set pin [$inst findITerm clk]
-  lappend sram_clocks [list $inst [$pin getNet]]
-  $pin disconnect
+  if {[[$inst getMaster] isBlock]} { lappend srams $inst }
 }
+set row [lmap item [lsort -integer -index 0 [lmap inst $srams { list [[$inst getBBox] xMin] $inst }]] { lindex $item 1 }]
+set channels {}
+foreach {west east} $row {
+  if {[$west getOrient] ne "MY" || [$east getOrient] ne "R0"} { error "cts: SRAMs [$west getName] and [$east getName] do not face" }
+  lappend channels [list $west $east [expr {([[$west getBBox] xMax] + [[$east getBBox] xMin]) / 2}]]
+}
+proc sram_name {inst} { return [lindex [split [$inst getName] .] 0] }
 
-# clock wires on M5, which has a third of the stock estimate's resistance
+# the SRAMs leave the tree, so that the builder balances registers alone; they get a branch of their own below
+foreach inst $srams { [$inst findITerm clk] disconnect }
+
+# clock wires on M5, which has a third of the stock estimate's resistance; SLVT clock cells take about 15% off
+# each stage, and the tree holds few enough of them for the SLVT share
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 
-# each SRAM hangs on the register tree: a buffer under its channel takes the net that feeds the nearest leaf
-# buffer (or a higher one), so that the long wire up the channel to the clock pin loads no leaf
-set sram_clock_levels 1
-proc clock_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-  }
-  return ""
+# scan chains stitched again in the order of the tree's leaves, so that most hops stay on one clock net and need
+# no hold buffers
+unstitch_chains
+write_chains [stitch_chains 12 [$block findNet scan_en] leaf] $build_dir/scan_chains.tsv
+
+# SRAM branch: a root buffer at the clock pin feeds the western channels through a spine buffer at each channel
+# mouth, and a repeater on the way east feeds the middle channel and the spine of the eastern ones; each spine
+# buffer drives the wire up its channel to a driver beside each clock pin, since the pin's 25 fF at the end of
+# that wire would be slow, and the port net gains one load only
+proc place_cell {master name x y} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
 }
 
-# a leaf counts only if tree buffers alone lead from the SRAM's own clock net to it: the gated branches have
-# leaf buffers of the same name, and a leaf behind a clock gate would gate the SRAM's clock
-proc on_tree {net root} {
-  while {$net ne $root} {
-    set driver [clock_driver $net]
-    if {$driver eq "" || ![string match clkbuf* [$driver getName]]} { return 0 }
-    set net [[$driver findITerm A] getNet]
-  }
-  return 1
+proc clock_buffer {master name x y input} {
+  set inst [place_cell $master $name $x $y]
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $::block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
 }
 
-proc nearest_leaf {x y levels root} {
-  set best NULL
-  set best_distance 1e18
-  foreach inst [$::block getInsts] {
-    if {![string match clkbuf_leaf* [$inst getName]]} continue
-    lassign [$inst getLocation] bx by
-    set distance [expr {abs($bx - $x) + abs($by - $y)}]
-    if {$distance < $best_distance && [on_tree [[$inst findITerm A] getNet] $root]} {
-      set best_distance $distance
-      set best $inst
-    }
-  }
-  if {$best eq "NULL"} { return NULL }
-  set net [[$best findITerm A] getNet]
-  for {set level 1} {$level < $levels} {incr level} {
-    set driver [clock_driver $net]
-    if {$driver eq "" || ![string match clkbuf* [$driver getName]]} break
-    set net [[$driver findITerm A] getNet]
-  }
+set sram_bottom [lindex [lsort -integer [lmap inst $srams { [$inst getBBox] yMin }]] 0]
+set spine_y [expr {$sram_bottom - [ord::microns_to_dbu 3.0]}]
+set port_y [[[lindex [$clock_net getBTerms] 0] getBBox] yMin]
+set root_x [expr {[[$block getCoreArea] xMin] + [ord::microns_to_dbu 1.0]}]
+set middle [expr {[llength $channels] / 2}]
+set middle_x [lindex $channels $middle 2]
+
+set spine [dict create]
+proc spine_buffer {index input} {
+  set net [clock_buffer BUFx24_ASAP7_75t_SL sram_clock_spine_$index [lindex $::channels $index 2] $::spine_y $input]
+  dict set ::spine $index $net
   return $net
 }
 
-set sram_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-foreach item $sram_clocks {
-  lassign $item inst net
-  set pin [$inst findITerm clk]
-  set box [$pin getBBox]
-  set name [lindex [split [$inst getName] .] 0]
-  set buffer [odb::dbInst_create $block $sram_buffer "sram_clock_$name"]
-  set side [expr {[$inst getOrient] eq "MY" ? [ord::microns_to_dbu 2.5] : -[ord::microns_to_dbu 3.0]}]
-  set under [expr {[[$inst getBBox] yMin] - [ord::microns_to_dbu 3.0]}]
-  $buffer setLocation [expr {[$box xMin] + $side}] $under
-  $buffer setPlacementStatus PLACED
-  set leaf [nearest_leaf [$box xMin] $under $sram_clock_levels $net]
-  [$buffer findITerm A] connect [expr {$leaf eq "NULL" ? $net : $leaf}]
-  set local [odb::dbNet_create $block "sram_clock_${name}_net"]
-  $local setSigType CLOCK
-  [$buffer findITerm Y] connect $local
-  $pin connect $local
+set root_net [clock_buffer BUFx24_ASAP7_75t_SL sram_clock_root $root_x $port_y $clock_net]
+set east_net [clock_buffer BUFx24_ASAP7_75t_SL sram_clock_repeater [expr {($root_x + $middle_x) * 2 / 3}] \
+  [expr {($port_y + $spine_y) / 2}] $root_net]
+set feed $root_net
+for {set index 0} {$index < $middle} {incr index} { set feed [spine_buffer $index $feed] }
+spine_buffer $middle $east_net
+set feed $east_net
+for {set index [expr {$middle + 1}]} {$index < [llength $channels]} {incr index} { set feed [spine_buffer $index $feed] }
+
+set pairs {}
+set index 0
+foreach channel $channels {
+  set names {}
+  foreach inst [lrange $channel 0 1] {
+    set name [sram_name $inst]
+    set pin_box [[$inst findITerm clk] getBBox]
+    set side [expr {[$inst getOrient] eq "MY" ? [ord::microns_to_dbu 1.0] : -[ord::microns_to_dbu 3.0]}]
+    set local [clock_buffer BUFx24_ASAP7_75t_SL sram_clock_$name [expr {[$pin_box xMin] + $side}] \
+      [expr {[$pin_box yMin] - [ord::microns_to_dbu 3.0]}] [dict get $spine $index]]
+    [$inst findITerm clk] connect $local
+    lappend names $name
+  }
+  lappend pairs $names
+  incr index
 }
 global_connect
 detailed_placement
@@ -86,74 +99,99 @@ load_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# each SRAM's clock moves up the tree until it arrives a macro hold time (50 ps in its Liberty view) ahead of the
-# registers' mean, so that a write path into the SRAM meets hold with few or no added buffers; a tap buffer beside
-# the tree buffer that the SRAM now bypasses drives the long wire to the SRAM's own buffer, so that the higher net
-# gains only one short load and the registers' insertion delay stays where the tree put it
-set register_pins {}
-foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
-  if {![string match *u_macro* [get_full_name $pin]]} { lappend register_pins $pin }
-}
-proc sram_clock_target {pins} {
-  set total 0.0
-  foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
-  return [expr {$total / [llength $pins] - 50.0}]
+# each pair of SRAMs is delayed from the spine until the worst hold slack at their inputs at the fast corner, which
+# the flops that launch into them set, comes down to the target: their write inputs then need no hold buffers,
+# and their address and enable inputs keep the setup time that hold leaves; a pair that the spine reaches after
+# that point stops short of its target, and hold repair mends the rest
+set sram_hold_target 12.0
+set sram_hold_step 14.0
+
+proc input_hold_slack {names} {
+  set worst 1e9
+  foreach name $names {
+    foreach pin [get_pins -of_objects [get_cells $name.u_macro] -filter "direction==input"] {
+      if {[string match */clk [get_full_name $pin]]} continue
+      set worst [expr {min($worst, [get_property $pin slack_min])}]
+    }
+  }
+  return $worst
 }
 
-set tap_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-for {set round 0} {$round < 10} {incr round} {
-  set target [sram_clock_target $register_pins]
-  set moved 0
-  foreach item $sram_clocks {
-    set inst [lindex $item 0]
-    set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
-    if {$arrival <= $target} continue
-    set name [lindex [split [$inst getName] .] 0]
-    set tap [$block findInst "sram_tap_$name"]
-    if {$tap eq "NULL"} {
-      set input [[$block findInst "sram_clock_$name"] findITerm A]
-    } else {
-      set input [$tap findITerm A]
-    }
-    set driver [clock_driver [$input getNet]]
-    if {$driver eq "" || ![string match clkbuf* [$driver getName]]} continue
-    set upper [[$driver findITerm A] getNet]
-    if {$tap eq "NULL"} {
-      set tap [odb::dbInst_create $block $tap_buffer "sram_tap_$name"]
-      set feed [odb::dbNet_create $block "sram_tap_${name}_net"]
-      $feed setSigType CLOCK
-      $input disconnect
-      $input connect $feed
-      [$tap findITerm Y] connect $feed
-      set input [$tap findITerm A]
-    } else {
-      $input disconnect
-    }
-    $input connect $upper
-    $tap setLocation {*}[$driver getLocation]
-    $tap setPlacementStatus PLACED
-    incr moved
+proc delay_chain {lead} {
+  set chain {}
+  for {set k 0} {[set inst [$::block findInst "sram_clock_${lead}_delay_$k"]] ne "NULL"} {incr k} { lappend chain $inst }
+  return $chain
+}
+
+# a chain buffer goes in between the spine and the head of the chain, which is at first the pair's drivers
+proc add_delay {names} {
+  set lead [lindex $names 0]
+  set chain [delay_chain $lead]
+  set k [llength $chain]
+  if {$k} {
+    set loads [list [[lindex $chain end] findITerm A]]
+  } else {
+    set loads [lmap name $names { [$::block findInst sram_clock_$name] findITerm A }]
   }
-  puts [format "sram clock round %d: target %.1f, %d taps moved up" $round $target $moved]
-  if {$moved == 0} break
+  set upper [[lindex $loads 0] getNet]
+  lassign [[[lindex $loads 0] getInst] getLocation] x y
+  set delay [place_cell BUFx4_ASAP7_75t_L sram_clock_${lead}_delay_$k $x [expr {$y - [ord::microns_to_dbu 0.54]}]]
+  [$delay findITerm A] connect $upper
+  set between [odb::dbNet_create $::block sram_clock_${lead}_delay_${k}_net]
+  $between setSigType CLOCK
+  [$delay findITerm Y] connect $between
+  foreach load $loads {
+    $load disconnect
+    $load connect $between
+  }
+}
+
+for {set round 0} {$round < 8} {incr round} {
+  set changed 0
+  foreach names $pairs {
+    set surplus [expr {[input_hold_slack $names] - $sram_hold_target}]
+    for {set k 0} {$k < int($surplus / $sram_hold_step)} {incr k} {
+      add_delay $names
+      incr changed
+    }
+  }
+  puts "sram clock round $round: $changed delay buffers added"
+  if {!$changed} break
+  global_connect
+  detailed_placement
   estimate_parasitics -placement
 }
-global_connect
-detailed_placement
+
+foreach names $pairs {
+  set slack [input_hold_slack $names]
+  set status [expr {$slack >= $sram_hold_target ? "at target" : [format "short of target by %.1f ps" [expr {$sram_hold_target - $slack}]]}]
+  foreach name $names {
+    set pin [get_pins $name.u_macro/clk]
+    puts [format "sram clock %s: %s, %d delay buffers, input hold slack %.1f ps (target %.1f), clock %.1f ps at ss, %.1f ps at ff" \
+      $name $status [llength [delay_chain [lindex $names 0]]] [input_hold_slack [list $name]] $sram_hold_target \
+      [clock_arrival $pin ss] [clock_arrival $pin ff]]
+  }
+}
+
+# electrical repair with the scan enable free, so that the scan outputs' new wires from the chains' ends are
+# buffered too; then setup, then hold, where the kit's hold buffers are free for hold repair alone
+load_constraints 1
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_design
-repair_timing -setup -hold -hold_margin 0.010 -repair_tns 100
+repair_design -slew_margin 25
+load_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+unset_dont_use $hold_cells
+repair_hold_misses 0
+set_dont_use $hold_cells
 detailed_placement
 check_placement
 
 report_clock_skew
 report_clock_latency
-
-foreach item $sram_clocks {
-  set pin [get_pins [[lindex $item 0] getName]/clk]
-  puts [format "sram clock %s late %.1f early %.1f" [get_full_name $pin] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
-}
-
 report_worst_slack -max
 report_worst_slack -min
 
@@ -163,7 +201,9 @@ set_mode shift
 read_sdc constraints/shift.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 0.005
+unset_dont_use $hold_cells
+repair_hold_misses 0
+set_dont_use $hold_cells
 detailed_placement
 check_placement
 report_worst_slack -min

@@ -30,11 +30,7 @@ puts "slices: [place_slices $slice_top $slice_centre $build_dir/slices.tsv] regi
 global_placement -timing_driven -density 0.60 -random_seed 1
 
 # scan chains by location
-set chains [stitch_chains 12 $scan_enable]
-set out [open $build_dir/scan_chains.tsv w]
-puts $out "chain\tflops\tlockups\tfirst\tlast"
-foreach chain $chains { puts $out [join $chain \t] }
-close $out
+write_chains [stitch_chains 12 $scan_enable] $build_dir/scan_chains.tsv
 global_connect
 
 # placed again with the chains, then repaired and legalized

@@ -130,9 +130,63 @@ proc connect_scan {from_inst to_inst} {
   [$to_inst findITerm SI] connect $net
 }
 
+# flops grouped by the clock net at their pins, the groups in a serpentine of their centres and each group's flops
+# in a serpentine of their own, so that a hop between neighbours stays on one leaf of the tree wherever it can
+proc leaf_order {insts band} {
+  set groups [dict create]
+  foreach inst $insts { dict lappend groups [[net_of $inst CLK] getName] $inst }
+  set keyed {}
+  dict for {net members} $groups {
+    set x 0
+    set y 0
+    foreach inst $members {
+      lassign [centre $inst] cx cy
+      incr x $cx
+      incr y $cy
+    }
+    set count [llength $members]
+    lappend keyed [list [expr {$y / $count / $band}] [expr {$x / $count}] $members]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 1 $keyed] {
+    lassign $item row x members
+    if {$row % 2} { set x [expr {-$x}] }
+    lappend ordered [list $row $x $members]
+  }
+  set flops {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $ordered]] {
+    lappend flops {*}[serpentine [lindex $item 2] [ord::microns_to_dbu 1.08]]
+  }
+  return $flops
+}
+
+# take the chains apart, so that they can be stitched again in another order: the scan inputs, the lockup latches
+# and the scan-out gates go, and the next stitch puts them back
+proc unstitch_chains {} {
+  foreach inst [scan_flops] {
+    set scan_in [$inst findITerm SI]
+    if {[$scan_in getNet] ne "NULL"} { $scan_in disconnect }
+  }
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[string match scan_lockup_* $name]} {
+      set out [net_of $inst Q]
+    } elseif {[regexp {^scan_out_(gate|repeater)_} $name]} {
+      set out [net_of $inst Y]
+    } elseif {[string match scan_out_buffer_* $name]} {
+      set out NULL
+    } else {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    if {$out ne "NULL"} { odb::dbNet_destroy $out }
+  }
+}
+
 # chains by location: vertical strips of core_clk flops, west to east, each a serpentine, and the reg_clk flops
-# behind a lockup latch at the tails of the westmost chains
-proc stitch_chains {count scan_enable} {
+# behind a lockup latch at the tails of the westmost chains; with order leaf, each strip follows the clock tree's
+# leaves instead
+proc stitch_chains {count scan_enable {order location}} {
   set domain_of [dict create]
   foreach clock {core_clk reg_clk} {
     foreach cell [all_registers -clock $clock -edge_triggered -cells] {
@@ -176,6 +230,7 @@ proc stitch_chains {count scan_enable} {
 
   set keyed [lmap inst $core { list [lindex [centre $inst] 0] $inst }]
   set core [lmap item [lsort -integer -index 0 $keyed] { lindex $item 1 }]
+  if {$order eq "leaf"} { set core [leaf_order $core [ord::microns_to_dbu 1000.0]] }
   set chains {}
   set core_start 0
   set reg_start 0
@@ -183,7 +238,12 @@ proc stitch_chains {count scan_enable} {
     set heads [expr {$size - $tail}]
     set members [lrange $core $core_start [expr {$core_start + $heads - 1}]]
     incr core_start $heads
-    set segments [list [end_clear [serpentine $members $band] $first]]
+    if {$order eq "leaf"} {
+      set members [leaf_order $members [ord::microns_to_dbu 10.8]]
+    } else {
+      set members [serpentine $members $band]
+    }
+    set segments [list [end_clear $members $first]]
     if {$tail} {
       set members [lrange $reg $reg_start [expr {$reg_start + $tail - 1}]]
       incr reg_start $tail
@@ -195,6 +255,7 @@ proc stitch_chains {count scan_enable} {
   set and_master [master_named AND2x2_ASAP7_75t_L]
   set latch_master [master_named DLLx1_ASAP7_75t_L]
   set buffer_master [master_named BUFx2_ASAP7_75t_L]
+  set repeater_master [master_named BUFx4_ASAP7_75t_L]
   set report {}
   for {set chain 0} {$chain < $count} {incr chain} {
     set segments [lindex $chains $chain]
@@ -241,14 +302,45 @@ proc stitch_chains {count scan_enable} {
     [$gate findITerm Y] connect $gate_net
     $gate setLocation {*}[$previous getLocation]
 
-    # the port buffer that the port buffering gave the tie went with it
+    # repeaters at most 80 um apart carry the chain's end to a port buffer beside the pin, which takes the place of
+    # the one that the port buffering gave the tie
+    lassign [$previous getLocation] end_x end_y
+    set pin_box [[lindex [$port_net getBTerms] 0] getBBox]
+    set pin_x [expr {max([$pin_box xMin], [[$::block getCoreArea] xMin])}]
+    set pin_y [$pin_box yMin]
+    set run [expr {abs($end_x - $pin_x) + abs($end_y - $pin_y)}]
+    set repeaters [expr {$run / [ord::microns_to_dbu 80.0]}]
+    set feed $gate_net
+    for {set step 0} {$step < $repeaters} {incr step} {
+      set along [expr {$run * $step / ($repeaters + 0.0)}]
+      set across [expr {abs($end_x - $pin_x)}]
+      if {$along <= $across} {
+        set x [expr {$end_x + ($pin_x < $end_x ? -1 : 1) * $along}]
+        set y $end_y
+      } else {
+        set x $pin_x
+        set y [expr {$end_y + ($pin_y < $end_y ? -1 : 1) * ($along - $across)}]
+      }
+      set repeater [odb::dbInst_create $::block $repeater_master "scan_out_repeater_${chain}_$step"]
+      [$repeater findITerm A] connect $feed
+      set feed [new_net "scan_out_repeater_${chain}_${step}_y"]
+      [$repeater findITerm Y] connect $feed
+      $repeater setLocation [expr {int($x)}] [expr {int($y)}]
+    }
     set buffer [odb::dbInst_create $::block $buffer_master "scan_out_buffer_$chain"]
-    [$buffer findITerm A] connect $gate_net
+    [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $port_net
-    $buffer setLocation {*}[$previous getLocation]
+    $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
     set length 0
     foreach segment $segments { incr length [llength $segment] }
     lappend report [list $chain $length $latches [[lindex $segments 0 0] getName] [$previous getName]]
   }
   return $report
+}
+
+proc write_chains {chains path} {
+  set out [open $path w]
+  puts $out "chain\tflops\tlockups\tfirst\tlast"
+  foreach chain $chains { puts $out [join $chain \t] }
+  close $out
 }

@@ -8,7 +8,7 @@ import sys
 KINDS = [
     ("clock tree", re.compile(r"^(clkbuf|sram_clock_|sram_tap_)")),
     ("port buffers", re.compile(r"^(input|output)\d+$")),
-    ("scan-out gates and buffers", re.compile(r"^scan_out_(gate|buffer)_")),
+    ("scan-out gates and buffers", re.compile(r"^scan_out_(gate|repeater|buffer)_")),
     ("lockup latches", re.compile(r"^scan_lockup_")),
     ("hold repair", re.compile(r"^hold\d+$")),
     ("setup repair", re.compile(r"^(rebuffer|clone|split|remap)\d+$")),
