@@ -6,9 +6,11 @@ proc repair_hold_misses {margin} {
   repair_timing -hold -hold_margin $margin -hold_missed_only
 }
 
-# hold repair on extracted wires of the routed design, with the changed nets routed again in place
-proc repair_hold_routed {margin rules} {
-  repair_routed_timing -hold_margin $margin -hold_args -hold_missed_only -extract_args [list -ext_model_file $rules -exact]
+# hold repair on extracted wires of the routed design, with the changed nets routed again in place; electrical
+# repair, which runs there where a limit is broken, keeps the given percentage of each slew limit in hand
+proc repair_hold_routed {margin rules slew_margin} {
+  repair_routed_timing -hold_margin $margin -hold_args -hold_missed_only -extract_args [list -ext_model_file $rules -exact] \
+    -design_args [list -slew_margin $slew_margin]
 }
 
 # late arrival of the clock's rising edge at a pin, at one corner
