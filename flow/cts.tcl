@@ -21,6 +21,9 @@ proc sram_name {inst} { return [lindex [split [$inst getName] .] 0] }
 # the SRAMs leave the tree, so that the builder balances registers alone; they get a branch of their own below
 foreach inst $srams { [$inst findITerm clk] disconnect }
 
+# the chains come apart before the tree, so that it serves no lockup latch of theirs, and are stitched again after
+unstitch_chains
+
 # clock wires on M5, which has a third of the stock estimate's resistance; SLVT clock cells take about 15% off
 # each stage, and the tree holds few enough of them for the SLVT share
 set_wire_rc -clock -layer M5
@@ -28,7 +31,6 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL
 
 # scan chains stitched again in the order of the tree's leaves, so that most hops stay on one clock net and need
 # no hold buffers
-unstitch_chains
 write_chains [stitch_chains 12 [$block findNet scan_en] leaf] $build_dir/scan_chains.tsv
 
 # SRAM branch: a root buffer at the clock pin feeds the western channels through a spine buffer at each channel
@@ -95,9 +97,7 @@ detailed_placement
 
 # port budgets follow the tree from here on
 set ::clock_tree_built 1
-load_constraints
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+constrain_with {estimate_parasitics -placement}
 
 # each pair of SRAMs is delayed from the spine until the worst hold slack at their inputs at the fast corner, which
 # the flops that launch into them set, comes down to the target: their write inputs then need no hold buffers,
@@ -175,13 +175,9 @@ foreach names $pairs {
 
 # electrical repair with the scan enable free, so that the scan outputs' new wires from the chains' ends are
 # buffered too; then setup, then hold, where the kit's hold buffers are free for hold repair alone
-load_constraints 1
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+constrain_with {estimate_parasitics -placement} 1
 repair_design -slew_margin 25
-load_constraints
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+constrain_with {estimate_parasitics -placement}
 repair_timing -setup -repair_tns 100
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 unset_dont_use $hold_cells
@@ -198,6 +194,7 @@ report_worst_slack -min
 # shift mode on its own: functional mode holds the scan outputs' gates shut, so only this mode times the chains'
 # last flops into scan_out, and a chain that ends on the shorter reg_clk tree misses hold there
 set_mode shift
+estimate_parasitics -placement
 read_sdc constraints/shift.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

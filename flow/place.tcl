@@ -37,7 +37,7 @@ global_connect
 global_placement -timing_driven -incremental -density 0.60
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 20
 set_case_analysis 0 [get_ports scan_en]
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* ICGx*DC* SDFL* SDFHx4*}

@@ -12,13 +12,9 @@ global_route -congestion_report_file $build_dir/congestion.rpt
 # electrical repair on the global routes with the scan enable free, since the scan outputs' long wires from the
 # chains' ends carry a constant in functional mode and sign-off still holds their slew; extraction read such wires
 # up to a quarter slower than this estimate, so a quarter of each slew limit is kept in hand
-load_constraints 1
-set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
+constrain_with {estimate_parasitics -global_routing} 1
 repair_design -slew_margin 25
-load_constraints
-set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
+constrain_with {estimate_parasitics -global_routing}
 repair_timing -setup
 
 # hold on global routes: sign-off read the extracted hold slack of release 1.1's layout at most 4.4 ps under this
@@ -33,10 +29,19 @@ global_route -end_incremental
 
 detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter 64
 
-# the last misses on extracted wires, which sign-off read within 1.8 ps of at those endpoints, mended in place
+# the last misses on extracted wires, mended in place; on this layout sign-off read hold up to 3.7 ps under this
+# extraction at the ends that it put within 6 ps of zero, so a margin of 5 ps leaves them over 1 ps
+proc read_extracted {} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::build_dir/6_route.spef
+  read_spef -corner ss $::build_dir/6_route.spef
+  read_spef -corner ff $::build_dir/6_route.spef
+}
+constrain_with read_extracted
 unset_dont_use $hold_cells
-repair_hold_routed 3.0 $platform/rcx_patterns.rules
+repair_hold_routed 5.0 $platform/rcx_patterns.rules 5
 set_dont_use $hold_cells
+constrain_with read_extracted
 check_placement
 report_worst_slack -max
 report_worst_slack -min

@@ -181,6 +181,21 @@ proc unstitch_chains {} {
     odb::dbInst_destroy $inst
     if {$out ne "NULL"} { odb::dbNet_destroy $out }
   }
+
+  # buffers and inverters that the old chains' wires had, now without loads, go too, each in turn
+  set pruned 1
+  while {$pruned} {
+    set pruned 0
+    foreach inst [$::block getInsts] {
+      if {![regexp {^(BUF|INV)x} [[$inst getMaster] getName]]} continue
+      set out [net_of $inst Y]
+      if {$out eq "NULL" || ([llength [$out getITerms]] == 1 && ![llength [$out getBTerms]])} {
+        odb::dbInst_destroy $inst
+        if {$out ne "NULL"} { odb::dbNet_destroy $out }
+        set pruned 1
+      }
+    }
+  }
 }
 
 # chains by location: vertical strips of core_clk flops, west to east, each a serpentine, and the reg_clk flops
@@ -309,7 +324,7 @@ proc stitch_chains {count scan_enable {order location}} {
     set pin_x [expr {max([$pin_box xMin], [[$::block getCoreArea] xMin])}]
     set pin_y [$pin_box yMin]
     set run [expr {abs($end_x - $pin_x) + abs($end_y - $pin_y)}]
-    set repeaters [expr {$run / [ord::microns_to_dbu 80.0]}]
+    set repeaters [expr {($run + [ord::microns_to_dbu 80.0] - 1) / [ord::microns_to_dbu 80.0]}]
     set feed $gate_net
     for {set step 0} {$step < $repeaters} {incr step} {
       set along [expr {$run * $step / ($repeaters + 0.0)}]

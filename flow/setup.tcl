@@ -39,6 +39,17 @@ proc load_constraints {{scan_free 0}} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* ICGx*DC* SDFL* SDFHx4*}
 }
 
+# constraints read again once parasitics stand, so that the port budgets count from the register at the mean
+# arrival that these parasitics give, as sign-off picks it, and the parasitics annotated again for the SDC's loads;
+# a constraint read adds to the last, so a free scan enable also loses the case analysis that it had
+proc constrain_with {parasitics {scan_free 0}} {
+  uplevel #0 $parasitics
+  load_constraints $scan_free
+  set_propagated_clock [all_clocks]
+  if {$scan_free} { unset_case_analysis [get_ports scan_en] }
+  uplevel #0 $parasitics
+}
+
 proc save_stage {name} {
   write_db $::build_dir/$name.odb
   write_def $::build_dir/$name.def

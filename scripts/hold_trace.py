@@ -2,9 +2,10 @@
 
 python3 scripts/hold_trace.py DEF [--max-total N] [--max-sram N] [--max-scan N] [--per-endpoint FILE]
 
-A hold buffer counts under the kind of the endpoints that its chain reaches: an SRAM input, a scan input (SI),
-another flop input, an output port or other logic. A buffer whose chain reaches endpoints of several kinds counts
-as mixed. With the --max options the script fails when a count is over its bound.
+A hold buffer counts under the kind of the endpoints that its path reaches, through buffers, inverters and logic
+gates: an SRAM input, a scan input (SI), another flop input or an output port. A buffer whose path reaches
+endpoints of several kinds counts as mixed. With the --max options the script fails when a count is over its
+bound.
 """
 import argparse
 import collections
@@ -13,6 +14,8 @@ import sys
 
 HOLD = re.compile(r"^hold\d+$")
 PASSING = re.compile(r"^(BUFx|INVx|HB\dxp)")
+SEQUENTIAL = re.compile(r"^(SDFH|DFF|DLL|DHL|ICG|SDFL|TAP|FILLER|DECAP)")
+OUTPUTS = ("Y", "CON", "SN")
 SRAM = re.compile(r"^u_(bank\d|rcache\d)\.u_macro$")
 
 
@@ -71,17 +74,20 @@ def main():
     # the sinks of each buffer's or inverter's output, and each pin's hold buffer driver; a chain may pass
     # through buffers of the netlist or of other repairs on its way to the endpoint
     passing = {name for name, master in masters.items() if PASSING.match(master)}
+    logic = {name for name, master in masters.items()
+             if name not in passing and not SEQUENTIAL.match(master) and not SRAM.match(name)}
     sinks = {}
     driver_of = {}
     for pins in connections:
-        drivers = [inst for inst, pin in pins if inst in passing and pin == "Y"]
+        drivers = [(inst, pin) for inst, pin in pins if (inst in passing and pin == "Y") or (inst in logic and pin in OUTPUTS)]
         if len(drivers) > 1:
-            raise SystemExit(f"hold_trace: a net has {len(drivers)} buffer drivers: {drivers}")
+            raise SystemExit(f"hold_trace: a net has {len(drivers)} drivers: {drivers}")
         if drivers:
-            loads = [(inst, pin) for inst, pin in pins if not (inst == drivers[0] and pin == "Y")]
-            sinks[drivers[0]] = loads
-            for load in loads:
-                driver_of[load] = drivers[0]
+            loads = [(inst, pin) for inst, pin in pins if (inst, pin) != drivers[0]]
+            sinks.setdefault(drivers[0][0], []).extend(loads)
+            if drivers[0][0] in passing:
+                for load in loads:
+                    driver_of[load] = drivers[0][0]
     missing = holds - set(sinks)
     if missing:
         raise SystemExit(f"hold_trace: {len(missing)} hold buffers drive no net, e.g. {sorted(missing)[:3]}")
@@ -95,8 +101,8 @@ def main():
         if depth > 200:
             raise SystemExit(f"hold_trace: the chain through {buffer} does not end")
         found = set()
-        for inst, pin in sinks[buffer]:
-            if inst in passing and pin == "A":
+        for inst, pin in sinks.get(buffer, []):
+            if (inst in passing and pin == "A") or inst in logic:
                 found |= endpoints(inst, depth + 1)
             else:
                 found.add((inst, pin))
