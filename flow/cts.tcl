@@ -36,7 +36,8 @@ write_chains [stitch_chains 12 [$block findNet scan_en] leaf] $build_dir/scan_ch
 # SRAM branch: a root buffer at the clock pin feeds the western channels through a spine buffer at each channel
 # mouth, and a repeater on the way east feeds the middle channel and the spine of the eastern ones; each spine
 # buffer drives the wire up its channel to a driver beside each clock pin, since the pin's 25 fF at the end of
-# that wire would be slow, and the port net gains one load only
+# that wire would be slow; the drivers are BUFx12, since one of BUFx24 took 18 uW of internal power for a pin and
+# a short stub, and the port net gains one load only
 proc place_cell {master name x y} {
   set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
@@ -84,7 +85,7 @@ foreach channel $channels {
     set name [sram_name $inst]
     set pin_box [[$inst findITerm clk] getBBox]
     set side [expr {[$inst getOrient] eq "MY" ? [ord::microns_to_dbu 1.0] : -[ord::microns_to_dbu 3.0]}]
-    set local [clock_buffer BUFx24_ASAP7_75t_SL sram_clock_$name [expr {[$pin_box xMin] + $side}] \
+    set local [clock_buffer BUFx12_ASAP7_75t_SL sram_clock_$name [expr {[$pin_box xMin] + $side}] \
       [expr {[$pin_box yMin] - [ord::microns_to_dbu 3.0]}] [dict get $spine $index]]
     [$inst findITerm clk] connect $local
     lappend names $name
