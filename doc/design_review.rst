@@ -9,7 +9,9 @@ fell short of its figure, and their failing cases were measured. U1 to U7 come f
 review of three later changes, given only the requirements, the plan and the
 integration notes: the SRAM clock taps, the hand-off views and the bench's new
 monitors. V1 to V4 come from the checks added to the main bench for release 1.1, whose
-runs on the mutated RTL are recorded in ``runs/04-mutants.rst``. Each row gives
+runs on the mutated RTL are recorded in ``runs/04-mutants.rst``. W1 to W6 come from a
+review of the clock tree, scan order and hold repair of release 1.2, given only the
+requirements and the changes to the flow, with the layout and its reports to read. Each row gives
 the failing case, its severity, the fix now in *Oleron-EIS specification* or
 *Oleron-EIS interface*, and the test or run that covers it.
 
@@ -414,6 +416,61 @@ find no error. Coverage marked not run is planned.
      - seam and reset_reg runs
      - passes on the RTL, with 1,255 tiles found replaced and 605 fetched again over
        the seam run; the held age bit and the age constant mutants fail it
+   * - W1
+     - The electrical repairs meant to run with the scan enable free read the functional
+       constraints again, which cannot take back the case analysis already set, so they never
+       saw the scan enable's tree: one of its pins read 317 ps in the flow and 322 ps at
+       sign-off, against a limit of 320 ps, and the electrical check failed.
+     - serious
+     - The flow now drops the case analysis wherever it repairs with the scan enable free,
+       and the placement's repair keeps a fifth of each slew limit in hand (*Oleron-EIS
+       specification*, Floorplan).
+     - sign-off electrical check
+     - passes; the pin reads 114 ps
+   * - W2
+     - The routed hold repair aimed at 3 ps, while sign-off read hold up to 5.5 ps under the
+       flow's extraction on that layout, down to +0.01 ps at ``bank_wdata[34]``; the flow also
+       chose the port budgets' reference register before any parasitics stood, 12 ps away
+       from sign-off's at FF.
+     - serious
+     - The constraints are read again once parasitics stand, so both pick the same register,
+       and the routed margin is 5 ps, from sign-off reading up to 3.7 ps under the flow at
+       the ends within 6 ps of zero (``runs/07-release-1.2.rst``).
+     - sign-off slack check
+     - passes; hold +2.4 ps (func, FF) and +2.7 ps (shift, FF)
+   * - W3
+     - Taking the chains apart after the tree left 14 cells that drove nothing: buffers of the
+       old scan wires and a leaf buffer built for the old lockup latch.
+     - minor
+     - The chains come apart before the tree, and the buffers and inverters left without
+       loads are removed in turn.
+     - the final DEF
+     - no buffer or inverter drives nothing
+   * - W4
+     - The scan-out repeaters stood run/floor(run/80 um) apart, so at least 80 um, not at
+       most: chain 1's first repeater drove 155 um.
+     - minor
+     - The run is cut into ceil(run/80 um) pieces.
+     - scan shift simulation, sign-off electrical check
+     - passes
+   * - W5
+     - The SRAM spine reaches the eastern channels late, so banks 2 to 7 stop short of their
+       hold target and 900 of the 1,179 hold buffers sat on SRAM inputs; feeding every spine
+       buffer from one trunk in parallel was proposed.
+     - minor
+     - Not taken. The arrival is bounded by the 260 to 370 um from the west clock pin to the
+       tops of the eastern channels, and one trunk buffer driving every channel's wire is
+       slower, not faster. The miss stands in the README and the pending list.
+     - ``runs/07-release-1.2.rst``, SRAM table
+     - open; banks 2 to 7 stop 8 to 38 ps short, and 600 of the 830 hold buffers sit on
+       SRAM inputs
+   * - W6
+     - The hold trace stopped at the first cell that is not a buffer, so 14 hold buffers ahead
+       of logic gates that feed SRAM address pins were counted as other logic.
+     - minor
+     - The trace follows logic gates to the endpoints that a hold buffer delays.
+     - ``make test-checks`` (bad case), ``make hold-trace``
+     - passes; no buffer is left under other logic
 
 The cost of the block rows around a source pole is not bounded by either review. The
 workload rotation (10 degrees of pitch) puts each source pole near latitude 80

@@ -81,7 +81,9 @@ and 1 hold 1,183 flops and the other ten 1,182, so one load takes 1,183 shift cy
 own ports. The two clocks are timed as one synchronous pair in shift mode, so the chip must
 drive them from one test clock with balanced delay. Chain 0 ends in the register port's
 reg_clk flops and passes into them through a lockup latch, the only one in the block. The
-scan ports are timed with 4 ns of input and output delay in shift mode.
+chains are stitched again after the clock tree, in the order of its leaves, so the order of
+the flops in a chain follows the layout and is given by the routed netlist, not by the
+RTL. The scan ports are timed with 4 ns of input and output delay in shift mode.
 
 Pins and power
 --------------
@@ -189,8 +191,7 @@ compares, at each of 16 ports, the setup and hold required times of an input and
 latest and earliest arrival at an output with the block's own timing at that corner.
 Both sides count from the clock edge at the block's clock pin, with the same clocks,
 uncertainties, 2 fF loads and ideal input slews. The tolerance is 5 ps. The worst
-difference on the final layout is 3.9 ps at SS and 2.1 ps at FF, at the setup of
-``src_axi_rvalid``, where the model is the more pessimistic, and 5 ps stays under the
+difference on the final layout is 4.2 ps at SS and 2.2 ps at FF, and 5 ps stays under the
 hold uncertainty of 8 ps.
 
 The models hold the block's 5% OCV in their setup and hold constraints, but their
@@ -209,11 +210,25 @@ to plain commands. Each port budget is referenced to the clock pin of one regist
 arrival is the mean of the block's registers, with ``-reference_pin``.
 
 The port budgets count from the clock edge at the block's registers, not at its clock
-pin. The registers' mean insertion delay from ``core_clk`` is given in the README's
-results for the released layout. The chip's tree must reach the block's clock pin that
-much earlier than the NoC adapter's and the gyro bridge's registers, or their budgets lose
-the difference. The models' arcs hold the insertion delay, so the chip's analysis with
-the models shows any such loss.
+pin. The registers' mean insertion delay from each clock pin, which the sign-off reads on
+the released layout, and the farthest that a register on a port path stands from it are:
+
+=========  ======  ========  ===========================
+clock      corner  mean      port registers, farthest
+=========  ======  ========  ===========================
+core_clk   SS      232.7 ps  12.7 ps (of 1,401)
+core_clk   TT      178.6 ps  13.8 ps
+core_clk   FF      149.0 ps  14.6 ps
+reg_clk    SS      79.4 ps   1.9 ps (of 332)
+reg_clk    TT      60.1 ps   1.7 ps
+reg_clk    FF      49.4 ps   1.8 ps
+=========  ======  ========  ===========================
+
+The chip's tree must reach the block's clock pin that much earlier than the NoC adapter's
+and the gyro bridge's registers, or their budgets lose the difference. The models' arcs
+hold the insertion delay, so the chip's analysis with the models shows any such loss. The
+SRAMs are clocked from a branch of their own, ahead of the registers (109 to 154 ps at FF in
+the project's clock report), and no port path ends at an SRAM.
 
 Slice placement
 ---------------

@@ -608,24 +608,40 @@ M8, M9              mesh of 1.6 um straps at a 16.2 um pitch, the M9 straps
                     being the block's supply pins
 ==================  =========================================================
 
-The scan chains are stitched after a first global placement. The core_clk flops are
-cut into 12 strips of equal count from west to east, and each chain runs through its
-strip in bands. The reg_clk flops, on the west side, form the tails of the westmost
-chains.
+The scan chains are first stitched after a first global placement, so that placement sees
+them. The core_clk flops are cut into 12 strips of equal count from west to east, and each
+chain runs through its strip in bands. The reg_clk flops, on the west side, form the tails of
+the westmost chains behind a lockup latch. The chains are taken apart before the clock tree
+is built and stitched again after it, in the same strips and with the same counts, but in the
+order of the tree's leaves: the flops that share a clock net follow each other, and these
+groups follow a serpentine of their centres. Most hops then launch and capture on one net of
+the tree and need no hold buffer. No chain ends on a synchroniser's first stage. Each chain's
+end reaches its ``scan_out`` pin through repeaters at most 80 um apart and a port buffer
+beside the pin.
 
-The core_clk tree is built from the clock pin on the west edge over the registers
-alone, with its wires on M5. Each SRAM clock pin is then driven by a buffer of its
-own under its channel, so that the wire up the channel to the macro loads no leaf.
-The buffer is first fed from the net that drives the nearest leaf buffer. While the
-SRAM's clock arrives later than 50 ps (the macro's hold time) ahead of the registers'
-mean insertion delay at SS, its feed moves up the tree one level at a time, through a
-tap buffer that stands beside the tree buffer it bypasses and drives the long wire to
-the SRAM's own buffer, so that each higher net gains only one short load. A write path
-into an SRAM then meets the macro's hold time with few added buffers. The eastern banks
-stop above their target, because the trunk from the west pin reaches them late.
-Registers on port
-paths stay near the mean insertion delay. The reg_clk tree serves the register port on the
-west side.
+The core_clk tree is built from the clock pin on the west edge over the registers alone, in
+SLVT clock buffers, with its wires on M5. The SRAMs have a branch of their own. A root buffer
+beside the clock pin drives a spine along the south edge of the SRAM row, with a buffer at
+the mouth of each channel: the root feeds the two western channels in turn, and a repeater on
+the way east feeds the middle channel and the two eastern ones. Each spine buffer drives the
+wire up its channel to a driver beside each clock pin, since the pin's 25 fF at the end of
+that wire would be slow. Each facing pair is then delayed from the spine, one buffer at a
+time, until the worst hold slack at the pair's inputs at FF, which the flops that launch into
+the macros set, comes down to 12 ps. Those flops then need no hold buffers, and the address
+and enable inputs keep the setup time that hold leaves them. A pair that the spine reaches
+after that point stops short of the target, and hold repair closes the rest on its inputs.
+Banks 0 and 1 reach the target with no delay buffer, the rotation cache pair comes within
+0.4 ps of it with two, and banks 2 to 7 stop short by 8 to 38 ps, because the way from the
+west clock pin up to the tops of their channels is 260 to 370 um long, against a register tree
+whose mean insertion delay at FF is about 150 ps.
+Registers on port paths stay near the mean insertion delay. The reg_clk tree serves the
+register port on the west side.
+
+Hold is repaired with the kit's hold buffers (``HB1xp67`` to ``HB4xp67``), which only hold
+repair may use, and only at the ends that miss: on the placement after the tree, in each
+mode, then on global routes with a margin of 5 ps, and last on extracted wires of the routed
+layout with a margin of 5 ps, where the changed nets are routed again in place. Both margins
+come from comparing the repair's timing with the sign-off's on the same layout.
 
 Sizes and margins
 -----------------

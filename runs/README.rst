@@ -229,6 +229,61 @@ extracted layout. Area is the standard-cell area without the ten SRAMs (14,045 u
      - 12,432
      - 80,928 placed
      - `06-closure.rst`_
+   * - release 1.2 trial D3: SLVT tree, SRAM spine, scan stitched again in leaf order
+     - ``0413b00`` (flow ``8cc3a57`` in part)
+     - routing (flow's timing)
+     - +18.9
+     - 0
+     - +8.1
+     - 0
+     - 0
+     -
+     - 74,265 placed
+     - `07-release-1.2.rst`_
+   * - release 1.2 trial D5: launch flops on the SRAM branch, sign-off slack, electrical, power
+     - ``0413b00``
+     - sign-off (partial), hold -1.4 ps at 4 SRAM pins, 2 scan-out slews over
+     -
+     -
+     - -1.4
+     - 0
+     - 0
+     -
+     - 72,447 placed
+     - `07-release-1.2.rst`_
+   * - release 1.2 trial D8, sign-off slack, electrical, clocks
+     - ``0413b00`` (flow ``8cc3a57``)
+     - sign-off (partial), slack passes, one scan enable slew over
+     - +49.1
+     - 0
+     - +0.1
+     - 0
+     - 0
+     -
+     - 73,210 placed
+     - `07-release-1.2.rst`_
+   * - release 1.2 trial D9, sign-off slack, electrical, clocks
+     - ``0413b00`` (flow ``30db15f``)
+     - sign-off (partial), all three pass
+     - +45.4
+     - 0
+     - +2.4
+     - 0
+     - 0
+     -
+     - 72,908 placed
+     - `07-release-1.2.rst`_
+   * - recorded run (--record) of trial D9, clean checkout, not released: 90.81 mW
+     - ``0413b00`` (flow ``30db15f``)
+     - sign-off, SIGNOFF PASS
+     - +45.4
+     - 0
+     - +2.4
+     - 0
+     - 0
+     - 11,756
+     - 72,898 placed
+     - `07-release-1.2.rst`_
 
 .. _01-trial-synthesis.rst: 01-trial-synthesis.rst
 .. _02-first-full-pass.rst: 02-first-full-pass.rst
@@ -236,5 +291,6 @@ extracted layout. Area is the standard-cell area without the ten SRAMs (14,045 u
 .. _04-mutants.rst: 04-mutants.rst
 .. _05-final.rst: 05-final.rst
 .. _06-closure.rst: 06-closure.rst
+.. _07-release-1.2.rst: 07-release-1.2.rst
 
 The mutants runs have their own record, `04-mutants.rst`_.

@@ -13,17 +13,17 @@ oleron,bench_read_bytes_per_sample_x100,372
 oleron,bench_repeated_read_bursts,37248
 oleron,bench_samples_per_kcycle,2948
 oleron,bench_start_to_first_read_cycles,3316
-oleron,cell_area_um2,12432.3
+oleron,cell_area_um2,11732.4
 oleron,core_area_um2,46128.8
 oleron,die_area_um2,47328.9
 oleron,die_aspect,1.6
 oleron,excepted_endpoints,5142
 oleron,exceptions,14
-oleron,hold_slack_ns,0.005874
+oleron,hold_slack_ns,0.001216
 oleron,max_delays_ns,10.941
 oleron,period_ns,0.941
-oleron,power_mw,90.8493
-oleron,setup_slack_ns,0.043917
+oleron,power_mw,90.6988
+oleron,setup_slack_ns,0.042555
 oleron,synth_cells,68009
 oleron,timed_endpoints,63062
-oleron,wire_length_um,635021
+oleron,wire_length_um,647702

@@ -28,48 +28,93 @@ The block is one flat level with no hardened partition, so there is no hierarchy
 timing would need to be joined, and the IR-drop limit is the block's alone. The kit's SRAM
 has a typical-only Liberty view and a LEF abstract with no layout. Every figure that rests on
 it is an estimate: the timing of paths that start or end at an SRAM, the SRAM share of the
-power (70.2 of 90.8 mW) and the SRAM clock arrivals.
+power (70.2 of 90.7 mW) and the SRAM clock arrivals.
 
 ## Targets and results
 
 The figures come from one `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
-commit `d472211` with an empty build folder (about 85 minutes), which ended
+commit `4f82f3a` with an empty build folder (about 52 minutes), which ended
 `SIGNOFF PASS oleron: 28 passed` with every own check passing; `runs/signoff.csv` holds its
-main figures. The release runs of release 1.1 (below, commits `e47f01f` and `19b5575`)
-repeated them, the mutants row excepted. The RTL is frozen at `0413b00` and has not changed since.
+main figures. The release run of release 1.2 (below) ran on a clean checkout of the commit that adds these figures. The RTL is frozen at `0413b00` and has not changed since.
 
 | target | specification | measured | check |
 |---|---|---|---|
-| setup | core_clk 941 ps, reg_clk 5 ns at SS with 5% OCV | met in both modes at SS, TT and FF; worst +43.9 ps (func, SS) | slack |
-| hold | met at FF with 8 ps uncertainty | met in both modes; worst +5.9 ps (func and shift, FF) | slack |
-| uncertainty, derates, port budgets | 28 / 150 / 8 ps, 5% OCV, AXI 330 ps, gyro 420 ps, register port 2.5 ns | sdc, clocks, constrained and exceptions pass; port register skew 16.6 ps at SS | sign-off |
+| setup | core_clk 941 ps, reg_clk 5 ns at SS with 5% OCV | met in both modes at SS, TT and FF; worst +42.6 ps (func, SS) | slack |
+| hold | met at FF with 8 ps uncertainty | met in both modes; worst +1.2 ps (func, FF) and +1.2 ps (shift, FF) | slack |
+| uncertainty, derates, port budgets | 28 / 150 / 8 ps, 5% OCV, AXI 330 ps, gyro 420 ps, register port 2.5 ns | sdc, clocks, constrained and exceptions pass; port register skew 12.7 ps at SS, 14.6 ps at FF | sign-off |
 | throughput | 2,500 samples per 1,000 cycles (8K60) | 2,948 | goals (bench workload) |
 | lane latency | at most 14 cycles on a hit | at most 12 cycles for a group that hits with one bank read and no stall | second bench build, workload run |
-| lanes and size | 6 to 10 lanes, about 50,000 placed cells | 6 lanes; 68,009 synthesized and 80,928 placed cells, 12,432 um2 | size, placement |
-| SLVT share | at most 25% of cells | 2.9% | own check (vt-mix) |
-| starting utilization | 52% | 51.96% (core 272.484 x 169.29 um); 57.7% after routing | placement |
+| lanes and size | 6 to 10 lanes, about 50,000 placed cells | 6 lanes; 68,009 synthesized and 72,862 placed cells, 11,732 um2 | size, placement |
+| SLVT share | at most 25% of cells | 4.8% | own check (vt-mix) |
+| starting utilization | 52% | 51.96% (core 272.484 x 169.29 um); 56.2% after routing | placement |
 | outline | fixed at RTL freeze: 47,320 to 47,330 um2, aspect 1.595 to 1.605 | 275.184 x 171.99 um, 47,329 um2, 1.600 | goals |
 | static IR drop | at most 2% per rail, 4 mW a macro | VDD 0.99%, VSS 1.36% | ir |
 | slice placement | 95% of slice registers within 2 um after routing | 100% (1,876 of 1,876) | own check (slice figure) |
-| scan | 12 balanced chains, clock gating throughout | 1,182 or 1,183 flops a chain, shift simulation passes | own check (scan-sim) |
+| scan | 12 balanced chains, clock gating throughout | 1,182 or 1,183 flops a chain, stitched in the tree's leaf order, shift simulation passes | own check (scan-sim) |
 | reset state | no control output unknown after reset | none unknown over 1,499 samples of 10 outputs | own check (xcheck) |
-| clock tree | registers near the mean at ports | core_clk skew 31.7 ps, mean insertion 303.9 ps at SS and 181.6 ps at FF (port registers 284.9 ps at SS) | clocks, own clock report |
+| clock tree | registers near the mean at ports | core_clk skew 28.5 ps, mean insertion 249.1 ps at SS and 158.2 ps at FF (own clock report); registers' mean arrival 232.7 ps at SS (sign-off) | clocks, own clock report |
+| hold buffers | release 1.2: at most 4,000, 1,000 on SRAM inputs, 1,500 on scan inputs | 830, 600 and 119 | own check (hold trace) |
 | DRC, LVS | no class of error beyond a stock block's | drc passes (SRAMs as black boxes from their LEF pins), lvs passes | drc, lvs |
 | routing, grid, placement, macros | clean | pass; antenna: the kit has no rules | sign-off |
 | equivalence, crossings, structure | netlist equal to the RTL | equiv, rtl, crossings and structure pass | sign-off |
-| electrical, power | slew, capacitance, fanout, port buffers | electrical passes; 90.8 mW on the workload at TT (estimate) | electrical, power |
+| electrical, power | slew, capacitance, fanout, port buffers | electrical passes; 90.7 mW on the workload at TT (estimate) | electrical, power |
 | coverage | 90% of lines and branches | 99.6% and 99.4% (the main bench alone gives the same) | coverage |
-| mutants | 85% of 30, 70% of 20 in control | release run of `19b5575`, main bench alone: 93.3% (28 of 30), 95% (19 of 20); with the second bench build (function group run of `f7c4f07`): 96.7% (29 of 30), 95% (19 of 20) | mutants |
+| mutants | 85% of 30, 70% of 20 in control | recorded run of `4f82f3a`: 96.7% (29 of 30) and 95% (19 of 20) with the second bench build; the main bench alone: see the release run | mutants |
 | gate-level simulation | every run on both netlists | 24 of 24 | gatesim |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and read back; models within 2.9 ps (SS) and 1.0 ps (FF) of the block | own check (check-views) |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and read back; models within 4.2 ps (SS) and 2.2 ps (FF) of the block | own check (check-views) |
 
 ## Status
 
-The block is signed off by `make signoff`, at the release bars too: the release run below
-ended SIGNOFF PASS, its own checks passed, and `signoff/pending` is empty.
+The block is signed off by `make signoff`: the recorded run of `4f82f3a` ended SIGNOFF PASS
+and its own checks passed. The release run of release 1.2 runs on the commit that adds these
+figures. One target of release 1.2 is missed: banks 2 to 7 stop short of their SRAM clocks'
+hold target (below).
 
-Release 1.1 is the commit that adds this paragraph, and its figures come from commit
-`19b5575`, which differs from it only in documents. `make signoff SIGNOFF_FLAGS=--release`
+Release 1.2 takes back the area and power that release 1.1's clock tree and hold repair spent.
+The RTL (`0413b00`), the constraints, the outline, the pins and `doc/pin_order.tsv` are those
+of release 1.1. The register tree is built in SLVT clock buffers, and the SRAMs are clocked
+from a spine of their own along the south edge of the SRAM row, each facing pair delayed to a
+hold target of 12 ps at FF against the flops that launch into it. The scan chains are stitched
+again after the tree in the order of its leaves, and hold is repaired with the kit's hold
+buffers at the ends that miss alone, with margins measured against the sign-off's hold slack.
+The trials, the failed ones too, are in [runs/07-release-1.2.rst](runs/07-release-1.2.rst),
+and the review of the new tree, scan order and hold repair is W1 to W6 in
+[doc/design_review.rst](doc/design_review.rst).
+
+| target of release 1.2 | bound | release 1.1 | release 1.2 | |
+|---|---|---|---|---|
+| hold buffers | at most 4,000 | 8,687 | 830 | met |
+| on SRAM inputs | at most 1,000 | about 4,780 (4,675 by the trace) | 600 | met |
+| on scan inputs | at most 1,500 | about 2,830 (2,732 by the trace) | 119 | met |
+| placed cells | at most 76,000 | 80,928 | 72,862 | met |
+| core_clk mean insertion at SS (clock report) | at most 270 ps | 303.9 ps | 249.1 ps | met |
+| core_clk skew at SS (clock report) | at most 60 ps | 31.7 ps | 28.5 ps | met |
+| SRAM clocks at their tree-stage target | every one | eastern banks short | banks 0, 1 at it; rotation cache 0.4 ps short; banks 2 to 7 8 to 38 ps short | missed |
+| power on the workload at TT (estimate) | under 90.8 mW | 90.85 mW | 90.70 mW | met |
+| setup and hold, both modes, every corner | met | met | met | met |
+| slices within 2 um, IR drop, SLVT share | 95%, 2%, 25% | 100%, 1.36%, 2.9% | 100%, 1.36%, 4.8% | met |
+
+Power on the workload at TT, from the sign-off's power report (estimates, since the SRAM model
+is typical only):
+
+| part | release 1.1 | release 1.2 |
+|---|---|---|
+| clock network | 7.47 mW | 7.62 mW |
+| registers | 7.30 mW | 7.35 mW |
+| other logic | 5.89 mW | 5.54 mW |
+| SRAMs | 70.19 mW | 70.19 mW |
+| total | 90.85 mW | 90.70 mW |
+
+The hold buffers now take 0.03 mW against 0.37 mW. The clock network takes 0.15 mW more, most
+of it in the SRAM branch, whose cells take 0.42 mW against the 0.21 mW of release 1.1's SRAM
+taps.
+
+The release run of release 1.2 is still to be recorded here.
+
+### Earlier releases
+
+Release 1.1 is commit `959ef8c`, and its figures come from commit `19b5575`, which differs
+from it only in documents. `make signoff SIGNOFF_FLAGS=--release`
 on a clean checkout of `19b5575`, with an empty build folder, took about 54 minutes and ended
 `SIGNOFF PASS oleron: 29 passed`, with the line
 `signoff: sign-off command and own checks exit 0`. Its RTL, constraints and flow are those of
@@ -105,12 +150,10 @@ a fault of the RTL that is not fixed, since the RTL is release 1.0's: at some re
 a walk's last mark is dropped when the next walk starts in the following cycle, which costs a
 fetch and changes no data (V3 in `doc/design_review.rst`).
 
-The block is larger than the planned 50,000 placed cells: 68,009 cells synthesize, and hold
-repair, which the SRAMs' 50 ps hold time dominates, adds most of the rest
-(`runs/06-closure.rst`). The clock tree starts at the west clock pin, and the SRAM clocks are
-taken from higher in the tree to arrive ahead of the registers. CI runs `make ci`, which took
-7 minutes 55 seconds from a clean clone of `7e2d681` with an empty HOME and no environment but
-PATH.
+The block is larger than the planned 50,000 placed cells: 68,009 cells synthesize, and the
+clock trees, timing repair and 830 hold buffers add the rest (`runs/07-release-1.2.rst`).
+CI runs `make ci`, which took 9 minutes 6 seconds from a clean clone of `30db15f` with an
+empty HOME and no environment but PATH, while a sign-off ran beside it.
 
 ## Building and testing
 
