@@ -184,6 +184,12 @@ since its second delay buffer overshot. The spine's path to the banks runs 260 t
 from the west clock pin to the tops of their channels, and with the launch flops on the
 register tree at its mean the target asks for their clocks earlier than that path gives.
 
+The kit's hold buffers (HB1xp67 to HB4xp67) are free for hold repair alone, and the rest of
+the flow keeps the stock dont-use list. They routed without a marker from D3 on, and the DRC
+deck passed them in both recorded runs. In the released layout 773 of the 830 hold buffers are HB
+cells (262, 209, 200 and 102 of the four sizes), and 57 are BUFx2 and BUFx4 cells that the
+repair chose.
+
 Before and after
 ----------------
 
@@ -204,6 +210,58 @@ core_clk skew at SS (clock report)               31.7 ps      28.5 ps
 scan hops on one clock net                       6,217        12,156
 SLVT share                                       2.9%         4.8%
 ===============================================  ===========  ==========
+
+The recorded run
+----------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of ``4f82f3a`` with an empty build
+folder rebuilt the layout (its final DEF equals D10's byte for byte) and took 52 minutes::
+
+  PASS  slack        36 of 36 items passed, 888 s
+  PASS  power        4 of 4 items passed, 1298 s
+  PASS  clocks       16 of 16 items passed, 2149 s
+  PASS  drc          3 of 3 items passed, 2576 s
+  PASS  mutants      2 of 2 items passed, 2827 s
+  N/A   record       28 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS oleron: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  signoff: sign-off command and own checks exit 0
+
+Worst three setup paths, func mode, SS::
+
+  +42.6 ps  u_writer.stride[0] -> u_writer.aw_row[29]
+  +47.0 ps  u_writer.stride[0] -> u_writer.aw_row[33]
+  +47.5 ps  u_mapper.u_mac.b_q[18] -> u_mapper.u_mac.product_middle_high[25]
+
+Worst three hold paths at FF, func and shift mode alike, all on eastern SRAM inputs::
+
+  +1.2 ps   u_tcache.u_fill.bank_wdata[799] -> u_bank6.u_macro/wd_in[31]
+  +2.4 ps   u_tcache.u_fill.bank_waddr[50] -> u_bank6.u_macro/addr_in[2]
+  +2.7 ps   u_tcache.u_fill.bank_waddr[59] -> u_bank7.u_macro/addr_in[3]
+
+The power report on the workload at TT gave 90.70 mW (estimate): clock network 7.62 mW
+(7.47 in release 1.1), registers 7.35 (7.30), other logic 5.54 (5.89) and SRAMs 70.19
+(70.19). The earlier recorded run of D9 (``30db15f``) also passed, with 90.81 mW. Other
+figures of the recorded run: 72,862 placed cells, 11,732 um2 of cells, 56.2% utilisation,
+IR drop 0.99% (VDD) and 1.36% (VSS), port register skew 12.7 ps at SS and 14.6 ps at FF,
+and the view read-back within 4.2 ps (SS) and 2.2 ps (FF).
+
+The release run
+---------------
+
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8`` on a clean checkout of ``85befad``, which
+adds ``runs/signoff.csv`` and the documents to ``4f82f3a``, with an empty build folder, took 42
+minutes, while ``make ci`` ran beside it for its first ten. Its final DEF equals that of the
+recorded run byte for byte::
+
+  PASS  gatesim      24 of 24 items passed, 1993 s
+  PASS  drc          3 of 3 items passed, 2023 s
+  PASS  mutants      2 of 2 items passed, 2207 s
+  PASS  record       30 of 30 items passed, 0 s
+  SIGNOFF PASS oleron: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  signoff: sign-off command and own checks exit 0
+
+The main bench alone caught 28 of 30 mutants over all modules (93.3%) and 19 of 20 in control
+logic (95%); the survivors were 3, 14 and 106.
 
 What was not run: no trial was routed with HB cells kept out, so their effect on the count
 alone is not measured; the launch-flop branch (D4 to D7) was not taken to a full sign-off;

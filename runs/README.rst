@@ -284,6 +284,28 @@ extracted layout. Area is the standard-cell area without the ten SRAMs (14,045 u
      - 11,756
      - 72,898 placed
      - `07-release-1.2.rst`_
+   * - release 1.2 recorded run (--record), trial D10, clean checkout
+     - ``0413b00`` (flow ``4f82f3a``)
+     - sign-off, SIGNOFF PASS
+     - +42.6
+     - 0
+     - +1.2
+     - 0
+     - 0
+     - 11,732
+     - 72,862 placed
+     - `07-release-1.2.rst`_
+   * - release 1.2 run (--release), clean checkout
+     - ``0413b00`` (scripts ``85befad``)
+     - sign-off, SIGNOFF PASS at a release (mutants 28 of 30 and 19 of 20)
+     - +42.6
+     - 0
+     - +1.2
+     - 0
+     - 0
+     - 11,732
+     - 72,862 placed
+     - `07-release-1.2.rst`_
 
 .. _01-trial-synthesis.rst: 01-trial-synthesis.rst
 .. _02-first-full-pass.rst: 02-first-full-pass.rst

@@ -35,7 +35,8 @@ power (70.2 of 90.7 mW) and the SRAM clock arrivals.
 The figures come from one `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
 commit `4f82f3a` with an empty build folder (about 52 minutes), which ended
 `SIGNOFF PASS oleron: 28 passed` with every own check passing; `runs/signoff.csv` holds its
-main figures. The release run of release 1.2 (below) ran on a clean checkout of the commit that adds these figures. The RTL is frozen at `0413b00` and has not changed since.
+main figures. The release run of release 1.2 (below, commit `85befad`) repeated them. The RTL
+is frozen at `0413b00` and has not changed since.
 
 | target | specification | measured | check |
 |---|---|---|---|
@@ -59,16 +60,16 @@ main figures. The release run of release 1.2 (below) ran on a clean checkout of 
 | equivalence, crossings, structure | netlist equal to the RTL | equiv, rtl, crossings and structure pass | sign-off |
 | electrical, power | slew, capacitance, fanout, port buffers | electrical passes; 90.7 mW on the workload at TT (estimate) | electrical, power |
 | coverage | 90% of lines and branches | 99.6% and 99.4% (the main bench alone gives the same) | coverage |
-| mutants | 85% of 30, 70% of 20 in control | recorded run of `4f82f3a`: 96.7% (29 of 30) and 95% (19 of 20) with the second bench build; the main bench alone: see the release run | mutants |
+| mutants | 85% of 30, 70% of 20 in control | release run of `85befad`, main bench alone: 93.3% (28 of 30), 95% (19 of 20); recorded run of `4f82f3a`, with the second bench build: 96.7% (29 of 30), 95% (19 of 20) | mutants |
 | gate-level simulation | every run on both netlists | 24 of 24 | gatesim |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and read back; models within 4.2 ps (SS) and 2.2 ps (FF) of the block | own check (check-views) |
 
 ## Status
 
-The block is signed off by `make signoff`: the recorded run of `4f82f3a` ended SIGNOFF PASS
-and its own checks passed. The release run of release 1.2 runs on the commit that adds these
-figures. One target of release 1.2 is missed: banks 2 to 7 stop short of their SRAM clocks'
-hold target (below).
+The block is signed off by `make signoff`, at the release bars too: the release run below
+ended SIGNOFF PASS and its own checks passed. One target of release 1.2 is missed and stands in
+`signoff/pending` as the project's own row, which the sign-off command does not judge: banks 2
+to 7 stop short of their SRAM clocks' hold target (below).
 
 Release 1.2 takes back the area and power that release 1.1's clock tree and hold repair spent.
 The RTL (`0413b00`), the constraints, the outline, the pins and `doc/pin_order.tsv` are those
@@ -109,7 +110,19 @@ The hold buffers now take 0.03 mW against 0.37 mW. The clock network takes 0.15 
 of it in the SRAM branch, whose cells take 0.42 mW against the 0.21 mW of release 1.1's SRAM
 taps.
 
-The release run of release 1.2 is still to be recorded here.
+Release 1.2 is the commit that adds this paragraph, and its figures come from commit `85befad`,
+which differs from it only in documents and in the project's own pending row.
+`make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8` on a clean checkout of `85befad`, with an
+empty build folder, took 42 minutes and ended `SIGNOFF PASS oleron: 29 passed`, with the record
+check passing (30 of 30 figures within 2% of `runs/signoff.csv`) and the line
+`signoff: sign-off command and own checks exit 0`. Its final DEF is byte for byte that of the
+recorded run. The main bench alone caught 28 of 30 mutants over all modules and 19 of 20 in
+control logic; the survivors were 3, 14 and 106, as in release 1.1.
+
+The block is larger than the planned 50,000 placed cells: 68,009 cells synthesize, and the
+clock trees, timing repair and 830 hold buffers add the rest (`runs/07-release-1.2.rst`).
+CI runs `make ci`, which took 9 minutes 36 seconds from a clean clone of `85befad` with an
+empty HOME and no environment but PATH, while a sign-off ran beside it.
 
 ### Earlier releases
 
@@ -136,7 +149,7 @@ out.
 | the same, with the second bench build | 29 (96.7%) | 19 (95%) |
 | release run of `19b5575` (release 1.1 bench), main bench alone | 28 (93.3%) | 19 (95%) |
 
-Over the four runs of this job the main bench alone caught 28 of 30 over all modules every
+Over the four runs of release 1.1's work the main bench alone caught 28 of 30 over all modules every
 time, and 18 of 20 in control logic with the fetch-once check, 19 of 20 with the replacement
 check added, against bars of 26 and 14; over the runs of the release 1.0 bench it caught 24
 or 25 of 30, since the draw moves between runs. The fetch-once check at the read
@@ -146,14 +159,10 @@ growing (91), and a wide run whose corner reads meet grid row writes catches the
 cache collision (102); each attempt is recorded in `runs/04-mutants.rst`. Still surviving the
 main bench: the lane's carry-save bit (3, proved equal to the design), the bank write bit
 (14, which no output carries) and the reset of the lookahead flag (106). The bench also found
-a fault of the RTL that is not fixed, since the RTL is release 1.0's: at some read latencies
+a fault of the RTL that is not fixed, since the RTL is release 1.0's and stays so in release
+1.2: at some read latencies
 a walk's last mark is dropped when the next walk starts in the following cycle, which costs a
 fetch and changes no data (V3 in `doc/design_review.rst`).
-
-The block is larger than the planned 50,000 placed cells: 68,009 cells synthesize, and the
-clock trees, timing repair and 830 hold buffers add the rest (`runs/07-release-1.2.rst`).
-CI runs `make ci`, which took 9 minutes 6 seconds from a clean clone of `30db15f` with an
-empty HOME and no environment but PATH, while a sign-off ran beside it.
 
 ## Building and testing
 
@@ -171,6 +180,7 @@ proof of the placed netlist and the sign-off command's early checks on the place
 | `make views` | hand-off views in `build/views`: GDS, LEF, Liberty at SS and FF, netlist, SPEF and each mode's SDC |
 | `make check-views` | reads every view back against the layout and the specification |
 | `make pin-order` | writes `doc/pin_order.tsv` from the final DEF |
+| `make hold-trace` | counts the final layout's hold buffers by the kind of endpoint that they delay, against the bounds of release 1.2 |
 | `make signoff` | the whole flow to GDS and the views, the sign-off command and the project's own checks; `SIGNOFF_FLAGS=--record` or `--release` are passed on |
 | `make picture` | the README picture and the congestion estimate |
 | `make model` | the Murphi models of the tile cache (outside CI) |
