@@ -1,0 +1,30 @@
+deliberate test bug: release 1.2's walk marks, planted in the patched copy, where a mark that arrives in the
+cycle in which the next walk starts is dropped; the seam run's frames at other read latencies must fail
+
+--- a/rtl/oleron_tcache_tags.sv
++++ b/rtl/oleron_tcache_tags.sv
+@@ -137,17 +137,16 @@
+       walk_mark <= '0;
+       walk_bank <= 1'b0;
+     end else begin
+-      // a mark that arrives in the cycle in which the next walk starts belongs to the walk that ends, and
+-      // lands in that walk's bank, which the start does not clear
+       if (walk_start) begin
+         walk_bank <= ~walk_bank;
+         walk_mark[~walk_bank] <= '0;
+-      end
+-      if (found_valid) begin
+-        walk_mark[walk_bank][found_set] <= walk_mark[walk_bank][found_set] | found_way;
+-      end
+-      if (write_valid && mark_write) begin
+-        walk_mark[walk_bank][write_set][write_way] <= 1'b1;
++      end else begin
++        if (found_valid) begin
++          walk_mark[walk_bank][found_set] <= walk_mark[walk_bank][found_set] | found_way;
++        end
++        if (write_valid && mark_write) begin
++          walk_mark[walk_bank][write_set][write_way] <= 1'b1;
++        end
+       end
+     end
+   end
