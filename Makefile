@@ -20,7 +20,7 @@ SLOW_LIBERTY = $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm
 SETUP = flow/setup.tcl constraints/func.sdc constraints/common.sdc
 STAMP = python3 scripts/stamp.py
 
-.PHONY: synth floorplan pdn place cts route finish gds views eco eco-round eco-source eco-except eco-signoff signoff-config ci ci-flow function early equivalence signoff model-test picture \
+.PHONY: synth floorplan pdn place cts route finish gds views eco eco-round eco-source eco-except eco-paths eco-picture eco-signoff signoff-config ci ci-flow function early equivalence signoff model-test picture \
 	check-place check-floorplan check-vt check-slices check-views check-view-gds check-view-lef check-view-netlist \
 	pin-order test-checks xcheck scan-sim vt-mix clock-report hold-trace model clean FORCE
 
@@ -144,6 +144,17 @@ $(ECO_BUILD)/7_final.odb: $(ECO_BUILD)/stamps/eco_layout
 		$(call layout,$(ECO)/eco.tcl,$(ECO_BUILD)/logs/eco.log)
 
 eco: $(ECO_BUILD)/7_final.odb
+
+# the worst paths through the added cells, on the sign-off's parasitics of the ECO's configuration
+eco-paths: $(ECO_BUILD)/7_final.odb
+	BUILD_DIR=$(ECO_BUILD) PATHS_SPEF_SS=$(SIGNOFF_OUT)/$(TOP)-eco/parasitics/SS.spef \
+		PATHS_SPEF_FF=$(SIGNOFF_OUT)/$(TOP)-eco/parasitics/FF.spef python3 scripts/checks/run_check.py --name eco-paths \
+		--log $(ECO_BUILD)/paths.rpt --pass-line "paths: done" --timeout 900 -- $(call timing_script,$(ECO)/paths.tcl)
+
+# the ECO over its start: added cells and the wires of the nets routed anew
+eco-picture: $(ECO_BUILD)/7_final.odb
+	klayout -zz -rd start=$(BUILD)/7_final.def -rd def=$(ECO_BUILD)/7_final.def -rd png=$(CURDIR)/doc/eco_walk_mark.png \
+		-r scripts/eco_picture.py > $(ECO_BUILD)/logs/picture.log 2>&1 || (tail -5 $(ECO_BUILD)/logs/picture.log; false)
 
 # the exceptions of the ECO's [frozen] table, from the cells that the ECO script removed
 eco-except: $(ECO_BUILD)/7_final.odb

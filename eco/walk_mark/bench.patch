@@ -17,15 +17,18 @@
      test_single("seam256");
      foreach (more[i]) begin
        load_case(more[i]);
-@@ -837,10 +843,31 @@
+@@ -837,10 +843,34 @@
        stall_cycles = 0;
        note($sformatf("%s: %0d cycles", more[i], last_response_cycle - start_cycle));
      end
 -    // the four frames are the ones on which the fetch-once and replacement checks run: a run in which
 +
 +    // the checks again at other read latencies, where a walk can find its last tile present in the
-+    // cycle before the next walk starts; the last frame reads at a random latency with gaps
++    // cycle before the next walk starts; the last frame reads at a random latency with gaps on a source
++    // stream of its own, stream 2, on which that frame alone fails when the mark is dropped, where streams
++    // 1 and 3 do not show it
 +    foreach (late_name[i]) begin
++      if (late_min[i] != late_max[i]) random_seed = seed_state(seed, 2);
 +      read_latency_min = late_min[i];
 +      read_latency_max = late_max[i];
 +      ar_gap_pct = late_gap_pct[i];
@@ -52,3 +55,26 @@
                       u_prefetch_monitor.once_frames, u_prefetch_monitor.replace_fetched));
      end
    endtask
+--- a/tb/tb_axi_source.sv
++++ b/tb/tb_axi_source.sv
+@@ -59,6 +59,7 @@
+   logic         prev_arready = 0;
+   logic [39:0]  prev_araddr = 0;
+   int           quiet = 0;
++  logic [31:0]  seeded_from = '0;
+ 
+   initial begin
+     arready = 1'b0;
+@@ -126,9 +127,11 @@
+     int other_col;
+     logic present;
+ 
+-    if (!seeded) begin
++    // a new seed from the testbench starts a new stream, so that a frame can read at latencies of its own
++    if (!seeded || random_seed != seeded_from) begin
+       random = random_seed;
+       seeded = 1'b1;
++      seeded_from = random_seed;
+     end
+ 
+     // protocol of the address channel

@@ -16,7 +16,8 @@ foreach inst [$block getInsts] {
 set fillers {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-    lappend fillers [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    lappend fillers [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] \
+      [$inst getSourceType]]
   }
 }
 puts "eco: [dict size $start_status] cells at the start, [llength $fillers] of them fillers"
@@ -149,8 +150,9 @@ foreach inst $new_cells {
   $inst setPlacementStatus PLACED
 }
 
-# the start's nets are held too, but for those that the edits touched, so that the repairs buffer and pad the
-# new logic alone
+# the start's nets are held too, but for those that the edits touched, so that the repairs buffer and pad only
+# the new logic and the nets that it reads; where new loads break a limit on such a net, its rebuffering may
+# put some of the old loads behind the new buffers
 proc hold_start_cells {} {
   foreach inst [$::block getInsts] {
     if {[dict exists $::start_status [$inst getName]]} {
@@ -234,8 +236,9 @@ foreach inst [$block getInsts] {
 }
 set restored 0
 foreach filler $fillers {
-  lassign $filler name master x y orient
+  lassign $filler name master x y orient source
   set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  $inst setSourceType $source
   $inst setOrient $orient
   $inst setLocation $x $y
   set box [$inst getBBox]
@@ -257,6 +260,14 @@ filler_placement -prefix ECO_FILLER_ [concat {*}[lmap cell {FILLERxp5 FILLER DEC
 free_start_cells
 global_connect
 check_placement
+
+set handle [open $build_dir/added.tsv w]
+foreach inst [$block getInsts] {
+  if {![dict exists $start_status [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
+    puts $handle "[$inst getName]\t[[$inst getMaster] getName]"
+  }
+}
+close $handle
 
 write_db $build_dir/7_final.odb
 write_def $build_dir/7_final.def
