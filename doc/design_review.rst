@@ -11,7 +11,9 @@ integration notes: the SRAM clock taps, the hand-off views and the bench's new
 monitors. V1 to V4 come from the checks added to the main bench for release 1.1, whose
 runs on the mutated RTL are recorded in ``runs/04-mutants.rst``. W1 to W6 come from a
 review of the clock tree, scan order and hold repair of release 1.2, given only the
-requirements and the changes to the flow, with the layout and its reports to read. Each row gives
+requirements and the changes to the flow, with the layout and its reports to read. X1 to X5
+come from a review of release 1.3's walk mark ECO, given the requirements, V3's row, the ECO's
+patches, script and configuration and a partial sign-off run. Each row gives
 the failing case, its severity, the fix now in *Oleron-EIS specification* or
 *Oleron-EIS interface*, and the test or run that covers it.
 
@@ -398,9 +400,12 @@ find no error. Coverage marked not run is planned.
      - None in release 1.1, whose RTL equals release 1.0's. It costs one fetch and
        changes no data. The RTL fix is to let a mark land in the old bank in the
        cycle in which the walk banks alternate.
-     - fetch-once check, at the bench's 150-cycle latency only
-     - open; the check fails on the RTL at fixed latencies of 2, 30 and 250 cycles
-       and at some random latencies, so the seam run keeps 150
+     - release 1.2: the fetch-once check at the bench's 150-cycle latency only. Release
+       1.3: the seam run's frames at 2, 30 and 250 cycles and at a random latency, and the
+       [[fault]] ``walk_mark_dropped`` of the ECO's configuration
+     - closed in release 1.3: the walk mark ECO (``runs/08-eco-walk-mark.rst``) lets the
+       mark land in the old bank; each new frame fails alone on release 1.2's RTL, and the
+       seam run passes on the patched RTL and both netlists
    * - V4
      - A way whose age stops growing once it is touched (an age bit held at 0 in the
        increment) is never replaced again, so its set keeps a tile that the rules
@@ -471,6 +476,54 @@ find no error. Coverage marked not run is planned.
      - The trace follows logic gates to the endpoints that a hold buffer delays.
      - ``make test-checks`` (bad case), ``make hold-trace``
      - passes; no buffer is left under other logic
+   * - X1
+     - The seam run's new frame at a random read latency read on the bench's own stream and
+       passed on release 1.2's RTL at the run's seed, so it could not catch V3; at other
+       seeds it did.
+     - minor
+     - The read source takes a new seed when the bench gives one, and the frame reads on
+       stream 2 of the seed, on which it fails alone on release 1.2's RTL.
+     - seam run, and the frame alone in a scratch copy of the bench
+     - passes on the patched RTL; the frame alone fails on release 1.2's RTL
+   * - X2
+     - A found mark is written one cycle after the prefetch that found its tile, and the
+       victim choice reads the marks alone. A prefetch of the same set in the next cycle
+       can then take the found way, and the mark lands on the way of the new tile. In a unit
+       trace, set 0's prefetch found way 0 at t=43 and the prefetch at t=45 chose way 0.
+       Back-to-back prefetches of one set come at a row step of the box, twice in each of
+       five bench runs, and each time the second tile was present.
+     - minor
+     - None in release 1.3, whose ECO fixes V3 alone. The fix is to take the mark in flight
+       into the victim choice when its set is the allocation's set, or to hold a prefetch off
+       in the cycle after a find, as after a fill write. It needs a test that fails first.
+     - none yet
+     - open; it is release 1.2's, and no bench run shows a tile fetched twice for it
+   * - X3
+     - The ECO's electrical repair rebuffered source nets whose new loads broke a slew
+       limit, and 14 input pins of release 1.2's cells now stand behind the new buffers,
+       among them the scan input of ``walk_mark[71]`` and a load of the core reset
+       synchronizer. The [frozen] table does not see it.
+     - minor
+     - None: the nets are the ECO's own sources. The ECO script's comment now says so.
+     - equiv and gatesim of the ECO's configuration, the shift simulation
+     - passes
+   * - X4
+     - The router routed 33 nets of release 1.2 again whose pins did not change, two clock
+       nets and a scan enable net among them, and 99 of the 484 clock nets read other
+       extracted capacitance. The [frozen] clock tree compares cells, places and sinks, not
+       wires.
+     - minor
+     - None: the [frozen] table holds wires only for a change in metal alone, and the
+       router moves neighbours of the nets that it routes.
+     - clocks and slack of the ECO's configuration, the clock report
+     - passes; mean insertion and skew moved under 1 ps
+   * - X5
+     - The ECO removed all fillers and put 120,371 of them back by name, without their
+       source attribute.
+     - minor
+     - The fillers keep their source when they are put back.
+     - the ECO's final DEF
+     - fixed; the layout is otherwise unchanged
 
 The cost of the block rows around a source pole is not bounded by either review. The
 workload rotation (10 degrees of pitch) puts each source pole near latitude 80

@@ -230,6 +230,42 @@ hold the insertion delay, so the chip's analysis with the models shows any such 
 SRAMs are clocked from a branch of their own, ahead of the registers (109 to 154 ps at FF in
 the project's clock report), and no port path ends at an SRAM.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's routed block with one functional ECO in the tile cache's tags: a
+walk mark that arrives in the cycle in which the next walk starts now lands in the bank of the
+walk that ends (V3 in *Oleron-EIS design review*). No register or port behaves otherwise than
+*Oleron-EIS interface* specifies. At the ports the fix shows only in the source read port's
+address stream, where a tile that release 1.2 fetched a second time for a block that taps it
+is no longer fetched again. The output data are the same.
+
+The ports, pins, pin order file, outline, power grid, clock tree cells and the placement of
+every cell of release 1.2 are unchanged. 470 cells were added and 465 removed beside the tags,
+under the SRAM row, and the wires of 253 of release 1.2's nets changed. The registers' mean
+arrival and the port registers' spread that the sign-off reads on the ECO'd layout are:
+
+=========  ======  ========  ===========================
+clock      corner  mean      port registers, farthest
+=========  ======  ========  ===========================
+core_clk   SS      232.8 ps  12.7 ps (of 1,401)
+core_clk   TT      178.7 ps  13.8 ps
+core_clk   FF      149.0 ps  14.6 ps
+reg_clk    SS      79.4 ps   1.9 ps (of 332)
+reg_clk    TT      60.1 ps   1.7 ps
+reg_clk    FF      49.4 ps   1.8 ps
+=========  ======  ========  ===========================
+
+These are release 1.2's figures to 0.1 ps, so the chip's tree and the port budgets need no
+change.
+
+The hand-off views of release 1.3 are built from the ECO's database into ``build/views-eco/``
+by the same rules (``make eco-signoff`` builds and checks them), and the view checks read
+them back. The models lie within 4.2 ps (SS) and 2.2 ps (FF) of the ECO'd block at the 16
+ports, the netlist holds the cells and connections of the DEF that the ECO's sign-off read, and
+both modes' SDC read without a warning. The pin order file is byte for byte release 1.2's. The
+netlist and GDS of release 1.2 must not be mixed with the views of release 1.3.
+
 Slice placement
 ---------------
 

@@ -846,11 +846,15 @@ is excused unless the first block taps it: the first block then touches it, and 
 then the walk marks keep the second block's prefetch off it. A box tile that no block
 of the pass taps is excused too. The check sees only the read and write address ports
 and the register port, so it runs unchanged on the gate-level netlists. It needs the
-walk marks of the Fills and replacement rules; at fixed read latencies of 2, 30 and
-250 cycles, and at some random latencies, the RTL drops a walk's last found mark when the next walk starts in the
-following cycle and then fetches a tapped tile a second time (a fault of the RTL that
-costs one fetch and changes no data, listed in *Oleron-EIS design review* as V3), so
-the seam run keeps the bench's latency of 150 cycles.
+walk marks of the Fills and replacement rules. A mark that arrives in the cycle in which
+the next walk starts belongs to the walk that ends and lands in its bank. The RTL of
+release 1.2 dropped such a mark and then fetched a tapped tile a second time at fixed
+read latencies of 2, 30 and 250 cycles and at some random latencies (V3 in *Oleron-EIS
+design review*), so its seam run reads at the bench's latency of 150 cycles alone.
+Release 1.3 fixes the fault by an ECO on release 1.2's layout, and its bench adds four
+frames to the seam run: yaw256a at a read latency of 2 cycles, yaw256b at 30, seam256
+at 250, and seam256 at a random latency of 20 to 400 cycles with gaps on a source stream
+of its own. Each of them fails alone on release 1.2's RTL.
 
 On the same frames every run also makes a replacement check. The least-recently-used
 state ranks the four ways of a set, so a way that is not touched while four other
@@ -870,9 +874,9 @@ before it and the start of its own (the request register and the fill unit's
 acceptance rule), and a tile is no longer pending once eight more beats have arrived
 after its last. When the fills of a set show that a tile has been replaced, the next
 block that taps it must fetch it again before the block after it is addressed. The
-seam run fails if these checks did not run on its four frames or found no tile fetched
-again after a replacement; over them the bench found 1,255 tiles replaced, 605 of which
-were fetched again.
+seam run fails if these checks did not run on its four frames (eight in release 1.3) or
+found no tile fetched again after a replacement. Over release 1.2's four frames the bench
+found 1,255 tiles replaced, 605 of which were fetched again.
 A second build of the same bench adds monitors that look inside the design and runs
 the workload, identity, pole and roll cases. Every write into a tile cache bank must
 equal the read data of its tile row, all 16 bits of each sample. A tile is never

@@ -306,6 +306,28 @@ extracted layout. Area is the standard-cell area without the ten SRAMs (14,045 u
      - 11,732
      - 72,862 placed
      - `07-release-1.2.rst`_
+   * - walk mark ECO, new cells at the mean of their pins (partial sign-off)
+     - ECO patch on ``0413b00`` (ECO script before ``fb6472e``)
+     - sign-off --only frozen, slack, electrical; hold FAIL, frozen FAIL (no exceptions yet)
+     - +42.6
+     - 0
+     - -2.1
+     - 0
+     - 0
+     - not read
+     - not read
+     - `08-eco-walk-mark.rst`_
+   * - walk mark ECO, new cells at their registers (--record)
+     - ECO patch on ``0413b00`` (``0aa95d0``)
+     - sign-off, SIGNOFF PASS
+     - +42.6
+     - 0
+     - +1.1
+     - 0
+     - 0
+     - 11,730
+     - 72,867 placed
+     - `08-eco-walk-mark.rst`_
 
 .. _01-trial-synthesis.rst: 01-trial-synthesis.rst
 .. _02-first-full-pass.rst: 02-first-full-pass.rst
@@ -314,5 +336,6 @@ extracted layout. Area is the standard-cell area without the ten SRAMs (14,045 u
 .. _05-final.rst: 05-final.rst
 .. _06-closure.rst: 06-closure.rst
 .. _07-release-1.2.rst: 07-release-1.2.rst
+.. _08-eco-walk-mark.rst: 08-eco-walk-mark.rst
 
 The mutants runs have their own record, `04-mutants.rst`_.

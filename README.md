@@ -24,11 +24,59 @@ integration, with the hand-off views and the pin order file
 ([doc/pin_order.tsv](doc/pin_order.tsv)), are [doc/integration.rst](doc/integration.rst). Runs
 are recorded in [runs/](runs/).
 
+Release 1.3 is the block as handed off now: release 1.2's routed layout with the tile cache's
+walk mark fault (V3 in the review table) fixed by a functional ECO (below), drawn over its start
+in [doc/eco_walk_mark.png](doc/eco_walk_mark.png).
+
 The block is one flat level with no hardened partition, so there is no hierarchy whose flat
 timing would need to be joined, and the IR-drop limit is the block's alone. The kit's SRAM
 has a typical-only Liberty view and a LEF abstract with no layout. Every figure that rests on
 it is an estimate: the timing of paths that start or end at an SRAM, the SRAM share of the
 power (70.2 of 90.7 mW) and the SRAM clock arrivals.
+
+## Release 1.3: the walk mark ECO
+
+Release 1.2 was handed off with a fault of its RTL: a walk mark that arrives in the cycle in
+which the next walk starts is dropped, so a tile may be fetched twice for a block that taps it.
+It costs a fetch and changes no data. Release 1.3 fixes it on release 1.2's routed database. The
+RTL, the flow, the constraints and `signoff/oleron.toml` are unchanged, so `make` still builds
+release 1.2's final DEF byte for byte. The RTL fix and the bench's new frames are patches in
+[eco/walk_mark/](eco/walk_mark/), applied by `make eco` to a copy in `build/eco/src`. The copy is
+synthesized with the same script, the changed registers' cones are brought into the database by
+`scripts/eco_cone.py` and `eco/walk_mark/eco.tcl`, and `signoff/oleron-eco.toml` signs the
+result off with release 1.2's limits and a [frozen] table. The record is
+[runs/08-eco-walk-mark.rst](runs/08-eco-walk-mark.rst), and the ECO's review is X1 to X5 in
+[doc/design_review.rst](doc/design_review.rst).
+
+| target of the ECO | bound | release 1.3 | |
+|---|---|---|---|
+| fetch-once check at read latencies 2, 30, 150, 250 and random | passes on the ECO'd RTL and netlists, fails on release 1.2's RTL | bench and gatesim pass; each new frame fails alone on release 1.2's RTL, and the [[fault]] fails the seam run | met |
+| equivalence | equiv against the resynthesized netlist, rtl | both pass | met |
+| [frozen] ports, pins, pin order, outline, clock tree, placement | pass, cells_moved 0 | pass, cells_moved 0, cells_resized 0 | met |
+| cells added | at most 300 | 470 (451 of the resynthesized cones' 575, and 19 repair buffers) | missed |
+| cells removed | at most 300 | 465 | missed |
+| nets rerouted | at most 1,500 | 1,188 | met |
+| setup, hold, both modes, SS, TT and FF | met | +42.6 ps (func, SS), +1.1 ps (FF) | met |
+| release 1.2's limits, bars and own checks | held | all pass | met |
+| pin order file | unchanged | unchanged | met |
+
+The two missed targets stand in `signoff/pending` as the project's own rows. The resynthesized
+next-state logic of the 128 walk marks shares little with release 1.2's, which folds the walk
+start into every term, and three attempts to cut the cones smaller failed (the run record).
+
+| figure | release 1.2 (`oleron`) | release 1.3 (`oleron-eco`) |
+|---|---|---|
+| verdict | SIGNOFF PASS, 29 passed (release run) | SIGNOFF PASS, 30 passed (recorded run) |
+| setup, hold | +42.6 ps, +1.2 ps | +42.6 ps, +1.1 ps |
+| cells, cell area | 72,862, 11,732 um2 | 72,867, 11,730 um2 |
+| power on the workload at TT (estimate) | 90.70 mW | 90.70 mW |
+| IR drop, VDD and VSS | 0.99%, 1.36% | 0.99%, 1.36% |
+| core_clk mean insertion and skew at SS (clock report) | 249.1 ps, 28.5 ps | 249.2 ps, 29.2 ps |
+| hold buffers, SLVT share, slices within 2 um | 830, 4.8%, 1,876 of 1,876 | 830, 4.8%, 1,876 of 1,876 |
+| mutants caught | 28 of 30, 19 of 20 (main bench, release run) | 29 of 30, 19 of 20 (with the second bench build, recorded run); 102, the rotation cache collision, caught by the wide run |
+
+The ECO's figures come from the `--record` run of `oleron-eco` on commit `0aa95d0`, which ended
+`SIGNOFF PASS oleron-eco: 30 passed` in 49 minutes and wrote its rows of `runs/signoff.csv`.
 
 ## Targets and results
 
@@ -159,10 +207,10 @@ growing (91), and a wide run whose corner reads meet grid row writes catches the
 cache collision (102); each attempt is recorded in `runs/04-mutants.rst`. Still surviving the
 main bench: the lane's carry-save bit (3, proved equal to the design), the bank write bit
 (14, which no output carries) and the reset of the lookahead flag (106). The bench also found
-a fault of the RTL that is not fixed, since the RTL is release 1.0's and stays so in release
-1.2: at some read latencies
-a walk's last mark is dropped when the next walk starts in the following cycle, which costs a
-fetch and changes no data (V3 in `doc/design_review.rst`).
+a fault of the RTL that releases 1.0 to 1.2 keep, since their RTL is release 1.0's: at some
+read latencies a walk's last mark is dropped when the next walk starts in the following cycle,
+which costs a fetch and changes no data (V3 in `doc/design_review.rst`). Release 1.3 fixes it by
+the walk mark ECO.
 
 ## Building and testing
 
@@ -173,6 +221,8 @@ The test command, which CI runs, is
 It runs the reference model's self-tests, the sign-off command on the RTL, testbench,
 coverage and mutants, the flow through global placement with its own checks, the equivalence
 proof of the placed netlist and the sign-off command's early checks on the placed database.
+It also applies the ECO's patches to a copy and runs the ECO configuration's lock, design and
+bench checks on it.
 
 | command | what it does |
 |---|---|
@@ -181,7 +231,11 @@ proof of the placed netlist and the sign-off command's early checks on the place
 | `make check-views` | reads every view back against the layout and the specification |
 | `make pin-order` | writes `doc/pin_order.tsv` from the final DEF |
 | `make hold-trace` | counts the final layout's hold buffers by the kind of endpoint that they delay, against the bounds of release 1.2 |
-| `make signoff` | the whole flow to GDS and the views, the sign-off command and the project's own checks; `SIGNOFF_FLAGS=--record` or `--release` are passed on |
+| `make signoff` | both configurations: release 1.2's flow to GDS and the views, then the walk mark ECO and its views, each followed by the sign-off command and the project's own checks; `SIGNOFF_FLAGS=--record` or `--release` are passed on |
+| `make eco` | the walk mark ECO in `build/eco`: the patched copy, its synthesis, the cone script and the ECO script on release 1.2's final database |
+| `make eco-signoff` | the ECO's configuration alone, with its own checks |
+| `make eco-except` | writes the [frozen] exceptions, the cells that the ECO removed, to `signoff/oleron-eco-removed.toml` |
+| `make eco-paths`, `make eco-picture` | the worst paths through the added cells, and the picture of the ECO over its start |
 | `make picture` | the README picture and the congestion estimate |
 | `make model` | the Murphi models of the tile cache (outside CI) |
 | `python3 -m model.gen_cases` | regenerates the bench cases in `tests/cases` from the reference model |
@@ -190,4 +244,5 @@ proof of the placed netlist and the sign-off command's early checks on the place
 synthesis, layout, simulation and equivalence tools, listed with their versions and the steps
 they run in [tools/README.rst](tools/README.rst), and the `signoff` command, which is the
 project's sign-off. KLayout merges the GDS and draws the floorplan picture, OpenROAD draws
-the congestion picture, and OpenSTA reads the views back.
+the congestion picture, and OpenSTA reads the views back. The ECO's cone script needs the
+Python package z3-solver (`pip install z3-solver`).
