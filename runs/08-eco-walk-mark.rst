@@ -1,5 +1,5 @@
 Release 1.3: the walk mark fix as a functional ECO
-=================================================
+==================================================
 
 Release 1.2 was signed off and handed off with the fault V3 of *Oleron-EIS design review* in
 its RTL: a walk mark that arrives in the cycle in which the next walk starts is dropped, so the
@@ -18,13 +18,13 @@ walk that ends, which the start does not clear. A mark of the new walk cannot ar
 cycle, since the prefetcher offers the first tile of a walk at least nine cycles after it starts.
 
 The bench patch adds four frames to the seam run, after its four frames at the bench's 150-cycle
-read latency: yaw256a at 2 cycles, yaw256b at 30, seam256 at 250, and seam256 at a random latency
-of 20 to 400 cycles with 30% gaps on the read address and data channels. The fetch-once and
-replacement checks run on all eight frames, and the run fails unless they did. Every other run
-and check is unchanged. In the recorded sign-off run the seam run took 2.2 s against 1.6 s in
-release 1.2's release run, the twelve runs 10.9 s together against 11.9 s, and the seam run on
-the final netlist 170 s against 95 s. Each new frame was run alone in a scratch copy of the patched bench, on release 1.2's RTL
-and on the patched RTL:
+read latency: yaw256a at 2 cycles, yaw256b at 30, seam256 at 250, and seam256 at a random
+latency of 20 to 400 cycles with 30% gaps on the read address and data channels. The fetch-once
+and replacement checks run on all eight frames, and the run fails unless they did. Every other
+run and check is unchanged. In the recorded sign-off run the seam run took 2.2 s against 1.6 s
+in release 1.2's release run, the twelve runs 10.9 s together against 11.9 s, and the seam run
+on the final netlist 170 s against 95 s. Each new frame was run alone in a scratch copy of the
+patched bench, on release 1.2's RTL and on the patched RTL:
 
 ======================================  ===============================================  ==========
 frame                                   release 1.2's RTL                                patched
@@ -36,11 +36,11 @@ seam256, 250 cycles                     ``tile (15, 4) ... block row 1``        
 seam256, 20 to 400 cycles, stream 2     ``tile (15, 4) ... block row 1``                 passes
 ======================================  ===============================================  ==========
 
-The random frame first read on the bench's own stream, which at the seam run's seed leaves
-its latencies as they were at seed 1. There it passed on release 1.2's RTL, so it could not
-catch V3 (X1 below). The source now takes a new seed when the bench gives one, and the frame
-reads on stream 2 of the seed. Streams 2 and 4 fail alone on release 1.2's RTL, and 1, 3, 5 and
-6 do not.
+The random frame first read on the stream that the bench seeds once at the start of a run, and
+at the seam run's seed it passed on release 1.2's RTL, so it could not catch V3 (X1 in
+*Oleron-EIS design review*). The source now takes a new seed when the bench gives one,
+and the frame reads on stream 2 of the seed. Streams 2 and 4 fail alone on release 1.2's RTL,
+and 1, 3, 5 and 6 do not.
 
 The [[fault]] ``walk_mark_dropped`` of ``signoff/oleron-eco.toml`` puts release 1.2's
 ``oleron_tcache_tags.sv`` back into the patched copy. The sign-off command's faults check saw
@@ -77,10 +77,10 @@ cells of the start left without loads        465
 
 For each changed input the script walks back through the new cone and stops at every net whose
 function some net of the layout already carries, proved by z3 on both cones down to registers,
-macros and ports. Only gates above those cuts are added. The 465 swept cells are 442 synthesis gates of
-the old cones and 23 buffers and inverters of release 1.2's setup repair, and no hold buffer.
-The script writes the new cells, their connections and the changed inputs as a Tcl list, which
-``eco/walk_mark/eco.tcl`` reads.
+macros and ports. Only gates above those cuts are added. The 465 swept cells are 442 synthesis
+gates of the old cones and 23 buffers and inverters of release 1.2's setup repair, and no hold
+buffer. The script writes the new cells, their connections and the changed inputs as a Tcl list,
+which ``eco/walk_mark/eco.tcl`` reads.
 
 The layout script
 -----------------
@@ -162,6 +162,20 @@ a scan enable net. 99 of the 484 clock nets read other extracted capacitance, by
 leaf net. The sign-off command's clocks and slack checks pass on the ECO'd layout, and the
 clock report moved by under 1 ps.
 
+The release run of ``e0a5772`` (``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8`` on a clean
+checkout with an empty build folder, 68 minutes) rebuilt release 1.2's final DEF byte for byte and
+the ECO's as in the recorded run, and ended::
+
+    SIGNOFF PASS oleron: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff: oleron: sign-off command and own checks exit 0
+    SIGNOFF PASS oleron-eco: 31 passed; not applicable: antenna, rebuilt, levels
+    signoff: oleron-eco: sign-off command and own checks exit 0
+    signoff: both configurations exit 0
+
+Its record checks passed 30 of 30 figures for each configuration. The main bench alone caught 28
+of 30 mutants and 19 of 20 in control logic on the patched RTL, with 3, 14 and 106 surviving as in
+release 1.2, and mutant 102, the rotation cache collision, was caught by the wide run.
+
 Paths through the new cells
 ---------------------------
 
@@ -238,5 +252,5 @@ against the resynthesized one covers them all. The rebuffered source nets put 14
 the start's cells behind new buffers, among them the scan input of ``walk_mark[71]`` and a load
 of the core reset synchronizer. The [frozen] table does not see such rewiring, nor the 33 nets
 routed again with their pins unchanged. Equivalence, the shift simulation and timing pass on the
-result. The finding X2 of the review, a found mark that comes one cycle too late for a prefetch
-of the same set in the next cycle, is release 1.2's and is not fixed here.
+result. The finding X2 of *Oleron-EIS design review*, a found mark that comes one cycle too late
+for a prefetch of the same set in the next cycle, is release 1.2's and is not fixed here.

@@ -328,6 +328,18 @@ extracted layout. Area is the standard-cell area without the ten SRAMs (14,045 u
      - 11,730
      - 72,867 placed
      - `08-eco-walk-mark.rst`_
+   * - release 1.3 run (--release), both configurations, clean checkout
+     - ``0413b00`` and the ECO patch (scripts ``e0a5772``)
+     - sign-off, SIGNOFF PASS at a release for ``oleron`` and ``oleron-eco`` (mutants 28 of 30
+       and 19 of 20 each)
+     - +42.6
+     - 0
+     - +1.1 (ECO), +1.2
+     - 0
+     - 0
+     - 11,730 (ECO)
+     - 72,867 placed (ECO)
+     - `08-eco-walk-mark.rst`_
 
 .. _01-trial-synthesis.rst: 01-trial-synthesis.rst
 .. _02-first-full-pass.rst: 02-first-full-pass.rst

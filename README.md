@@ -66,17 +66,24 @@ start into every term, and three attempts to cut the cones smaller failed (the r
 
 | figure | release 1.2 (`oleron`) | release 1.3 (`oleron-eco`) |
 |---|---|---|
-| verdict | SIGNOFF PASS, 29 passed (release run) | SIGNOFF PASS, 30 passed (recorded run) |
+| verdict, release run of `e0a5772` | SIGNOFF PASS, 29 passed, record 30 of 30 | SIGNOFF PASS, 31 passed, record 30 of 30 |
 | setup, hold | +42.6 ps, +1.2 ps | +42.6 ps, +1.1 ps |
 | cells, cell area | 72,862, 11,732 um2 | 72,867, 11,730 um2 |
 | power on the workload at TT (estimate) | 90.70 mW | 90.70 mW |
 | IR drop, VDD and VSS | 0.99%, 1.36% | 0.99%, 1.36% |
 | core_clk mean insertion and skew at SS (clock report) | 249.1 ps, 28.5 ps | 249.2 ps, 29.2 ps |
 | hold buffers, SLVT share, slices within 2 um | 830, 4.8%, 1,876 of 1,876 | 830, 4.8%, 1,876 of 1,876 |
-| mutants caught | 28 of 30, 19 of 20 (main bench, release run) | 29 of 30, 19 of 20 (with the second bench build, recorded run); 102, the rotation cache collision, caught by the wide run |
+| mutants caught, main bench, release run | 28 of 30, 19 of 20 | 28 of 30, 19 of 20; 102, the rotation cache collision, caught by the wide run |
 
-The ECO's figures come from the `--record` run of `oleron-eco` on commit `0aa95d0`, which ended
-`SIGNOFF PASS oleron-eco: 30 passed` in 49 minutes and wrote its rows of `runs/signoff.csv`.
+Release 1.3 is the commit that adds this paragraph, and its figures come from commit `e0a5772`,
+which differs from it only in documents. `make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8`
+on a clean checkout of `e0a5772`, with an empty build folder, took 68 minutes and ended
+`SIGNOFF PASS oleron: 29 passed` and `SIGNOFF PASS oleron-eco: 31 passed`, each with the record
+check passing (30 of 30 figures within 2% of `runs/signoff.csv`), and the line
+`signoff: both configurations exit 0` after every own check of both. Release 1.2's final DEF
+came out byte for byte that of its release run, and the ECO's that of the `--record` run of
+`0aa95d0`, which wrote the ECO's rows of `runs/signoff.csv`. `make ci` passed on a clean clone of
+`e0a5772` with an empty HOME in 8 minutes 18 seconds, beside the release run.
 
 ## Targets and results
 
@@ -84,7 +91,8 @@ The figures come from one `make signoff SIGNOFF_FLAGS=--record` on a clean check
 commit `4f82f3a` with an empty build folder (about 52 minutes), which ended
 `SIGNOFF PASS oleron: 28 passed` with every own check passing; `runs/signoff.csv` holds its
 main figures. The release run of release 1.2 (below, commit `85befad`) repeated them. The RTL
-is frozen at `0413b00` and has not changed since.
+is frozen at `0413b00` and has not changed since. These are release 1.2's figures, and release
+1.3's ECO holds every target of this table (above).
 
 | target | specification | measured | check |
 |---|---|---|---|
@@ -114,10 +122,14 @@ is frozen at `0413b00` and has not changed since.
 
 ## Status
 
-The block is signed off by `make signoff`, at the release bars too: the release run below
-ended SIGNOFF PASS and its own checks passed. One target of release 1.2 is missed and stands in
-`signoff/pending` as the project's own row, which the sign-off command does not judge: banks 2
-to 7 stop short of their SRAM clocks' hold target (below).
+Both configurations are signed off by `make signoff`, at the release bars too: release 1.2's
+block (`oleron`) and release 1.3's ECO (`oleron-eco`). The release run of release 1.3 (above)
+ended SIGNOFF PASS for both, and every own check of both passed. Three targets are missed
+and stand in `signoff/pending` as the project's own rows, which the sign-off command does not
+judge: banks 2 to 7 of release 1.2 stop short of their SRAM clocks' hold target (below), and
+the ECO of release 1.3 adds 470 and removes 465 cells against bounds of 300 each (above).
+
+### Release 1.2
 
 Release 1.2 takes back the area and power that release 1.1's clock tree and hold repair spent.
 The RTL (`0413b00`), the constraints, the outline, the pins and `doc/pin_order.tsv` are those
