@@ -59,6 +59,7 @@ module tb_axi_source
   logic         prev_arready = 0;
   logic [39:0]  prev_araddr = 0;
   int           quiet = 0;
+  logic [31:0]  seeded_from = '0;
 
   initial begin
     arready = 1'b0;
@@ -126,9 +127,11 @@ module tb_axi_source
     int other_col;
     logic present;
 
-    if (!seeded) begin
+    // a new seed from the testbench starts a new stream, so that a frame can read at latencies of its own
+    if (!seeded || random_seed != seeded_from) begin
       random = random_seed;
       seeded = 1'b1;
+      seeded_from = random_seed;
     end
 
     // protocol of the address channel
