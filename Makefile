@@ -317,6 +317,14 @@ scan-sim: $(CHECKS)/cells.v $(SCAN_NETLIST)
 	python3 scripts/checks/run_check.py --name scan-sim --log $(CHECKS)/scan/sim.log --pass-line "SCAN PASS" \
 		--timeout 900 -- $(call netlist_sim,$(CHECKS)/scan/files.f,scan_tb)
 
+# the tag array's prefetch allocation driven by the prefetcher: a prefetch of one set in the cycle after a find
+mark-test:
+	@mkdir -p $(CHECKS)/mark
+	python3 scripts/checks/file_list.py --out $(CHECKS)/mark/files.f rtl/oleron_tcache_tags.sv rtl/oleron_prefetch.sv \
+		tests/unit/prefetch_mark_tb.sv
+	python3 scripts/checks/run_check.py --name mark-test --log $(CHECKS)/mark/sim.log --pass-line "PREFETCH MARK PASS" \
+		--timeout 120 -- $(call four_state_sim,$(CHECKS)/mark/files.f,prefetch_mark_tb,1)
+
 vt-mix: $(VT_DESIGN)
 	python3 scripts/checks/vt_mix.py $(VT_DESIGN)
 
