@@ -84,3 +84,16 @@ reason = "event bits are held while the event request is up, and the register po
 [power]
 mode = "func"
 workload = "test=workload"
+
+# release 1.2's walk marks: a mark that arrives as the next walk starts is dropped, and a tile is fetched again
+[[fault]]
+name = "walk_mark_dropped"
+build = "patch -s -p1 < tests/faults/walk_mark_dropped.patch"
+fails = "bench:run/test=seam"
+
+# release 1.3's victim choice, blind to a found mark in flight; only the unit test makes the prefetch that shows it
+[[fault]]
+name = "found_mark_ignored"
+build = "patch -s -p1 < tests/faults/found_mark_ignored.patch"
+command = "make --no-print-directory mark-test"
+says = "mark-test: FAIL"
