@@ -132,16 +132,6 @@ module oleron_tcache_tags (
     found_way <= present_way;
   end
 
-  // a found mark still on its way to walk_mark counts in the next cycle's victim choice, so that a
-  // prefetch of the same set right after the find cannot take that way
-  logic [15:0][3:0] found_mark;
-
-  always_comb begin
-    for (int s = 0; s < 16; s++) begin
-      found_mark[s] = {4{found_valid && found_set == s[3:0]}} & found_way;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n || frame_start) begin
       walk_mark <= '0;
@@ -198,8 +188,12 @@ module oleron_tcache_tags (
       sel_used = sel_used | ({4{alloc_select[s]}} & used[s]);
       sel_age = sel_age | ({8{alloc_select[s]}} & age[s]);
       sel_held = sel_held | ({4{alloc_select[s]}} & held_mark[s]);
-      sel_mark = sel_mark | ({4{alloc_select[s]}} & (walk_mark[0][s] | walk_mark[1][s] | found_mark[s]));
+      sel_mark = sel_mark | ({4{alloc_select[s]}} & (walk_mark[0][s] | walk_mark[1][s]));
     end
+
+    // a found mark still on its way to walk_mark counts for its set, so that a prefetch of that set in the
+    // cycle after the find cannot take the found way
+    sel_mark = sel_mark | ({4{found_valid & alloc_select[found_set]}} & found_way);
   end
 
   always_comb begin

@@ -1,100 +1,0 @@
-include = ["signoff/oleron.limits.toml", "signoff/oleron-eco-removed.toml"]
-# release 1.3: the walk mark fix on release 1.2's routed block, as a functional ECO on a patched copy of the RTL
-# and the bench (eco/walk_mark)
-design = "build/eco/src/design.json"
-
-[files]
-synth = "build/eco/synth.v"
-def = "build/eco/7_final.def"
-gds = "build/eco/oleron.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-# the same bench with monitors that look inside the design: the bank monitor, bound to the SRAM model, holds every
-# tile cache write to the read port's data and every allocation to the replacement rule, and the latency monitor,
-# bound to the RTL's own modules, holds a hit to 14 cycles; a bind is no part of the main bench, so they run here
-[[extra_bench]]
-top = "oleron_tb"
-files = ["build/eco/src/tb/tb_pkg.sv", "build/eco/src/tb/tb_bank_pkg.sv", "build/eco/src/tb/tb_axi_source.sv",
-         "build/eco/src/tb/tb_axi_sink.sv", "build/eco/src/tb/tb_csr_master.sv", "build/eco/src/tb/tb_gyro_source.sv",
-         "build/eco/src/tb/oleron_tb.sv", "build/eco/src/tb/tb_prefetch_monitor.sv", "build/eco/src/tb/tb_bank_monitor.sv",
-         "build/eco/src/tb/tb_lane_latency.sv"]
-plusargs = ["+test=workload", "+test=identity", "+test=pole", "+test=roll"]
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["build/eco/src/tb/models/fakeram_256x128.sv"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the layout flow swaps in the scan flops, stitches the chains and gates scan_out after synthesis"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes from core_clk to reg_clk"
-
-[[allow]]
-what = "constant_output"
-names = ["src_axi_araddr[0]", "src_axi_araddr[1]", "src_axi_araddr[2]", "src_axi_araddr[3]", "src_axi_araddr[4]"]
-reason = "a fill reads one tile row of 32 bytes a burst, so every read address is 32-byte aligned and its five low bits are 0"
-
-[[allow]]
-what = "unread_input"
-names = ["csr_addr[0]", "csr_addr[1]"]
-reason = "registers are 32-bit words at byte addresses, so the two low address bits are ignored"
-
-[[allow]]
-what = "unread_input"
-names = ["src_axi_rlast"]
-reason = "every read burst has two beats and the fill unit counts the beats of a tile, so the last-beat flag carries nothing new"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "reg_rst_n"]
-reason = "each reset pin is asynchronous and enters its own domain through a two-flop synchroniser"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.cmd_req", "u_regs.ev_ack", "u_regs.u_reg_reset_sync.q"]
-reason = "the command request, the event acknowledge and the register port's reset state enter core_clk through oleron_sync"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.core_in_reset", "u_regs.busy_out", "u_regs.cmd_ack_core", "u_regs.ev_req"]
-reason = "the core's reset state, busy level, command acknowledge and event request enter reg_clk through oleron_sync"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.width", "u_regs.src_y_lo", "u_regs.src_y_hi", "u_regs.src_c_lo", "u_regs.src_c_hi", "u_regs.dst_y_lo",
-        "u_regs.dst_y_hi", "u_regs.dst_c_lo", "u_regs.dst_c_hi", "u_regs.src_stride", "u_regs.dst_stride",
-        "u_regs.filter_k", "u_regs.clamp_sin", "u_regs.clamp_cos", "u_regs.cmd_start_bit", "u_regs.cmd_orient_bit"]
-reason = "configuration and command bits are held during the handshake, and the core copies them when the synchronised request arrives"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.ev_data"]
-reason = "event bits are held while the event request is up, and the register port takes them when the synchronised request arrives"
-
-[power]
-mode = "func"
-workload = "test=workload"
-
-[frozen]
-start = "build/oleron/7_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "the ECO changes the next state of the 128 walk mark registers alone, on release 1.2's routed block"
-
-# the patch goes to the copy from inside it, since the build folder may be a link, which patch does not follow
-[[fault]]
-name = "walk_mark_dropped"
-build = "patch -s -p1 -d build/eco/src < eco/walk_mark/faults/mark_dropped.patch"
-fails = "bench:run/test=seam"
