@@ -20,9 +20,9 @@ SLOW_LIBERTY = $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm
 SETUP = flow/setup.tcl constraints/func.sdc constraints/common.sdc
 STAMP = python3 scripts/stamp.py
 
-.PHONY: synth floorplan pdn place cts route finish gds views eco eco-round eco-source eco-except eco-paths eco-picture eco-signoff signoff-config ci ci-flow function early equivalence signoff model-test picture \
+.PHONY: synth floorplan pdn place cts route finish gds views eco-round ci ci-flow function early equivalence signoff model-test picture \
 	check-place check-floorplan check-vt check-slices check-views check-view-gds check-view-lef check-view-netlist \
-	pin-order test-checks xcheck scan-sim vt-mix clock-report hold-trace model clean FORCE
+	pin-order test-checks mark-test xcheck scan-sim vt-mix clock-report hold-trace model clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -76,14 +76,8 @@ $(BUILD)/5_cts.odb: $(BUILD)/stamps/cts
 $(BUILD)/6_route.odb: $(BUILD)/stamps/route
 	$(call layout,flow/route.tcl,$(BUILD)/logs/6_route.log)
 
-# a configuration whose final database another step writes, such as an ECO, names it with FINAL_GIVEN
-ifdef FINAL_GIVEN
-$(BUILD)/7_final.odb:
-	test -f $@
-else
 $(BUILD)/7_final.odb: $(BUILD)/stamps/finish
 	$(call layout,flow/finish.tcl,$(BUILD)/logs/7_finish.log)
-endif
 
 # files that the stages write beside their databases
 $(BUILD)/4_place.def $(BUILD)/4_place.v: $(BUILD)/4_place.odb ;
@@ -93,77 +87,6 @@ $(BUILD)/7_final.def $(BUILD)/7_final.v $(BUILD)/7_final.spef: $(BUILD)/7_final.
 eco-round: $(BUILD)/7_final.odb $(ECO_SCRIPT)
 	test -n "$(ECO_SCRIPT)"
 	ECO_SCRIPT=$(ECO_SCRIPT) $(call layout,flow/eco.tcl,$(BUILD)/logs/8_eco.log)
-
-# the functional ECO of release 1.3 on release 1.2's final database: the patches go to a copy of the RTL and
-# the bench, the copy is synthesized with the same script, and the ECO script brings the cones of the changed
-# registers into the database
-ECO = eco/walk_mark
-ECO_BUILD = build/eco
-ECO_SOURCE = $(ECO_BUILD)/src
-ECO_CONFIG = signoff/$(TOP)-eco.toml
-ECO_RTL_FILES = $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
-ECO_PREFIX = eco_walk_mark_
-ECO_CHECK = u_tcache.u_tags.walk_*
-BENCH_FILES = $(wildcard tb/*.sv tb/models/*.sv)
-
-ifndef FINAL_GIVEN
-$(ECO_BUILD)/stamps/eco_source: FORCE
-	@$(STAMP) $@ $(ECO)/rtl.patch $(ECO)/bench.patch design.json scripts/eco_design.py $(RTL_FILES) $(BENCH_FILES)
-
-$(ECO_SOURCE)/design.json: $(ECO_BUILD)/stamps/eco_source
-	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb $(ECO_SOURCE)/
-	patch -s -p1 -d $(ECO_SOURCE) < $(ECO)/rtl.patch
-	patch -s -p1 -d $(ECO_SOURCE) < $(ECO)/bench.patch
-	python3 scripts/eco_design.py design.json $(ECO_SOURCE) > $@
-
-eco-source: $(ECO_SOURCE)/design.json
-
-$(ECO_BUILD)/stamps/eco_synth: $(ECO_SOURCE)/design.json FORCE
-	@$(STAMP) $@ $(ECO_RTL_FILES) tools/synth.tcl constraints/func.sdc constraints/common.sdc
-
-$(ECO_BUILD)/synth.v: $(ECO_BUILD)/stamps/eco_synth
-	rm -rf $(ECO_BUILD)/synth && mkdir -p $(ECO_BUILD)/synth $(ECO_BUILD)/logs
-	$(call synthesize,$(ECO_BUILD)/synth,constraints/func.sdc,$(ECO_RTL_FILES))
-	cp $(ECO_BUILD)/synth/$(TOP).v $@
-
-$(ECO_BUILD)/stamps/eco_cone: $(ECO_BUILD)/synth.v $(BUILD)/7_final.odb FORCE
-	@$(STAMP) $@ $< $(BUILD)/7_final.v scripts/eco_cone.py scripts/checks/netlist.py
-
-$(ECO_BUILD)/edits.tcl: $(ECO_BUILD)/stamps/eco_cone
-	python3 scripts/eco_cone.py $(BUILD)/7_final.v $(ECO_BUILD)/synth.v $(addprefix --liberty ,$(SLOW_LIBERTY)) \
-		--top $(TOP) --hold scan_en=0 --check '$(ECO_CHECK)' --prefix $(ECO_PREFIX) --tcl $@ --report $(ECO_BUILD)/cone.txt
-
-$(ECO_BUILD)/stamps/eco_layout: $(ECO_BUILD)/edits.tcl FORCE
-	@$(STAMP) $@ $< $(BUILD)/7_final.odb $(ECO)/eco.tcl tools/layout_hooks.tcl $(SETUP)
-
-$(ECO_BUILD)/7_final.odb: $(ECO_BUILD)/stamps/eco_layout
-	@mkdir -p $(ECO_BUILD)/logs
-	cp $(BUILD)/slices.tsv $(BUILD)/scan_chains.tsv $(ECO_BUILD)/
-	BUILD_DIR=$(ECO_BUILD) ECO_START=$(BUILD)/7_final.odb ECO_EDITS=$(ECO_BUILD)/edits.tcl ECO_PREFIX=$(ECO_PREFIX) \
-		$(call layout,$(ECO)/eco.tcl,$(ECO_BUILD)/logs/eco.log)
-
-eco: $(ECO_BUILD)/7_final.odb
-
-# the worst paths through the added cells, on the sign-off's parasitics of the ECO's configuration
-eco-paths: $(ECO_BUILD)/7_final.odb
-	BUILD_DIR=$(ECO_BUILD) PATHS_SPEF_SS=$(SIGNOFF_OUT)/$(TOP)-eco/parasitics/SS.spef \
-		PATHS_SPEF_FF=$(SIGNOFF_OUT)/$(TOP)-eco/parasitics/FF.spef python3 scripts/checks/run_check.py --name eco-paths \
-		--log $(ECO_BUILD)/paths.rpt --pass-line "paths: done" --timeout 900 -- $(call timing_script,$(ECO)/paths.tcl)
-
-# the ECO over its start: added cells and the wires of the nets routed anew
-eco-picture: $(ECO_BUILD)/7_final.odb
-	klayout -zz -rd start=$(BUILD)/7_final.def -rd def=$(ECO_BUILD)/7_final.def -rd png=$(CURDIR)/doc/eco_walk_mark.png \
-		-r scripts/eco_picture.py > $(ECO_BUILD)/logs/picture.log 2>&1 || (tail -5 $(ECO_BUILD)/logs/picture.log; false)
-
-# the exceptions of the ECO's [frozen] table, from the cells that the ECO script removed
-eco-except: $(ECO_BUILD)/7_final.odb
-	python3 scripts/eco_except.py $(ECO_BUILD)/removed.tsv > signoff/$(TOP)-eco-removed.toml
-endif
-
-# the ECO's configuration, with its database standing in for the final one
-ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) FINAL_GIVEN=1 SIGNOFF_CONFIG=$(ECO_CONFIG) \
-	SIGNOFF_NAME=$(TOP)-eco VIEWS=build/views-eco VIEW_CHECKS=build/viewsC-eco/checks XCHECK_DESIGN=$(ECO_SOURCE)/design.json
 
 $(BUILD)/$(TOP).gds: $(BUILD)/7_final.odb scripts/merge_gds.py
 	klayout -zz -rd def=$(BUILD)/7_final.def -rd out=$@ -r scripts/merge_gds.py > $(BUILD)/logs/gds.log 2>&1 \
@@ -244,17 +167,15 @@ test-checks:
 model-test:
 	python3 -m unittest discover -s model
 
-ci: model-test test-checks xcheck eco-source
-	rm -rf $(SIGNOFF_OUT)/ci-function $(SIGNOFF_OUT)/ci-eco && mkdir -p $(BUILD)/logs
+ci: model-test test-checks mark-test xcheck
+	rm -rf $(SIGNOFF_OUT)/ci-function && mkdir -p $(BUILD)/logs
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(SIGNOFF_OUT)/ci-function \
 		> $(BUILD)/logs/ci_function.log 2>&1 & function=$$!; \
-	signoff run $(ECO_CONFIG) --only lock,design,bench -j 2 --out $(SIGNOFF_OUT)/ci-eco \
-		> $(BUILD)/logs/ci_eco.log 2>&1 & eco=$$!; \
 	$(MAKE) --no-print-directory ci-flow; flow=$$?; \
-	wait $$function; result=$$?; wait $$eco; eco_result=$$?; \
-	tail -25 $(BUILD)/logs/ci_function.log; tail -8 $(BUILD)/logs/ci_eco.log; \
-	echo "ci: flow exit $$flow, function checks exit $$result, ECO function checks exit $$eco_result"; \
-	test $$flow -eq 0 -a $$result -eq 0 -a $$eco_result -eq 0
+	wait $$function; result=$$?; \
+	tail -25 $(BUILD)/logs/ci_function.log; \
+	echo "ci: flow exit $$flow, function checks exit $$result"; \
+	test $$flow -eq 0 -a $$result -eq 0
 
 ci-flow:
 	$(MAKE) --no-print-directory place
@@ -264,23 +185,14 @@ ci-flow:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function
 
-# both configurations, release 1.2's block and its ECO, each by the sign-off command and then the project's own
-# checks whatever its verdict; SIGNOFF_FLAGS takes --record or --release
+# the sign-off command and then the project's own checks, whatever its verdict; SIGNOFF_FLAGS takes --record or
+# --release
 SIGNOFF_JOBS = 6
 SIGNOFF_FLAGS =
 SIGNOFF_NAME = $(TOP)
 signoff: gds views
-	status=0; $(MAKE) --no-print-directory signoff-config || status=1; \
-	$(MAKE) --no-print-directory eco eco-source || status=1; \
-	$(ECO_MAKE) signoff-config || status=1; \
-	echo "signoff: both configurations exit $$status"; exit $$status
-
-eco-signoff: eco eco-source
-	$(ECO_MAKE) signoff-config
-
-signoff-config: gds views
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME) || status=$$?; \
-	$(MAKE) --no-print-directory -k xcheck scan-sim vt-mix clock-report hold-trace check-slices check-views \
+	$(MAKE) --no-print-directory -k mark-test xcheck scan-sim vt-mix clock-report hold-trace check-slices check-views \
 		SLICE_DESIGN=$(BUILD)/7_final.def || status=1; \
 	echo "signoff: $(SIGNOFF_NAME): sign-off command and own checks exit $$status"; exit $$status
 
