@@ -430,7 +430,10 @@ fills complete in request order. The following rules govern the tags.
   before the lanes start the block after it.
 - The walk marks are kept in two banks, which alternate with each block that the
   prefetcher accepts, the new bank being cleared. A walk marks every way that it
-  fills or finds already holding its tile.
+  fills or finds already holding its tile. The mark of a found way is written one
+  cycle after the find, and a prefetch of the same set in that cycle already counts
+  it, so the found way is never its victim. A mark that arrives in the cycle in
+  which the next walk starts lands in the bank of the walk that ends.
 - The least-recently-used state of a set is updated one cycle after the lookup that
   hits a way or the tag write that allocates one.
 
@@ -854,7 +857,22 @@ design review*), so its seam run reads at the bench's latency of 150 cycles alon
 Release 1.3 fixes the fault by an ECO on release 1.2's layout, and its bench adds four
 frames to the seam run: yaw256a at a read latency of 2 cycles, yaw256b at 30, seam256
 at 250, and seam256 at a random latency of 20 to 400 cycles with gaps on a source stream
-of its own. Each of them fails alone on release 1.2's RTL.
+of its own. Each of them fails alone on release 1.2's RTL. Release 2.0 carries the fix
+in its RTL.
+
+Up to release 1.3 the victim choice of a prefetch read the walk marks alone, so a
+prefetch of one set in the cycle after a find could take the found way (X2 in
+*Oleron-EIS design review*). Such back-to-back prefetches come at a row step of the
+tile box, and in every bench run the second tile was already present, so no bench run
+can show it. The prefetch mark test (``tests/unit/prefetch_mark_tb.sv``, ``make
+mark-test``) drives the prefetcher and the tag array alone. Its first box fills every
+set, with tile (4, 0) in the oldest way of set 4, its second box moves the first box's
+marks out, and its third box, tile columns 0 to 4 of rows 0 and 1, finds (4, 0) at the
+end of its first row and asks for (0, 1), absent and of set 4, in the next cycle. A
+shadow of the walk marks fails the test when an allocation takes a way that a prefetch
+of the last two walks found or filled, and the test also fails when the find and the
+same-set prefetch do not meet. It fails on release 1.3's RTL, where (0, 1) takes way 0,
+and passes on release 2.0's, where it takes way 1.
 
 On the same frames every run also makes a replacement check. The least-recently-used
 state ranks the four ways of a set, so a way that is not touched while four other
@@ -930,7 +948,8 @@ than every missing tile, and updates the LRU state in the cycle of the lookup ra
 than one cycle later. It looks up one group a cycle, where the RTL compares the C5
 group and the held group in parallel and selects between the results, which gives
 the same function. The RTL has 4 ways, 16 sets, 8 tiles in flight and an 8-entry
-buffer.
+buffer. Since neither model holds the walk marks, the fixes of the marks in releases
+1.3 and 2.0 change neither model.
 
 Each fault below was put into a model and seen to fail, and each counterexample is a
 test of the tile cache unit testbench.
