@@ -22,7 +22,7 @@ STAMP = python3 scripts/stamp.py
 
 .PHONY: synth floorplan pdn place cts route finish gds views eco-round ci ci-flow function early equivalence signoff model-test picture \
 	check-place check-floorplan check-vt check-slices check-views check-view-gds check-view-lef check-view-netlist \
-	pin-order test-checks mark-test xcheck scan-sim vt-mix clock-report hold-trace model clean FORCE
+	pin-order pin-compare test-checks mark-test xcheck scan-sim vt-mix clock-report hold-trace spare-check spare-check-bad model clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -50,10 +50,10 @@ $(BUILD)/stamps/pdn: $(BUILD)/2_floorplan.odb FORCE
 	@$(STAMP) $@ $< flow/pdn.tcl $(SETUP)
 
 $(BUILD)/stamps/place: $(BUILD)/3_pdn.odb FORCE
-	@$(STAMP) $@ $< flow/place.tcl flow/scan.tcl flow/slices.tcl $(SETUP)
+	@$(STAMP) $@ $< flow/place.tcl flow/scan.tcl flow/slices.tcl flow/spares.tcl $(SETUP)
 
 $(BUILD)/stamps/cts: $(BUILD)/4_place.odb FORCE
-	@$(STAMP) $@ $< flow/cts.tcl flow/scan.tcl tools/layout_hooks.tcl $(SETUP)
+	@$(STAMP) $@ $< flow/cts.tcl flow/scan.tcl flow/spares.tcl tools/layout_hooks.tcl $(SETUP)
 
 $(BUILD)/stamps/route: $(BUILD)/5_cts.odb FORCE
 	@$(STAMP) $@ $< flow/route.tcl tools/layout_hooks.tcl $(SETUP)
@@ -104,6 +104,17 @@ SLICE_DESIGN ?= $(BUILD)/4_place.def
 check-slices: $(SLICE_DESIGN)
 	python3 flow/checks/slice_figure.py $(SLICE_DESIGN) $(BUILD)/slices.tsv
 
+SPARE_DESIGN ?= $(BUILD)/7_final.def
+spare-check: $(SPARE_DESIGN)
+	python3 scripts/spare_check.py $(SPARE_DESIGN)
+
+# the spare check must fail on the placed layout with its south-west cluster taken out
+spare-check-bad: $(BUILD)/4_place.def
+	@mkdir -p $(BUILD)/logs
+	python3 scripts/spare_check.py $(BUILD)/4_place.def --remove-cluster grid_0_0 --write $(BUILD)/spare_bad.def
+	! python3 scripts/spare_check.py $(BUILD)/spare_bad.def > $(BUILD)/logs/test_spare_check.log
+	grep -q "spare check: FAIL, .* registers lie farther than 30 um from a full cluster" $(BUILD)/logs/test_spare_check.log
+
 SIGNOFF_OUT = build/signoff
 early: $(BUILD)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.def --out $(SIGNOFF_OUT)/ci-early
@@ -144,6 +155,11 @@ test-checks:
 	grep -q "FAIL  fakeram_256x128 is an empty cell" $(BUILD)/logs/test_view_gds.log
 	! python3 scripts/checks/view_lef.py tests/cases/views_bad_pin.lef --table doc/pin_order.tsv > $(BUILD)/logs/test_view_lef.log
 	grep -q "src_axi_rdata\[4\] is south M5 at" $(BUILD)/logs/test_view_lef.log
+	sed '/PIN src_axi_rdata\[5\]$$/,/END src_axi_rdata\[5\]/s/RECT \([0-9.]*\) /RECT 1\1 /' tests/cases/views_bad_pin.lef \
+		> $(BUILD)/logs/test_pin_compare.lef
+	! python3 scripts/checks/pin_compare.py $(BUILD)/logs/test_pin_compare.lef tests/cases/views_bad_pin.lef \
+		> $(BUILD)/logs/test_pin_compare.log
+	grep -q "FAIL  src_axi_rdata\[5\] has shapes" $(BUILD)/logs/test_pin_compare.log
 	@mkdir -p $(VIEW_CHECKS)/test
 	python3 scripts/checks/view_wrapper.py tests/cases/views_bad_arc.lib --out $(VIEW_CHECKS)/test/wrapper.v
 	VIEW_CORNER=ss VIEW_SOURCE=model VIEW_PORTS="src_axi_rvalid src_axi_rready" VIEW_LIBERTY=tests/cases/views_bad_arc.lib \
@@ -180,7 +196,7 @@ ci: model-test test-checks mark-test xcheck
 ci-flow:
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory -j 3 equivalence early check-place check-floorplan check-vt check-slices scan-sim \
-		SCAN_NETLIST=$(BUILD)/4_place.v
+		spare-check spare-check-bad SCAN_NETLIST=$(BUILD)/4_place.v SPARE_DESIGN=$(BUILD)/4_place.def
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function
@@ -192,8 +208,8 @@ SIGNOFF_FLAGS =
 SIGNOFF_NAME = $(TOP)
 signoff: gds views
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME) || status=$$?; \
-	$(MAKE) --no-print-directory -k mark-test xcheck scan-sim vt-mix clock-report hold-trace check-slices check-views \
-		SLICE_DESIGN=$(BUILD)/7_final.def || status=1; \
+	$(MAKE) --no-print-directory -k mark-test xcheck scan-sim vt-mix clock-report hold-trace check-slices spare-check \
+		check-views SLICE_DESIGN=$(BUILD)/7_final.def || status=1; \
 	echo "signoff: $(SIGNOFF_NAME): sign-off command and own checks exit $$status"; exit $$status
 
 # project checks outside sign-off
@@ -315,6 +331,11 @@ check-view-timing-%: views
 		-- sta -no_init -no_splash -exit scripts/checks/view_timing.tcl
 	python3 scripts/checks/view_compare.py $(VIEW_CHECKS)/$*/block.tsv $(VIEW_CHECKS)/$*/model.tsv \
 		--ports "$(VIEW_PORTS)" --tolerance $(VIEW_TOLERANCE)
+
+# the abstract's pins against another release's abstract: make pin-compare REFERENCE_LEF=PATH
+pin-compare: views
+	test -n "$(REFERENCE_LEF)"
+	python3 scripts/checks/pin_compare.py $(VIEWS)/$(TOP).lef $(REFERENCE_LEF)
 
 check-view-netlist: views
 	python3 scripts/checks/view_netlist.py $(VIEWS)/$(TOP).v --config $(SIGNOFF_CONFIG) --report $(VIEW_SIGNOFF_REPORT)

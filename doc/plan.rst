@@ -646,6 +646,160 @@ mode, then on global routes with a margin of 5 ps, and last on extracted wires o
 layout with a margin of 5 ps, where the changed nets are routed again in place. Both margins
 come from comparing the repair's timing with the sign-off's on the same layout.
 
+Spare cells
+-----------
+
+The block carries spare cells, so that a later fix of its control logic can be made by
+changing wires and vias alone. Release 1.3's walk mark fix could not be made that way. Each
+of the 128 walk mark registers needed at least one new gate, and a change in metal alone
+would have needed about 130 AND-OR gates (AO21 or AO22) and 70 two- and three-input gates
+beside the tags, or the 451 cells of 16 kinds that the resynthesized cones brought in. The
+spares are grouped in clusters. A full cluster holds every kind, and every register of the
+block must lie within 30 um of the centre of a full cluster. Gate clusters add gates beside
+the control register arrays.
+
+=====  ============  ====  =======  =========  ===============================================
+kind   cell          full  control  walk mark  use
+=====  ============  ====  =======  =========  ===============================================
+ao21   ``AO21x1``    3     4        12         next-state term of a register with an enable,
+                                               a set or a hold
+ao22   ``AO22x1``    3     4        12         two-way select, and with an inverter on the
+                                               select a 2:1 multiplexer, for which the kit has
+                                               no cell
+oa21   ``OA21x2``    2     2        2          the OR-AND forms, for clear and mask terms
+oa22   ``OA22x2``    2     2        2
+nand2  ``NAND2x1``   2     3        2          decodes and conditions
+nor2   ``NOR2x1``    2     3        4
+and2   ``AND2x2``    1     3        4          a condition, or a synchronous reset on D
+or2    ``OR2x2``     1     3        2
+xor2   ``XOR2x1``    1     1        0          a compare or a counter bit
+inv    ``INVx1``     3     4        4          polarity, a multiplexer's select, Q from QN
+buf    ``BUFx2``     1     1        0          a repeater on a new long wire
+flop   ``DFFHQNx1``  1     0        0          a new state bit
+=====  ============  ====  =======  =========  ===============================================
+
+Every cell is LVT, the flavour of the flow's electrical repair, so the spares add nothing to
+the SLVT share, and has the smallest drive that the flow allows. Every cluster also holds
+one ``TIEHIx1`` and one ``TIELOx1``.
+
+The spare flop is the kit's plain flop without a scan input. The scan swap runs before the
+spares exist and the stitch takes only scan flops, so the chains keep their lengths and a
+change that puts a spare flop to use moves no chain. No register of the block has an
+asynchronous reset, and a change builds the synchronous reset into D with a spare AND2. The
+flop gives QN alone, and a spare inverter gives Q. Each full cluster holds one spare flop,
+because a clocked flop draws clock power every cycle, and a small fix of control logic
+seldom needs more than one new state bit in one place. In the trial below the layout tool
+put the spare cells' own power at TT at 35 uW, 34 uW of it in the 26 flops (estimate,
+without the workload's activity).
+
+Spare flops are clocked. Placement leaves them on the core_clk root net. The clock tree
+stage takes them off while the tree is built and then connects each to the leaf net of the
+nearest register that no clock gate stops, so a change connects only D and QN and the tree
+stays as it was balanced. In the trial, as sinks of the tree builder, they took 41 more
+clock buffers and moved its root buffer away from the clock pin, which delayed the SRAM
+branch behind the same pin by 20 ps at SS. A fix on reg_clk moves a spare flop's clock pin
+to a reg_clk leaf net, which is a change of wires too.
+
+Places
+~~~~~~
+
+The full clusters stand on a grid over the rows below the SRAM row. The core's width is cut
+into columns of at most 35 um and the height of those rows into rows of at most 42.5 um, and
+a cluster stands at the centre of each grid cell, so no point of the area lies more than
+27.6 um from a centre. On the frozen outline the grid has 8 x 2 cells of 34.06 x 41.58 um,
+whose corners lie 26.9 um from their centres. Each SRAM channel holds two more full clusters
+on its centre line, at a quarter and three quarters of the macro height, since the channels
+hold registers up to the core's north edge.
+
+Gate clusters stand at the median place of the registers of each control array, which the
+flow finds by instance name:
+
+=====================  ==============================  ============  ========
+array                  registers                       recipe        clusters
+=====================  ==============================  ============  ========
+walk marks             ``u_tcache.u_tags.walk_mark*``  walk mark     4
+tile cache tags        ``u_tcache.u_tags.*``           control       1
+prefetcher             ``u_tcache.u_prefetch.*``       control       1
+fill unit              ``u_tcache.u_fill.*``           control       1
+sequencer              ``u_seq.*``                     control       1
+writer                 ``u_writer.*``                  control       1
+register port          ``u_regs.*``                    control       1
+=====================  ==============================  ============  ========
+
+The four walk mark clusters stand on a circle of 8 um round the median. At least 200 spare
+gates must lie within 30 um of a walk mark register.
+
+The spares are inserted after the last global placement, which would otherwise pull them
+onto their tie and clock nets, and before electrical repair and legalization. A cluster's
+cells fill the rows nearest its place within a window of 4.32 um, each followed by a gap of
+its own width, so that the legalizer moves few neighbours and a later change can reach the
+pins. Taps and slice registers are skipped. The spares are fixed once placed, so
+legalization moves the other cells round them and no later stage moves them. The starting
+utilization is the synthesized cells' share and leaves them out, and the slice figure does
+not count them.
+
+Ties and names
+~~~~~~~~~~~~~~
+
+Every input of a spare gate is tied low, but those of inverters and buffers, which are tied
+high, so that both levels are on hand in every cluster. Outputs are left open. A spare
+flop's D is tied low. The gates, the tie cells and the tie nets are dont_touch, so no repair
+resizes, moves or buffers them. A tie net of a walk mark cluster holds 123 pins, and
+electrical repair reports such nets and leaves them. The spare flops are not dont_touch,
+since the clock tree stage connects their clock pins.
+
+==========  ========================  ==================================================
+object      name                      example
+==========  ========================  ==================================================
+cluster     ``grid_C_R``              column C from the west, row R from the south
+            ``channel_K_P``           channel K from the west, part P from the south
+            ``ARRAY_N``               ``walk_mark_2``, ``register_port_0``
+cell        ``spare_CLUSTER_KIND_N``  ``spare_grid_3_1_ao22_2``
+tie cells   ``spare_CLUSTER_tiehi``,  ``spare_channel_4_0_tielo``
+            ``spare_CLUSTER_tielo``
+tie nets    ``spare_CLUSTER_high``,   ``spare_walk_mark_0_low``
+            ``spare_CLUSTER_low``
+==========  ========================  ==================================================
+
+Coverage
+~~~~~~~~
+
+``make spare-check`` reads a placed or final DEF and reports the spare cells by cluster and
+kind, the largest distance from a register's centre to the centre of a full cluster, and the
+spare gates and flops within 30 um of the registers of each array above. It fails when the
+block holds fewer than 600 or more than 1,200 spare cells, a register lies farther than 30 um
+from a full cluster, or fewer than 200 gates lie within 30 um of the walk marks. It runs on
+the placed DEF in CI and on the final DEF at sign-off.
+
+The figures below come from a trial of the flow on release 1.2's netlist, read on its final
+DEF. The release's own figures follow from its build.
+
+=============================================  ======================  ===========
+figure                                         trial                   target
+=============================================  ======================  ===========
+spare cells                                    1,000 in 36 clusters    600 to 1,200
+full clusters                                  26
+farthest register from a full cluster          26.7 um                 30 um
+gates within 30 um of the walk marks           269 (122 AND-OR)        200
+gates within 30 um of the other arrays         140 to 589
+spare flops                                    26
+placed cells without the spares                73,112                  73,500
+=============================================  ======================  ===========
+
+By kind the trial holds 150 AO21, 150 AO22, 72 OA21, 72 OA22, 78 NAND2, 86 NOR2, 60 AND2,
+52 OR2, 32 XOR2, 118 inverters, 32 buffers, 26 flops and 36 tie cells of each level.
+
+Changes in metal
+~~~~~~~~~~~~~~~~
+
+A fix of control logic is synthesized and mapped onto the spare kinds: a 2:1 multiplexer
+becomes an AO22 with an inverter, a synchronous reset an AND2, and a new state bit a spare
+flop, with an inverter where Q is needed. The change takes spares of each kind from the
+clusters within 30 um of the registers that it changes, nearest first. Their inputs leave
+the tie nets for the new logic's nets, the gates that the fix replaces are disconnected, and
+only the nets whose pins changed are routed again. No cell is added, removed or moved, so
+the base layers stay as they are. A spare that a change uses loses its dont_touch.
+
 Sizes and margins
 -----------------
 

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 source tools/layout_hooks.tcl
 load_stage 4_place
 set block [ord::get_db_block]
@@ -20,6 +21,8 @@ proc sram_name {inst} { return [lindex [split [$inst getName] .] 0] }
 
 # the SRAMs leave the tree, so that the builder balances registers alone; they get a branch of their own below
 foreach inst $srams { [$inst findITerm clk] disconnect }
+set spare_flops [spare_flops]
+foreach inst $spare_flops { [$inst findITerm CLK] disconnect }
 
 # the chains come apart before the tree, so that it serves no lockup latch of theirs, and are stitched again after
 unstitch_chains
@@ -28,6 +31,7 @@ unstitch_chains
 # each stage, and the tree holds few enough of them for the SLVT share
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+puts "spares: [hang_spare_flops $spare_flops $clock_net] flops on leaf nets"
 
 # scan chains stitched again in the order of the tree's leaves, so that most hops stay on one clock net and need
 # no hold buffers

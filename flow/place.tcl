@@ -1,6 +1,7 @@
 source flow/setup.tcl
 source flow/scan.tcl
 source flow/slices.tcl
+source flow/spares.tcl
 load_stage 3_pdn 0
 set block [ord::get_db_block]
 set scan_enable [$block findNet scan_en]
@@ -35,6 +36,9 @@ global_connect
 
 # placed again with the chains, then repaired and legalized
 global_placement -timing_driven -incremental -density 0.60
+
+# spares come after the last global placement, which would pull them onto their tie and clock nets
+puts "spares: [insert_spares]"
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20

@@ -182,12 +182,13 @@ proc unstitch_chains {} {
     if {$out ne "NULL"} { odb::dbNet_destroy $out }
   }
 
-  # buffers and inverters that the old chains' wires had, now without loads, go too, each in turn
+  # buffers and inverters that the old chains' wires had, now without loads, go too, each in turn; spare cells
+  # have no loads by design and stay
   set pruned 1
   while {$pruned} {
     set pruned 0
     foreach inst [$::block getInsts] {
-      if {![regexp {^(BUF|INV)x} [[$inst getMaster] getName]]} continue
+      if {![regexp {^(BUF|INV)x} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
       set out [net_of $inst Y]
       if {$out eq "NULL" || ([llength [$out getITerms]] == 1 && ![llength [$out getBTerms]])} {
         odb::dbInst_destroy $inst

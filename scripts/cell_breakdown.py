@@ -14,6 +14,7 @@ KINDS = [
     ("setup repair", re.compile(r"^(rebuffer|clone|split|remap)\d+$")),
     ("electrical repair", re.compile(r"^(load_slew|max_cap|max_length|wire|fanout|tie_buffer)\w*\d+$")),
     ("taps and fill", re.compile(r"^(TAP|FILLER|PHY_|DECAP)")),
+    ("spare cells", re.compile(r"^spare_")),
 ]
 
 
@@ -77,6 +78,8 @@ def main():
     for column in columns:
         column["placed"] = sum(value for key, value in column.items() if key != "taps and fill")
     print("placed, without taps and fill\t" + "\t".join(str(column["placed"]) for column in columns))
+    print("placed, without taps, fill and spare cells\t"
+          + "\t".join(str(column["placed"] - column.get("spare cells", 0)) for column in columns))
 
 
 main()

@@ -11,6 +11,7 @@ lef_files = [os.path.join(platform, "lef", name) for name in
 
 # unit colours, first match wins; the tile cache datapath is what stays of u_tcache after its named parts
 UNITS = [
+    ("spare cells", r"^spare_", 0xE0218A),
     ("fill unit", r"^u_tcache\.u_fill\.", 0xE4572E),
     ("tags and prefetch", r"^u_tcache\.(u_tags|u_prefetch|u_window)\.", 0xF3A712),
     ("tile cache datapath", r"^(u_tcache\.|u_gather)", 0x29335C),

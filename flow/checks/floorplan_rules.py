@@ -50,12 +50,13 @@ def outline(rules, design, settings):
                 f"die equals the outline of flow/config.tcl ({expected[0]} x {expected[1]})")
 
 
+# the starting utilization is the synthesized cells' share, so taps and spare cells are left out
 def start_utilization(rules, design, sizes, tolerance):
     core = design.core()
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     cells = 0.0
-    for master, _, _, _ in design.components.values():
-        if master.startswith("TAPCELL") or master not in sizes or master.startswith("fakeram"):
+    for name, (master, _, _, _) in design.components.items():
+        if master.startswith("TAPCELL") or master not in sizes or master.startswith("fakeram") or name.startswith("spare_"):
             continue
         cells += sizes[master][0] * sizes[master][1]
     share = (cells + SRAM_AREA) / core_area
@@ -145,9 +146,9 @@ def chains(rules, design, table, count):
         print(f"FIGURE chain_length {min(lengths)} {max(lengths)}")
         rules.check(max(lengths) - min(lengths) <= 1, f"chains balanced within one flop ({min(lengths)} to {max(lengths)})")
     scan = sum(1 for m, _, _, _ in design.components.values() if m.startswith("SDFH"))
-    plain = sum(1 for m, _, _, _ in design.components.values() if re.match(r"DFF", m))
+    plain = sum(1 for n, (m, _, _, _) in design.components.items() if re.match(r"DFF", m) and not n.startswith("spare_"))
     rules.check(scan == sum(lengths), f"every scan flop is on a chain ({scan} flops, {sum(lengths)} on chains)")
-    rules.check(plain == 0, f"no flop without a scan twin is left ({plain})")
+    rules.check(plain == 0, f"no flop without a scan twin is left but the spare flops ({plain})")
 
 
 def settings_check(rules, place_script):

@@ -119,7 +119,8 @@ def main():
 
     problems = []
     scan_flops = [i for i in module.instances if SCAN_FLOP.match(i.base)]
-    plain_flops = [i for i in module.instances if PLAIN_FLOP.match(i.base)]
+    # spare flops stay off the chains
+    plain_flops = [i for i in module.instances if PLAIN_FLOP.match(i.base) and not i.name.startswith("spare_")]
     chained = sum(len(flops) for flops, _, _ in traced)
     if chained != len(scan_flops):
         problems.append(f"{len(scan_flops) - chained} scan flops are on no chain")

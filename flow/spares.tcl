@@ -1,0 +1,271 @@
+# spare kinds and their cells
+set spare_cells {
+  ao21  AO21x1_ASAP7_75t_L
+  ao22  AO22x1_ASAP7_75t_L
+  oa21  OA21x2_ASAP7_75t_L
+  oa22  OA22x2_ASAP7_75t_L
+  nand2 NAND2x1_ASAP7_75t_L
+  nor2  NOR2x1_ASAP7_75t_L
+  and2  AND2x2_ASAP7_75t_L
+  or2   OR2x2_ASAP7_75t_L
+  xor2  XOR2x1_ASAP7_75t_L
+  inv   INVx1_ASAP7_75t_L
+  buf   BUFx2_ASAP7_75t_L
+  flop  DFFHQNx1_ASAP7_75t_L
+}
+
+# cells of each kind in a cluster: a full cluster holds every kind, the others only gates
+set spare_recipes {
+  full    {ao21 3 ao22 3 oa21 2 oa22 2 nand2 2 nor2 2 and2 1 or2 1 xor2 1 inv 3 buf 1 flop 1}
+  control {ao21 4 ao22 4 oa21 2 oa22 2 nand2 3 nor2 3 and2 3 or2 3 xor2 1 inv 4 buf 1}
+  walk    {ao21 12 ao22 12 oa21 2 oa22 2 nand2 2 nor2 4 and2 4 or2 2 inv 4}
+}
+
+# control register arrays, each with its recipe and number of clusters
+set spare_arrays {
+  walk_mark     {u_tcache.u_tags.walk_mark*} walk    4
+  tags          {u_tcache.u_tags.*}          control 1
+  prefetch      {u_tcache.u_prefetch.*}      control 1
+  fill          {u_tcache.u_fill.*}          control 1
+  sequencer     {u_seq.*}                    control 1
+  writer        {u_writer.*}                 control 1
+  register_port {u_regs.*}                   control 1
+}
+
+# grid cells of at most 35 x 42.5 um keep every point within 27.6 um of a cell's centre, which leaves 2.4 um
+# for the spread of a cluster about its centre
+set spare_pitch_x 35.0
+set spare_pitch_y 42.5
+set spare_window 4.32
+
+# sites taken by cells that the legalizer will not move: taps, slices and spares already placed
+proc fixed_spans {} {
+  set spans [dict create]
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isCore] || [$inst getPlacementStatus] ni {FIRM FIXED LOCKED}} continue
+    set box [$inst getBBox]
+    dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  return $spans
+}
+
+# each cell on the first free site in a window of rows round the cluster's place, nearest rows first, with a
+# gap of its own width after it, so that the legalizer moves few neighbours and a change can reach its pins
+proc place_cluster {insts x y} {
+  set half [expr {[ord::microns_to_dbu $::spare_window] / 2}]
+  set site [[lindex [$::block getRows] 0] getSpacing]
+  set keyed {}
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    set left [expr {max([$box xMin], $x - $half)}]
+    set right [expr {min([$box xMax], $x + $half)}]
+    if {$right - $left < 4 * $site} continue
+    lappend keyed [list [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}] $row $left $right]
+  }
+  set pending $insts
+  foreach item [lsort -integer -index 0 $keyed] {
+    lassign $item distance row left right
+    set row_y [[$row getBBox] yMin]
+    set origin [lindex [$row getOrigin] 0]
+    set cursor [expr {$origin + (($left - $origin + $site - 1) / $site) * $site}]
+    while {[llength $pending]} {
+      set inst [lindex $pending 0]
+      set width [[$inst getMaster] getWidth]
+      set moved 1
+      while {$moved} {
+        set moved 0
+        if {![dict exists $::spare_spans $row_y]} break
+        foreach span [dict get $::spare_spans $row_y] {
+          lassign $span from to
+          if {$cursor < $to && $cursor + $width > $from} {
+            set cursor [expr {$origin + (($to - $origin + $site - 1) / $site) * $site}]
+            set moved 1
+          }
+        }
+      }
+      if {$cursor + $width > $right} break
+      $inst setOrient [$row getOrient]
+      $inst setLocation $cursor $row_y
+      $inst setPlacementStatus FIRM
+      dict lappend ::spare_spans $row_y [list $cursor [expr {$cursor + $width}]]
+      set cursor [expr {$cursor + 2 * $width}]
+      set pending [lrange $pending 1 end]
+    }
+    if {![llength $pending]} return
+  }
+  error "spares: no room for [llength $pending] cells near ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) um"
+}
+
+# one cluster: its tie cells, then the recipe's cells with every input tied and every output open; inverters and
+# buffers take the high tie, so that each level is on hand in every cluster
+proc spare_cluster {name recipe x y} {
+  set db [ord::get_db]
+  set prefix spare_$name
+  set ties {}
+  set insts {}
+  foreach {kind master pin level} {tiehi TIEHIx1_ASAP7_75t_L H high tielo TIELOx1_ASAP7_75t_L L low} {
+    set inst [odb::dbInst_create $::block [$db findMaster $master] ${prefix}_$kind]
+    set net [odb::dbNet_create $::block ${prefix}_$level]
+    [$inst findITerm $pin] connect $net
+    dict set ties $level $net
+    lappend insts $inst
+    lappend ::spare_gates [$inst getName]
+    lappend ::spare_nets [$net getName]
+  }
+  foreach {kind count} $recipe {
+    for {set index 0} {$index < $count} {incr index} {
+      set inst [odb::dbInst_create $::block [$db findMaster [dict get $::spare_cells $kind]] ${prefix}_${kind}_$index]
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+          $iterm connect $::spare_clock
+        } elseif {$kind in {inv buf}} {
+          $iterm connect [dict get $ties high]
+        } else {
+          $iterm connect [dict get $ties low]
+        }
+      }
+      if {$kind ne "flop"} { lappend ::spare_gates [$inst getName] }
+      lappend insts $inst
+    }
+  }
+  place_cluster $insts $x $y
+  return [llength $insts]
+}
+
+# median place of the registers whose names match a pattern
+proc register_median {pattern} {
+  set xs {}
+  set ys {}
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock]} continue
+    if {![string match $pattern [string map {\\ {}} [$inst getName]]]} continue
+    set box [$inst getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {![llength $xs]} { error "spares: no register matches $pattern" }
+  set middle [expr {[llength $xs] / 2}]
+  return [list [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]]
+}
+
+# full clusters on a grid over the rows below the SRAM row and along each SRAM channel, and gate clusters at the
+# control register arrays; spare flops start on the core clock's root net, and the clock tree stage moves them to
+# a leaf
+proc insert_spares {} {
+  set ::spare_spans [fixed_spans]
+  set ::spare_gates {}
+  set ::spare_nets {}
+  set ::spare_clock [[$::block findBTerm core_clk] getNet]
+  set recipes $::spare_recipes
+  set core [$::block getCoreArea]
+  set cells 0
+  set clusters 0
+
+  set srams {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend srams [list [[$inst getBBox] xMin] $inst] }
+  }
+  set srams [lmap item [lsort -integer -index 0 $srams] { lindex $item 1 }]
+  set sram_bottom [lindex [lsort -integer [lmap inst $srams { [$inst getBBox] yMin }]] 0]
+  set grid_top [$core yMin]
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] == [$core xMin] && [$box xMax] == [$core xMax]} { set grid_top [expr {max($grid_top, [$box yMax])}] }
+  }
+
+  set width [expr {[$core xMax] - [$core xMin]}]
+  set height [expr {$grid_top - [$core yMin]}]
+  set columns [expr {int(ceil($width / double([ord::microns_to_dbu $::spare_pitch_x])))}]
+  set rows [expr {int(ceil($height / double([ord::microns_to_dbu $::spare_pitch_y])))}]
+  for {set column 0} {$column < $columns} {incr column} {
+    for {set row 0} {$row < $rows} {incr row} {
+      set x [expr {[$core xMin] + ($column * 2 + 1) * $width / ($columns * 2)}]
+      set y [expr {[$core yMin] + ($row * 2 + 1) * $height / ($rows * 2)}]
+      incr cells [spare_cluster grid_${column}_$row [dict get $recipes full] $x $y]
+      incr clusters
+    }
+  }
+
+  set channel 0
+  foreach west [lrange $srams 0 end-1] east [lrange $srams 1 end] {
+    set left [[$west getBBox] xMax]
+    set right [[$east getBBox] xMin]
+    if {$right - $left < [ord::microns_to_dbu 4.0]} continue
+    set height [expr {[$core yMax] - $sram_bottom}]
+    set parts [expr {int(ceil($height / double([ord::microns_to_dbu $::spare_pitch_y])))}]
+    for {set part 0} {$part < $parts} {incr part} {
+      set y [expr {$sram_bottom + ($part * 2 + 1) * $height / ($parts * 2)}]
+      incr cells [spare_cluster channel_${channel}_$part [dict get $recipes full] [expr {($left + $right) / 2}] $y]
+      incr clusters
+    }
+    incr channel
+  }
+
+  # several clusters of one array stand on a ring of 8 um round its median
+  foreach {array pattern recipe count} $::spare_arrays {
+    lassign [register_median $pattern] x y
+    set radius [expr {$count > 1 ? [ord::microns_to_dbu 8.0] : 0}]
+    for {set index 0} {$index < $count} {incr index} {
+      set angle [expr {2 * acos(-1) * ($index + 0.5) / $count}]
+      set cluster_x [expr {int($x + $radius * cos($angle))}]
+      set cluster_y [expr {int($y + $radius * sin($angle))}]
+      incr cells [spare_cluster ${array}_$index [dict get $recipes $recipe] $cluster_x $cluster_y]
+      incr clusters
+    }
+  }
+
+  # every repair leaves the gates, tie cells and tie nets alone; the flops stay free, since the clock tree stage
+  # connects their clock pins
+  set_dont_touch [get_cells $::spare_gates]
+  set_dont_touch [get_nets $::spare_nets]
+  global_connect
+  return "$cells cells in $clusters clusters"
+}
+
+# spare flops leave the clock while the tree is built and then join the leaf net of their nearest register that no
+# clock gate stops: as sinks of the tree builder's own they drew leaf buffers of their own and moved its root buffer
+# away from the clock pin, which delayed the SRAM branch behind the same pin
+proc spare_flops {} {
+  return [lmap inst [$::block getInsts] { expr {[string match spare_*_flop_* [$inst getName]] ? $inst : [continue]} }]
+}
+
+proc ungated {net root} {
+  while {$net ne $root} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUFx* [[$driver getMaster] getName]]} { return 0 }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 1
+}
+
+proc hang_spare_flops {flops root} {
+  set leaves {}
+  set ungated [dict create]
+  foreach inst [$::block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} continue
+    if {![dict exists $ungated [$net getName]]} { dict set ungated [$net getName] [ungated $net $root] }
+    if {[dict get $ungated [$net getName]]} { lappend leaves [list {*}[$inst getLocation] $net] }
+  }
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    set nearest ""
+    foreach leaf $leaves {
+      lassign $leaf leaf_x leaf_y net
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        set best $net
+      }
+    }
+    if {$nearest eq ""} { error "spares: no ungated leaf for [$flop getName]" }
+    [$flop findITerm CLK] connect $best
+  }
+  return [llength $flops]
+}
