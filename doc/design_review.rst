@@ -493,11 +493,14 @@ find no error. Coverage marked not run is planned.
        Back-to-back prefetches of one set come at a row step of the box, twice in each of
        five bench runs, and each time the second tile was present.
      - minor
-     - None in release 1.3, whose ECO fixes V3 alone. The fix is to take the mark in flight
-       into the victim choice when its set is the allocation's set, or to hold a prefetch off
-       in the cycle after a find, as after a fill write. It needs a test that fails first.
-     - none yet
-     - open; it is release 1.2's, and no bench run shows a tile fetched twice for it
+     - None in release 1.3, whose ECO fixes V3 alone. Release 2.0 takes the mark in flight into
+       the victim choice when the allocation's one-hot set select picks its set, which costs no
+       cycle, where holding a prefetch off after every find would (*Oleron-EIS specification*,
+       Fills and replacement).
+     - prefetch mark test (``make mark-test``), and the [[fault]] ``found_mark_ignored``
+     - closed in release 2.0: the test fails on release 1.3's RTL, where tile (0, 1) takes
+       way 0, which holds the found tile (4, 0), and passes on release 2.0's, where it takes
+       way 1; the fault is caught (``runs/09-release-2.0.rst``)
    * - X3
      - The ECO's electrical repair rebuffered source nets whose new loads broke a slew
        limit, and 14 input pins of release 1.2's cells now stand behind the new buffers,

@@ -96,4 +96,11 @@ fails = "bench:run/test=seam"
 name = "found_mark_ignored"
 build = "patch -s -p1 < tests/faults/found_mark_ignored.patch"
 command = "make --no-print-directory mark-test"
-says = "mark-test: FAIL"
+says = "prefetch mark test failed"
+
+# the found mark counted for every set, which keeps a prefetch of another set off a way that the rules take
+[[fault]]
+name = "found_mark_any_set"
+build = "patch -s -p1 < tests/faults/found_mark_any_set.patch"
+command = "make --no-print-directory mark-test"
+says = "prefetch mark test failed"
