@@ -1019,14 +1019,22 @@ prefetch of one set in the cycle after a find could take the found way (X2 in
 *Oleron-EIS design review*). Such back-to-back prefetches come at a row step of the
 tile box, and in every bench run the second tile was already present, so no bench run
 can show it. The prefetch mark test (``tests/unit/prefetch_mark_tb.sv``, ``make
-mark-test``) drives the prefetcher and the tag array alone. Its first box fills every
-set, with tile (4, 0) in the oldest way of set 4, its second box moves the first box's
-marks out, and its third box, tile columns 0 to 4 of rows 0 and 1, finds (4, 0) at the
-end of its first row and asks for (0, 1), absent and of set 4, in the next cycle. A
-shadow of the walk marks fails the test when an allocation takes a way that a prefetch
-of the last two walks found or filled, and the test also fails when the find and the
-same-set prefetch do not meet. It fails on release 1.3's RTL, where (0, 1) takes way 0,
-and passes on release 2.0's, where it takes way 1.
+mark-test``) drives the prefetcher and the tag array alone, and holds every allocation to a
+shadow of the tag array kept by the rules above: an empty way that is not pending, else the
+oldest way that is neither pending nor marked by the last two walks, and none when no way
+is free. A mark of a find or a fill made in the cycle in which the next walk starts goes
+to the walk that ends. Its first box fills every set, with tile (4, 0) in the oldest way of
+set 4, its second box moves the first box's marks out, and its third box, tile columns 0 to
+4 of rows 0 and 1, finds (4, 0) at the end of its first row and offers (0, 1), absent and of
+set 4, in the next cycle. Four more boxes follow, in which finds are followed by prefetches
+of other sets, and then a box of one tile whose way is written in the cycle in which the
+next box starts, which then finds or fills every other way of that set before it offers a
+tile for which no way is free. The test fails on a choice that differs from the shadow's,
+on a way taken that the last two walks marked, and when no prefetch of a set is offered in
+the cycle after a find of that set. It fails on release 1.3's RTL, where (0, 1) takes way 0,
+on release 1.2's walk marks, and on a found mark counted for every set, and it passes on
+release 2.0's RTL, where (0, 1) takes way 1, and on a fix that holds such a prefetch off for
+a cycle instead.
 
 On the same frames every run also makes a replacement check. The least-recently-used
 state ranks the four ways of a set, so a way that is not touched while four other

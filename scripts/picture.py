@@ -24,6 +24,7 @@ UNITS = [
 OTHER = 0xC8C8C8
 SRAM = 0x404040
 PIN = 0xD00000
+SPARE_FRAME = 0xE0218B
 
 sizes = {}
 for path in lef_files:
@@ -54,6 +55,8 @@ def layer(colour):
 
 
 patterns = [(re.compile(pattern), colour) for _, pattern, colour in UNITS]
+cluster_name = re.compile(r"^spare_(\w+?)_(?:ao21|ao22|oa21|oa22|nand2|nor2|and2|or2|xor2|inv|buf|flop|tiehi|tielo)")
+clusters = {}
 for item in components.split(";"):
     match = re.match(r"\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", item, re.S)
     if match is None:
@@ -70,6 +73,14 @@ for item in components.split(";"):
     else:
         colour = next((colour for pattern, colour in patterns if pattern.match(name.replace("\\", ""))), OTHER)
     top.shapes(layer(colour)).insert(box)
+    cluster = cluster_name.match(name)
+    if cluster:
+        clusters[cluster.group(1)] = clusters.get(cluster.group(1), pya.Box()) + box
+
+# each spare cluster framed, since its cells are too small to show at this scale
+frame = round(1.5 * units)
+for box in clusters.values():
+    top.shapes(layer(SPARE_FRAME)).insert(box.enlarged(frame, frame))
 
 # pins drawn larger than they are, so that the edges show
 mark = 1.2 * units
@@ -95,8 +106,8 @@ for colour, layer_index in layers.items():
     properties.source = f"{info.layer}/{info.datatype}@1"
     properties.fill_color = colour
     properties.frame_color = colour
-    properties.dither_pattern = 0 if colour != 0x000000 else 1
-    properties.width = 0
+    properties.dither_pattern = 0 if colour not in (0x000000, SPARE_FRAME) else 1
+    properties.width = 2 if colour == SPARE_FRAME else 0
     view.insert_layer(view.end_layers(), properties)
 view.zoom_fit()
 view.max_hier()
