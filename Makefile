@@ -108,12 +108,23 @@ SPARE_DESIGN ?= $(BUILD)/7_final.def
 spare-check: $(SPARE_DESIGN)
 	python3 scripts/spare_check.py $(SPARE_DESIGN)
 
-# the spare check must fail on the placed layout with its south-west cluster taken out
-spare-check-bad: $(BUILD)/4_place.def
+# the spare check must fail on a copy of the layout with a cluster taken out or one spare broken, each with its
+# own message; the copies come from SPARE_DESIGN, so the clock cases meet the tree on a final layout
+# $(call spare_bad,OPTION,MESSAGE)
+spare_bad = python3 scripts/spare_check.py $(SPARE_DESIGN) $(1) --write $(BUILD)/spare_bad.def \
+	&& ! python3 scripts/spare_check.py $(BUILD)/spare_bad.def > $(BUILD)/logs/test_spare_check.log \
+	&& grep -q "spare check: FAIL, $(2)" $(BUILD)/logs/test_spare_check.log
+
+spare-check-bad: $(SPARE_DESIGN)
 	@mkdir -p $(BUILD)/logs
-	python3 scripts/spare_check.py $(BUILD)/4_place.def --remove-cluster grid_0_0 --write $(BUILD)/spare_bad.def
-	! python3 scripts/spare_check.py $(BUILD)/spare_bad.def > $(BUILD)/logs/test_spare_check.log
-	grep -q "spare check: FAIL, .* registers lie farther than 30 um from a full cluster" $(BUILD)/logs/test_spare_check.log
+	$(call spare_bad,--remove-cluster grid_0_0,.* registers lie farther than 30 um from a full cluster)
+	$(call spare_bad,--remove-cluster walk_mark_0,.* AND-OR gates within 30 um of a walk mark)
+	$(call spare_bad,--remove-cluster tags_0,.* spare gates within 30 um of .* of the tile cache tags)
+	$(call spare_bad,--damage master,spare_grid_0_0_ao21_0 is AO21x2_ASAP7_75t_SL)
+	$(call spare_bad,--damage status,spare_grid_0_0_nand2_0 is PLACED)
+	$(call spare_bad,--damage tie,spare_grid_0_0_ao22_0 input A1 is on spare_grid_0_1_low)
+	$(call spare_bad,--damage clock,spare flop spare_grid_0_0_flop_0 has no clock net)
+	$(call spare_bad,--damage gated,spare flop spare_grid_0_0_flop_0 is behind .* which is no clock tree buffer)
 
 SIGNOFF_OUT = build/signoff
 early: $(BUILD)/4_place.odb
@@ -209,7 +220,7 @@ SIGNOFF_NAME = $(TOP)
 signoff: gds views
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME) || status=$$?; \
 	$(MAKE) --no-print-directory -k mark-test xcheck scan-sim vt-mix clock-report hold-trace check-slices spare-check \
-		check-views SLICE_DESIGN=$(BUILD)/7_final.def || status=1; \
+		spare-check-bad check-views SLICE_DESIGN=$(BUILD)/7_final.def || status=1; \
 	echo "signoff: $(SIGNOFF_NAME): sign-off command and own checks exit $$status"; exit $$status
 
 # project checks outside sign-off

@@ -654,28 +654,31 @@ changing wires and vias alone. Release 1.3's walk mark fix could not be made tha
 of the 128 walk mark registers needed at least one new gate, and a change in metal alone
 would have needed about 130 AND-OR gates (AO21 or AO22) and 70 two- and three-input gates
 beside the tags, or the 451 cells of 16 kinds that the resynthesized cones brought in. The
-spares are grouped in clusters. A full cluster holds every kind, and every register of the
-block must lie within 30 um of the centre of a full cluster. Gate clusters add gates beside
-the control register arrays.
+spares are grouped in clusters of three recipes. A full cluster holds every kind, and every
+register of the block must lie within 30 um of the centre of a full cluster. Walk mark
+clusters hold the AND-OR gates of a change like release 1.3's, and control clusters add
+gates beside the control registers of the tags, the fill unit, the prefetcher, the
+sequencer, the writer and the register port.
 
 =====  ============  ====  =======  =========  ===============================================
 kind   cell          full  control  walk mark  use
 =====  ============  ====  =======  =========  ===============================================
-ao21   ``AO21x1``    3     4        12         next-state term of a register with an enable,
+ao21   ``AO21x1``    3     4        17         next-state term of a register with an enable,
                                                a set or a hold
-ao22   ``AO22x1``    3     4        12         two-way select, and with an inverter on the
+ao22   ``AO22x1``    3     4        17         two-way select, and with an inverter on the
                                                select a 2:1 multiplexer, for which the kit has
                                                no cell
 oa21   ``OA21x2``    2     2        2          the OR-AND forms, for clear and mask terms
 oa22   ``OA22x2``    2     2        2
-nand2  ``NAND2x1``   2     3        2          decodes and conditions
-nor2   ``NOR2x1``    2     3        4
-and2   ``AND2x2``    1     3        4          a condition, or a synchronous reset on D
-or2    ``OR2x2``     1     3        2
-xor2   ``XOR2x1``    1     1        0          a compare or a counter bit
-inv    ``INVx1``     3     4        4          polarity, a multiplexer's select, Q from QN
-buf    ``BUFx2``     1     1        0          a repeater on a new long wire
+nand2  ``NAND2x1``   2     2        2          decodes and conditions
+nor2   ``NOR2x1``    2     2        3
+and2   ``AND2x2``    1     2        3          a condition, or a synchronous reset on D
+or2    ``OR2x2``     1     1        2
+xor2   ``XOR2x1``    1     0        0          a compare or a counter bit
+inv    ``INVx1``     3     2        2          polarity, a multiplexer's select, Q from QN
+buf    ``BUFx2``     1     0        0          a repeater on a new long wire
 flop   ``DFFHQNx1``  1     0        0          a new state bit
+gates                21    21       50
 =====  ============  ====  =======  =========  ===============================================
 
 Every cell is LVT, the flavour of the flow's electrical repair, so the spares add nothing to
@@ -686,19 +689,18 @@ The spare flop is the kit's plain flop without a scan input. The scan swap runs 
 spares exist and the stitch takes only scan flops, so the chains keep their lengths and a
 change that puts a spare flop to use moves no chain. No register of the block has an
 asynchronous reset, and a change builds the synchronous reset into D with a spare AND2. The
-flop gives QN alone, and a spare inverter gives Q. Each full cluster holds one spare flop,
-because a clocked flop draws clock power every cycle, and a small fix of control logic
-seldom needs more than one new state bit in one place. In the trial below the layout tool
-put the spare cells' own power at TT at 35 uW, 34 uW of it in the 26 flops (estimate,
-without the workload's activity).
+flop gives QN alone, and a spare inverter gives Q. Only full clusters hold a spare flop, one
+each, because a clocked flop draws clock power every cycle, and a small fix of control logic
+seldom needs more than one new state bit in one place. The gate clusters add gates only,
+whose inputs are tied and which therefore draw leakage alone.
 
 Spare flops are clocked. Placement leaves them on the core_clk root net. The clock tree
 stage takes them off while the tree is built and then connects each to the leaf net of the
 nearest register that no clock gate stops, so a change connects only D and QN and the tree
-stays as it was balanced. In the trial, as sinks of the tree builder, they took 41 more
-clock buffers and moved its root buffer away from the clock pin, which delayed the SRAM
-branch behind the same pin by 20 ps at SS. A fix on reg_clk moves a spare flop's clock pin
-to a reg_clk leaf net, which is a change of wires too.
+stays as it was balanced. As sinks of the tree builder they took 41 more clock buffers in a
+trial and moved its root buffer away from the clock pin, which delayed the SRAM branch
+behind the same pin by 20 ps at SS. A fix on reg_clk moves a spare flop's clock pin to a
+reg_clk leaf net, which is a change of wires too.
 
 Places
 ~~~~~~
@@ -711,32 +713,70 @@ whose corners lie 26.9 um from their centres. Each SRAM channel holds two more f
 on its centre line, at a quarter and three quarters of the macro height, since the channels
 hold registers up to the core's north edge.
 
-Gate clusters stand at the median place of the registers of each control array, which the
-flow finds by instance name:
+Four walk mark clusters stand on a circle of 8 um round the median place of the walk marks
+(``u_tcache.u_tags.walk_mark*``). The marks span about 15 x 15 um, so every walk mark lies
+within about 20 um of every cell of the four, and the four alone hold 136 AND-OR gates and
+200 gates in all within 30 um of each mark.
 
-=====================  ==============================  ============  ========
-array                  registers                       recipe        clusters
-=====================  ==============================  ============  ========
-walk marks             ``u_tcache.u_tags.walk_mark*``  walk mark     4
-tile cache tags        ``u_tcache.u_tags.*``           control       1
-prefetcher             ``u_tcache.u_prefetch.*``       control       1
-fill unit              ``u_tcache.u_fill.*``           control       1
-sequencer              ``u_seq.*``                     control       1
-writer                 ``u_writer.*``                  control       1
-register port          ``u_regs.*``                    control       1
-=====================  ==============================  ============  ========
+The control registers are found by name in six groups. Datapath arrays are left out, because
+a fix of control logic changes next-state terms and conditions, not the words that the
+datapath carries.
 
-The four walk mark clusters stand on a circle of 8 um round the median. At least 200 spare
-gates must lie within 30 um of a walk mark register.
+==============  =======================================  =========================================
+group           control registers                        left out
+==============  =======================================  =========================================
+tile cache      ``valid``, ``pending``, ``used``,        ``tag``, ``write_tag``,
+tags            ``age``, ``held_mark``, ``look_*``,      ``alloc_done_tc``, ``alloc_done_tr``
+                ``walk_bank``, ``mark_write``,
+                ``found_*``, ``write_valid``,
+                ``write_set``, ``write_way``,
+                ``fill_touch*``
+fill unit       the four pointers, ``entry_plane``,      ``bank_wdata``, ``bank_waddr``,
+                ``entry_slot``, ``done_*``, ``state``,   ``entry_tc``, ``entry_tr``, the frame
+                ``tile_fold``, ``tile_plane``,           configuration, the address arithmetic
+                ``multiply_step``, the send and
+                address flags, ``send_burst``,
+                ``outstanding``, ``beat``,
+                ``buffer_valid``, ``buffer_tile``,
+                ``ready``, ``ev_rd_err``
+prefetcher      ``state``, ``plane``, ``corner``, the    the corners, the bounds and their
+                counts, ``walk_*``                       differences
+sequencer       ``la_state``, ``la_bx``, ``la_by``,      the grid words, the increments and
+                ``la_plane``, ``settle``, the stage      the corner coordinates
+                valid, plane and first flags,
+                ``issue_*``, ``next_*`` flags,
+                ``g_s0``, the frame and event flags
+writer          ``active``, the AW counters and flags,   ``buffer``, ``g_pack.hold``, the AXI
+                ``count``, both pointers, both beat      data and addresses, the row bases
+                counters, ``outstanding``, the valid
+                flags, ``wr_full``, ``ev_wr_err``,
+                ``g_pack`` fill and input fields
+register port   the handshake, command, event, reset,    the configuration words and
+                status and interrupt registers and       ``csr_rdata``
+                their synchronizers
+==============  =======================================  =========================================
+
+Every control register must have at least 42 spare gates within 30 um, as many as a full
+cluster and a control cluster hold together. That serves a next-state change of about 25
+register bits at release 1.3's rate of about 1.6 gates a bit (200 gates for 128 bits), such
+as a pointer, a state machine with its decode or a set of flags. The flow counts, for each
+register of a group, the spare gates already placed within 29 um, 1 um less than the rule
+because legalization still moves the registers. Of the registers that fall short, it takes
+the one with the most such neighbours within 25 um, places a control cluster at the median of
+those neighbours, and counts again, until no register of the group falls short. A group
+whose registers lie in several places therefore gets a cluster at each, and a few lone
+registers away from the rest get one of their own. The clusters are named by group and
+number, in the order of the table.
 
 The spares are inserted after the last global placement, which would otherwise pull them
 onto their tie and clock nets, and before electrical repair and legalization. A cluster's
 cells fill the rows nearest its place within a window of 4.32 um, each followed by a gap of
 its own width, so that the legalizer moves few neighbours and a later change can reach the
-pins. Taps and slice registers are skipped. The spares are fixed once placed, so
-legalization moves the other cells round them and no later stage moves them. The starting
-utilization is the synthesized cells' share and leaves them out, and the slice figure does
-not count them.
+pins. A window that runs past the end of a row slides back into it, so that a cluster at a
+channel's edge stays in the channel. Taps and slice registers are skipped. The spares are
+fixed once placed, so legalization moves the other cells round them and no later stage
+moves them. The starting utilization is the synthesized cells' share and leaves them out,
+and the slice figure does not count them.
 
 Ties and names
 ~~~~~~~~~~~~~~
@@ -744,7 +784,7 @@ Ties and names
 Every input of a spare gate is tied low, but those of inverters and buffers, which are tied
 high, so that both levels are on hand in every cluster. Outputs are left open. A spare
 flop's D is tied low. The gates, the tie cells and the tie nets are dont_touch, so no repair
-resizes, moves or buffers them. A tie net of a walk mark cluster holds 123 pins, and
+resizes, moves or buffers them. The low tie net of a walk mark cluster holds 153 inputs, and
 electrical repair reports such nets and leaves them. The spare flops are not dont_touch,
 since the clock tree stage connects their clock pins.
 
@@ -753,7 +793,8 @@ object      name                      example
 ==========  ========================  ==================================================
 cluster     ``grid_C_R``              column C from the west, row R from the south
             ``channel_K_P``           channel K from the west, part P from the south
-            ``ARRAY_N``               ``walk_mark_2``, ``register_port_0``
+            ``walk_mark_N``           ``walk_mark_2``
+            ``GROUP_N``               ``tags_0``, ``fill_2``, ``register_port_0``
 cell        ``spare_CLUSTER_KIND_N``  ``spare_grid_3_1_ao22_2``
 tie cells   ``spare_CLUSTER_tiehi``,  ``spare_channel_4_0_tielo``
             ``spare_CLUSTER_tielo``
@@ -761,33 +802,38 @@ tie nets    ``spare_CLUSTER_high``,   ``spare_walk_mark_0_low``
             ``spare_CLUSTER_low``
 ==========  ========================  ==================================================
 
+The groups' names in clusters are ``tags``, ``fill``, ``prefetch``, ``sequencer``,
+``writer`` and ``register_port``.
+
 Coverage
 ~~~~~~~~
 
 ``make spare-check`` reads a placed or final DEF and reports the spare cells by cluster and
-kind, the largest distance from a register's centre to the centre of a full cluster, and the
-spare gates and flops within 30 um of the registers of each array above. It fails when the
-block holds fewer than 600 or more than 1,200 spare cells, a register lies farther than 30 um
-from a full cluster, or fewer than 200 gates lie within 30 um of the walk marks. It runs on
-the placed DEF in CI and on the final DEF at sign-off.
+kind, the largest distance from a register's centre to the centre of a full cluster, and for
+the walk marks and each control group the fewest spare gates and AND-OR gates within 30 um
+of any one of its registers. Distances are taken between cell centres. It fails on any of
+these:
 
-The figures below come from a trial of the flow on release 1.2's netlist, read on its final
-DEF. The release's own figures follow from its build.
+- fewer than 600 or more than 1,200 spare cells,
+- a register farther than 30 um from a full cluster,
+- a walk mark with fewer than 200 spare gates or 130 AND-OR gates within 30 um,
+- a control register with fewer than 42 spare gates within 30 um,
+- a spare whose cell is not its kind's cell in the table above, or which is not FIXED,
+- a spare gate or flop input, or a tie cell output, that is not on its own cluster's tie net
+  of the level given above,
+- a spare flop whose clock pin is not on core_clk's tree. On a layout with a tree, its net
+  must be driven by a tree buffer (``clkbuf*``) whose chain of buffers leads to core_clk
+  without a clock gate. On a placed layout it must be core_clk's root net.
 
-=============================================  ======================  ===========
-figure                                         trial                   target
-=============================================  ======================  ===========
-spare cells                                    1,000 in 36 clusters    600 to 1,200
-full clusters                                  26
-farthest register from a full cluster          26.7 um                 30 um
-gates within 30 um of the walk marks           269 (122 AND-OR)        200
-gates within 30 um of the other arrays         140 to 589
-spare flops                                    26
-placed cells without the spares                73,112                  73,500
-=============================================  ======================  ===========
+It runs on the placed DEF in CI and on the final DEF at sign-off. ``make spare-check-bad``
+writes damaged copies of the same DEF and must see the check fail on each with its own
+message: a full cluster, the first walk mark cluster or the first tags cluster taken out, a
+gate given another cell, a gate no longer fixed, a gate input moved to another cluster's
+tie net, and a spare flop's clock pin left open or moved behind a clock gate. It runs in CI
+on the placed DEF and at sign-off on the final DEF, where the clock cases meet the real tree.
 
-By kind the trial holds 150 AO21, 150 AO22, 72 OA21, 72 OA22, 78 NAND2, 86 NOR2, 60 AND2,
-52 OR2, 32 XOR2, 118 inverters, 32 buffers, 26 flops and 36 tie cells of each level.
+The release's figures of the check, and the placed cells without the spares, come from its
+record run.
 
 Changes in metal
 ~~~~~~~~~~~~~~~~

@@ -17,20 +17,27 @@ set spare_cells {
 # cells of each kind in a cluster: a full cluster holds every kind, the others only gates
 set spare_recipes {
   full    {ao21 3 ao22 3 oa21 2 oa22 2 nand2 2 nor2 2 and2 1 or2 1 xor2 1 inv 3 buf 1 flop 1}
-  control {ao21 4 ao22 4 oa21 2 oa22 2 nand2 3 nor2 3 and2 3 or2 3 xor2 1 inv 4 buf 1}
-  walk    {ao21 12 ao22 12 oa21 2 oa22 2 nand2 2 nor2 4 and2 4 or2 2 inv 4}
+  control {ao21 4 ao22 4 oa21 2 oa22 2 nand2 2 nor2 2 and2 2 or2 1 inv 2}
+  walk    {ao21 17 ao22 17 oa21 2 oa22 2 nand2 2 nor2 3 and2 3 or2 2 inv 2}
 }
 
-# control register arrays, each with its recipe and number of clusters
-set spare_arrays {
-  walk_mark     {u_tcache.u_tags.walk_mark*} walk    4
-  tags          {u_tcache.u_tags.*}          control 1
-  prefetch      {u_tcache.u_prefetch.*}      control 1
-  fill          {u_tcache.u_fill.*}          control 1
-  sequencer     {u_seq.*}                    control 1
-  writer        {u_writer.*}                 control 1
-  register_port {u_regs.*}                   control 1
+# control registers of each unit, by name; datapath arrays (tags, fill data and tile coordinates, sequencer
+# increments, writer buffer and addresses, configuration copies) are left out
+set spare_walk_marks {^u_tcache\.u_tags\.walk_mark\[}
+set spare_groups {
+  tags          {^u_tcache\.u_tags\.(valid|pending|used|age|held_mark|look_present|look_want|look_start|walk_bank|mark_write|found_(valid|set|way)|write_(valid|set|way)|fill_touch(_set|_way)?)(\[|\$)}
+  fill          {^u_tcache\.u_fill\.(state|(accept|prepare|return|done)_ptr|entry_(plane|slot)|done_(valid|slot)|tile_(fold|plane)|multiply_step|send_(valid|burst|fold|half|sum_ready)|address_(valid|half)|outstanding|beat|buffer_(valid|tile)|ready|ev_rd_err)(\[|\$)}
+  prefetch      {^u_tcache\.u_prefetch\.(state|plane|corner|col_count|row_count|walk_(col|row|tc|tr))(\[|\$)}
+  sequencer     {^u_seq\.(la_(state|bx|by|plane)|settle|frame_start|core_busy|ev_done|pf_(valid|plane)|block_rows_done|diff_column_q|finish_y|next_(full|taken|plane|last)|issue_(active|done|last|plane|s0)|c[1-3]_(valid|plane|first)|g_(valid|plane|first|s0))(\[|\$)}
+  writer        {^u_writer\.(active|aw_(credit|lead|done|j|bx|by|plane)|count|(read|write)_ptr|(in|out)_beat|outstanding|awvalid_q|wvalid_q|wr_full|dst_axi_wlast|ev_wr_err|g_pack\.(fill|in_bx|in_s0|in_plane))(\[|\$)}
+  register_port {^u_regs\.(ack|busy_out|busy_prev|cmd_(ack_core|orient_bit|orient_reset|req|start|start_bit)|core_in_reset|core_reset_seen|ctrl_wait|ev_(ack|data|pending|req)|irq|irq_en|reset_hold|status|u_[a-z_]+_sync\.[a-z_]+)(\[|\$)}
 }
+
+# every control register must see 42 spare gates within 30 um, a full and a control cluster's worth; gates are
+# counted within 29 um, since legalization still moves the registers
+set spare_group_gates 42
+set spare_group_reach 29.0
+set spare_group_radius 25.0
 
 # grid cells of at most 35 x 42.5 um keep every point within 27.6 um of a cell's centre, which leaves 2.4 um
 # for the spread of a cluster about its centre
@@ -50,17 +57,20 @@ proc fixed_spans {} {
 }
 
 # each cell on the first free site in a window of rows round the cluster's place, nearest rows first, with a
-# gap of its own width after it, so that the legalizer moves few neighbours and a change can reach its pins
+# gap of its own width after it, so that the legalizer moves few neighbours and a change can reach its pins; a
+# window that runs past the end of a row slides back into it, since the taps at a channel's edge would leave it
+# no room and the cells would go to the rows below the SRAMs
 proc place_cluster {insts x y} {
   set half [expr {[ord::microns_to_dbu $::spare_window] / 2}]
   set site [[lindex [$::block getRows] 0] getSpacing]
   set keyed {}
   foreach row [$::block getRows] {
     set box [$row getBBox]
-    set left [expr {max([$box xMin], $x - $half)}]
-    set right [expr {min([$box xMax], $x + $half)}]
+    set left [expr {max([$box xMin], min($x - $half, [$box xMax] - 2 * $half))}]
+    set right [expr {min([$box xMax], $left + 2 * $half)}]
     if {$right - $left < 4 * $site} continue
-    lappend keyed [list [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}] $row $left $right]
+    set shift [expr {abs($left - ($x - $half))}]
+    lappend keyed [list [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y) + $shift}] $row $left $right]
   }
   set pending $insts
   foreach item [lsort -integer -index 0 $keyed] {
@@ -130,33 +140,51 @@ proc spare_cluster {name recipe x y} {
     }
   }
   place_cluster $insts $x $y
+  foreach inst $insts {
+    if {[regexp {_(tiehi|tielo|flop_\d+)$} [$inst getName]]} continue
+    set box [$inst getBBox]
+    lappend ::spare_points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
   return [llength $insts]
 }
 
-# median place of the registers whose names match a pattern
-proc register_median {pattern} {
-  set xs {}
-  set ys {}
+# centres of the registers whose names match an expression
+proc registers {expression} {
+  set points {}
   foreach inst [$::block getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential] || [$master isBlock]} continue
-    if {![string match $pattern [string map {\\ {}} [$inst getName]]]} continue
+    if {![regexp $expression [string map {\\ {}} [$inst getName]]]} continue
     set box [$inst getBBox]
-    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
-  if {![llength $xs]} { error "spares: no register matches $pattern" }
-  set middle [expr {[llength $xs] / 2}]
-  return [list [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]]
+  if {![llength $points]} { error "spares: no register matches $expression" }
+  return $points
 }
 
-# full clusters on a grid over the rows below the SRAM row and along each SRAM channel, and gate clusters at the
-# control register arrays; spare flops start on the core clock's root net, and the clock tree stage moves them to
+proc median {values} {
+  return [lindex [lsort -integer $values] [expr {[llength $values] / 2}]]
+}
+
+# points of a list within a reach of a point
+proc count_near {point points reach} {
+  lassign $point x y
+  set count 0
+  foreach other $points {
+    lassign $other other_x other_y
+    if {($other_x - $x) ** 2 + ($other_y - $y) ** 2 <= $reach ** 2} { incr count }
+  }
+  return $count
+}
+
+# full clusters on a grid over the rows below the SRAM row and along each SRAM channel, and gate clusters by the
+# control registers; spare flops start on the core clock's root net, and the clock tree stage moves them to
 # a leaf
 proc insert_spares {} {
   set ::spare_spans [fixed_spans]
   set ::spare_gates {}
   set ::spare_nets {}
+  set ::spare_points {}
   set ::spare_clock [[$::block findBTerm core_clk] getNet]
   set recipes $::spare_recipes
   set core [$::block getCoreArea]
@@ -203,15 +231,40 @@ proc insert_spares {} {
     incr channel
   }
 
-  # several clusters of one array stand on a ring of 8 um round its median
-  foreach {array pattern recipe count} $::spare_arrays {
-    lassign [register_median $pattern] x y
-    set radius [expr {$count > 1 ? [ord::microns_to_dbu 8.0] : 0}]
-    for {set index 0} {$index < $count} {incr index} {
-      set angle [expr {2 * acos(-1) * ($index + 0.5) / $count}]
-      set cluster_x [expr {int($x + $radius * cos($angle))}]
-      set cluster_y [expr {int($y + $radius * sin($angle))}]
-      incr cells [spare_cluster ${array}_$index [dict get $recipes $recipe] $cluster_x $cluster_y]
+  # the walk mark clusters stand on a circle of 8 um round the marks' median
+  set marks [registers $::spare_walk_marks]
+  set x [median [lmap point $marks { lindex $point 0 }]]
+  set y [median [lmap point $marks { lindex $point 1 }]]
+  set radius [ord::microns_to_dbu 8.0]
+  for {set index 0} {$index < 4} {incr index} {
+    set angle [expr {2 * acos(-1) * ($index + 0.5) / 4}]
+    set cluster_x [expr {int($x + $radius * cos($angle))}]
+    set cluster_y [expr {int($y + $radius * sin($angle))}]
+    incr cells [spare_cluster walk_mark_$index [dict get $recipes walk] $cluster_x $cluster_y]
+    incr clusters
+  }
+
+  # control clusters, group by group, each at the median of the short registers within 25 um of the one with the
+  # most such neighbours, until no register of the group is short; a group in several places gets one at each
+  set reach [ord::microns_to_dbu $::spare_group_reach]
+  set radius [ord::microns_to_dbu $::spare_group_radius]
+  foreach {group expression} $::spare_groups {
+    set points [registers $expression]
+    for {set index 0} {1} {incr index} {
+      set short [lmap point $points {
+        expr {[count_near $point $::spare_points $reach] < $::spare_group_gates ? $point : [continue]}
+      }]
+      if {![llength $short]} break
+      if {$index == 8} { error "spares: [llength $short] registers of $group see fewer than $::spare_group_gates gates" }
+      set part {}
+      foreach point $short {
+        set near [lmap other $short { expr {[count_near $other [list $point] $radius] ? $other : [continue]} }]
+        if {[llength $near] > [llength $part]} { set part $near }
+      }
+      set x [median [lmap point $part { lindex $point 0 }]]
+      set y [median [lmap point $part { lindex $point 1 }]]
+      puts "spares: ${group}_$index at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) um for [llength $part] registers"
+      incr cells [spare_cluster ${group}_$index [dict get $recipes control] $x $y]
       incr clusters
     }
   }
