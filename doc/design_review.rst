@@ -13,7 +13,9 @@ runs on the mutated RTL are recorded in ``runs/04-mutants.rst``. W1 to W6 come f
 review of the clock tree, scan order and hold repair of release 1.2, given only the
 requirements and the changes to the flow, with the layout and its reports to read. X1 to X5
 come from a review of release 1.3's walk mark ECO, given the requirements, V3's row, the ECO's
-patches, script and configuration and a partial sign-off run. Each row gives
+patches, script and configuration and a partial sign-off run. Y1 to Y8 come from a review of
+release 2.0, given the requirements, the RTL change, the prefetch mark test, the spare plan and
+the record run's reports. Each row gives
 the failing case, its severity, the fix now in *Oleron-EIS specification* or
 *Oleron-EIS interface*, and the test or run that covers it.
 
@@ -527,6 +529,76 @@ find no error. Coverage marked not run is planned.
      - The fillers keep their source when they are put back.
      - the ECO's final DEF
      - fixed; the layout is otherwise unchanged
+   * - Y1
+     - The prefetch mark test counted a same-set prefetch after a find only when it was taken
+       in the next cycle, so a correct fix that holds such a prefetch off for a cycle failed it
+       with "no same-set prefetch came in the cycle after a find".
+     - minor
+     - The test counts a same-set prefetch offered in the cycle after a find, taken or not.
+     - prefetch mark test, on the hold-off fix in a scratch copy
+     - fixed; the hold-off fix passes, release 1.3's RTL fails
+   * - Y2
+     - The test checked only that no marked way was taken, never which way was chosen. A found
+       mark counted for every set passed, though at cycle 260 it made a prefetch of set 8 take
+       way 1 where the rules take way 0.
+     - minor
+     - The test holds every allocation to a shadow of the tag array kept by the replacement
+       rules, and has boxes in which a prefetch of another set follows a find (*Oleron-EIS
+       specification*, Verification).
+     - prefetch mark test, [[fault]] ``found_mark_any_set``
+     - fixed; the fault is caught
+   * - Y3
+     - The test's shadow flipped its mark banks before it filed the marks of the same cycle, so
+       a fill mark made as the next walk starts went to the new walk. With the next box asked
+       for at once, the RTL rightly took that way two walks later and the test failed.
+     - minor
+     - The shadow files finds and fills before the bank flip, and the test now starts a walk
+       in the cycle in which a way is written.
+     - prefetch mark test
+     - fixed; release 1.2's walk marks now fail the test too
+   * - Y4
+     - The fault ``found_mark_ignored`` was caught when the test printed any failure, so a
+       syntax error in the patched copy would have counted as a catch.
+     - minor
+     - The fault asks for the testbench's own failure line.
+     - faults check
+     - fixed
+   * - Y5
+     - The tag array's ages, held marks and registered hits (256 registers) stand in SRAM
+       channel 1, where only one full cluster (21 gates, 6 AND-OR) lay within 30 um, since the
+       tags' gate cluster stood at the median of every tag register. The check counted gates
+       near any register of an array and bounded none but the walk marks.
+     - serious for the spare plan
+     - Gate clusters go where control registers, found by name without the datapath arrays,
+       lack 42 spare gates within 30 um, and the check bounds the fewest gates near each one
+       (*Oleron-EIS specification*, Spare cells).
+     - spare check on the placed and final layouts
+     - fixed; every control register has 42 gates or more
+   * - Y6
+     - 116 AO21 and AO22 gates lay within 30 um of the walk marks, and 110 within reach of every
+       walk mark register, against the plan's own 130 for release 1.3's change.
+     - minor
+     - The walk mark recipe holds 136 AND-OR gates, and the check bounds both counts for each
+       walk mark register.
+     - spare check
+     - fixed
+   * - Y7
+     - The spare check read only names and places: a spare gate of another drive and a spare
+       flop with its clock pin open passed.
+     - minor
+     - The check also holds each spare's master, its FIXED status, its inputs on its cluster's
+       tie net and each spare flop's clock on a leaf of core_clk's tree.
+     - spare check, with a bad case for each rule (``make spare-check-bad``)
+     - fixed; each bad case fails with its own message
+   * - Y8
+     - Three figures given for the first record run were wrong or unqualified: 112 is the number
+       of scan endpoints that hold buffers delay, and the buffers are 126; the placed cell count
+       holds the ten SRAMs; the 96.7% of mutants counts the second bench build, and the main
+       bench alone, which binds at a release, caught 93.3%.
+     - minor
+     - The documents quote each figure as the report gives it.
+     - ``runs/09-release-2.0.rst``
+     - fixed
 
 The cost of the block rows around a source pole is not bounded by either review. The
 workload rotation (10 degrees of pitch) puts each source pole near latitude 80

@@ -266,6 +266,57 @@ ports, the netlist holds the cells and connections of the DEF that the ECO's sig
 both modes' SDC read without a warning. The pin order file is byte for byte release 1.2's. The
 netlist and GDS of release 1.2 must not be mixed with the views of release 1.3.
 
+Release 2.0
+-----------
+
+Release 2.0 is the block built again from RTL that holds release 1.3's walk mark fix and a fix
+of the prefetch victim choice (X2 in *Oleron-EIS design review*): a way that a prefetch finds
+present is kept from a prefetch of the same set in the next cycle, while its mark is still on
+its way to the walk marks. Both fixes change only which tiles the source read port fetches. A
+tile that an earlier release fetched a second time for a block that taps it, or that a
+back-to-back prefetch replaced, is no longer fetched again. The output data, the registers and
+every other port behave as *Oleron-EIS interface* specifies, and as in release 1.3.
+
+The outline, the pins, the pin order file, the constraints and the power grid are release
+1.3's, and the abstract's pins and size equal release 1.3's (``make pin-compare``). The layout
+is new, so the registers' mean arrival and the port registers' spread that the sign-off reads
+on it are:
+
+=========  ======  ========  ===========================
+clock      corner  mean      port registers, farthest
+=========  ======  ========  ===========================
+core_clk   SS      238.2 ps  18.2 ps (of 1,405)
+core_clk   TT      183.3 ps  16.3 ps
+core_clk   FF      153.0 ps  15.5 ps
+reg_clk    SS      92.3 ps   1.2 ps (of 332)
+reg_clk    TT      69.3 ps   1.3 ps
+reg_clk    FF      56.6 ps   1.4 ps
+=========  ======  ========  ===========================
+
+core_clk arrives 5.4 ps later at SS and 4.0 ps later at FF than in release 1.3, and reg_clk 13
+ps and 7 ps later. The chip's tree must allow for that against the NoC adapter's, the gyro
+bridge's and the register network's registers. The models' arcs hold these delays, so the
+chip's analysis with release 2.0's views shows it.
+
+The block holds 1,154 spare cells in 44 clusters (*Oleron-EIS specification*, Spare cells).
+Every register lies within 30 um of a full cluster, which holds each of the kinds AO21, AO22,
+OA21, OA22, NAND2, NOR2, AND2, OR2, XOR2, INV, BUF and a spare flop, and every control
+register has at least 42 spare gates within 30 um. A fix of control logic is then made in
+the metal and via layers alone: the fix is synthesized and mapped onto these kinds, the
+spares nearest the changed registers are taken, their inputs leave their cluster's tie net
+for the new logic's nets, the replaced gates are disconnected, and the nets whose pins
+changed are routed again. A spare flop's clock pin is already on a leaf of core_clk's tree,
+and its D is tied low, so a new state bit needs only its D and its output connected. The
+spares are dont_touch in the database, their names start with ``spare_``, and the netlist and
+the GDS hold them as ordinary cells with tied inputs and open outputs. An ECO's equivalence
+check must take the used spares as part of the new logic.
+
+The hand-off views are built from release 2.0's database by the same rules and read back by
+``make check-views``: the models lie within 3.5 ps (SS) and 2.1 ps (FF) of the block at the
+16 ports checked, the netlist holds the cells and connections of the DEF that the sign-off
+read, and both modes' SDC read without a warning. The views of releases 1.2 and 1.3 must not
+be mixed with release 2.0's, since the netlist, the timing and the GDS differ.
+
 Slice placement
 ---------------
 

@@ -832,8 +832,22 @@ gate given another cell, a gate no longer fixed, a gate input moved to another c
 tie net, and a spare flop's clock pin left open or moved behind a clock gate. It runs in CI
 on the placed DEF and at sign-off on the final DEF, where the clock cases meet the real tree.
 
-The release's figures of the check, and the placed cells without the spares, come from its
-record run.
+Release 2.0's record run (``runs/09-release-2.0.rst``) gave these figures on its final DEF:
+
+=============================================  ===============================  ===============
+figure                                         release 2.0                      bound
+=============================================  ===============================  ===============
+spare cells                                    1,154 in 44 clusters             600 to 1,200
+full clusters                                  26 (26 flops)
+farthest register from a full cluster          26.6 um                          30 um
+fewest gates near a walk mark                  221, 142 of them AND-OR          200 and 130
+fewest gates near a control register           42 (44 at the prefetcher)        42
+spare cells' power on the workload at TT       0.035 mW, of which the flops     (estimate)
+                                               0.034 mW
+=============================================  ===============================  ===============
+
+By kind the block holds 202 AO21, 202 AO22, 88 OA21, 88 OA22, 88 NAND2, 92 NOR2, 66 AND2, 48
+OR2, 26 XOR2, 114 inverters, 26 buffers, 26 flops and 44 tie cells of each level.
 
 Changes in metal
 ~~~~~~~~~~~~~~~~

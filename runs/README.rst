@@ -340,6 +340,39 @@ extracted layout. Area is the standard-cell area without the ten SRAMs (14,045 u
      - 11,730 (ECO)
      - 72,867 placed (ECO)
      - `08-eco-walk-mark.rst`_
+   * - release 2.0, first spare placement (--record), clean checkout
+     - ``8f6a3fc`` (scripts ``9ed32b0``)
+     - sign-off, SIGNOFF PASS; power 91.62 mW against 90.9
+     - +37.6
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 11,868
+     - 73,950 placed (1,000 spares)
+     - `09-release-2.0.rst`_
+   * - leaf slew aim pinned at 32.6 ps, from the first spare placement
+     - ``8f6a3fc`` (trial)
+     - routing, sign-off power alone: 91.16 mW
+     - +34.8 (flow)
+     -
+     - +5.1 (flow)
+     - 0
+     - 0
+     -
+     - 74,107 with macros and spares
+     - `09-release-2.0.rst`_
+   * - release 2.0, spares after review (--record), clean checkout
+     - ``8f6a3fc`` (scripts ``e0c6116``)
+     - sign-off, SIGNOFF PASS; power 91.27 mW against 90.9
+     - +38.6
+     - 0
+     - +0.3
+     - 0
+     - 0
+     - 11,879
+     - 74,259 placed (1,154 spares)
+     - `09-release-2.0.rst`_
 
 .. _01-trial-synthesis.rst: 01-trial-synthesis.rst
 .. _02-first-full-pass.rst: 02-first-full-pass.rst
@@ -349,5 +382,6 @@ extracted layout. Area is the standard-cell area without the ten SRAMs (14,045 u
 .. _06-closure.rst: 06-closure.rst
 .. _07-release-1.2.rst: 07-release-1.2.rst
 .. _08-eco-walk-mark.rst: 08-eco-walk-mark.rst
+.. _09-release-2.0.rst: 09-release-2.0.rst
 
 The mutants runs have their own record, `04-mutants.rst`_.

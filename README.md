@@ -5,8 +5,8 @@ SoC. It integrates a gyro stream into an orientation, smooths it with a clamped 
 and once a frame re-renders the equirectangular P010 source under the correction rotation:
 a grid mapper maps the output back into the source on a 32-sample grid, a tile cache of eight
 SRAM banks holds the source, and six output lanes interpolate bilinearly. The block is one flat
-ASAP7 partition, `oleron`, with ten 256x128 SRAMs, closed at 1.0625 GHz (941 ps) at the SS
-corner with 5% OCV.
+ASAP7 partition, `oleron`, with ten 256x128 SRAMs and 1,154 spare cells, closed at 1.0625 GHz
+(941 ps) at the SS corner with 5% OCV.
 
 ![Floorplan of the routed block](doc/layout.png)
 
@@ -14,9 +14,10 @@ The picture shows the routed block without its wires: the ten SRAMs (dark grey) 
 north edge, the cells of the fill unit (red-orange), the tile cache tags and prefetcher
 (amber), the tile cache datapath with the bank read register and gathers (navy), the six
 lanes (steel blue), the mapper and sequencer (teal), the orientation filter (green), the
-writer (rose) and the register port (purple), other cells in light grey, and the signal
-pins on the south and west edges (red). It is drawn by `make picture` from the final DEF,
-with the placement's congestion estimate beside it ([doc/congestion.png](doc/congestion.png)).
+writer (rose) and the register port (purple), other cells in light grey, the spare cell
+clusters framed in magenta, and the signal pins on the south and west edges (red). It is
+drawn by `make picture` from the final DEF, with the placement's congestion estimate beside it
+([doc/congestion.png](doc/congestion.png)).
 
 The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/interface.rst);
 the review table is [doc/design_review.rst](doc/design_review.rst) and the notes for chip
@@ -24,27 +25,119 @@ integration, with the hand-off views and the pin order file
 ([doc/pin_order.tsv](doc/pin_order.tsv)), are [doc/integration.rst](doc/integration.rst). Runs
 are recorded in [runs/](runs/).
 
-Release 1.3 is the block as handed off now: release 1.2's routed layout with the tile cache's
-walk mark fault (V3 in the review table) fixed by a functional ECO (below), drawn over its start
-in [doc/eco_walk_mark.png](doc/eco_walk_mark.png).
-
 The block is one flat level with no hardened partition, so there is no hierarchy whose flat
 timing would need to be joined, and the IR-drop limit is the block's alone. The kit's SRAM
 has a typical-only Liberty view and a LEF abstract with no layout. Every figure that rests on
 it is an estimate: the timing of paths that start or end at an SRAM, the SRAM share of the
-power (70.2 of 90.7 mW) and the SRAM clock arrivals.
+power (70.2 of 91.3 mW) and the SRAM clock arrivals.
 
-## Release 1.3: the walk mark ECO
+## Release 2.0
+
+Release 2.0 is the block built again from new RTL, frozen at `8f6a3fc`. The RTL holds release
+1.3's walk mark fix (V3 in the review table) and a fix of X2: a way that a prefetch finds
+present now counts as marked in the next cycle's victim choice, while its mark is still on its
+way, so a prefetch of the same set right after the find leaves it. The prefetch mark test
+(`make mark-test`) shows X2 on release 1.3's RTL and passes on release 2.0's. Both fixes change
+only which tiles the source read port fetches, and no output data. Spare cells are placed by
+design so that a later fix of control logic can be made in metal alone: 1,154 cells in 44
+clusters, inserted after global placement with their inputs tied and their outputs open. The
+outline, pins, pin order, constraints, flow, register tree, SRAM spine and hold repair are
+release 1.2's. The record is [runs/09-release-2.0.rst](runs/09-release-2.0.rst), and the
+review of the release is Y1 to Y8 in the review table.
+
+Release 1.3 was release 1.2's layout with the walk mark fix brought in by a functional ECO.
+Its patches now stand in the RTL and the bench, `eco/walk_mark/` stays as its record, and it is
+rebuilt from its own commit, `2d78da8`, by `make signoff` (which then needs the Python package
+z3-solver).
+
+| target of release 2.0 | bound | release 1.3 | release 2.0 | |
+|---|---|---|---|---|
+| `signoff lock`, bench on the RTL and both netlists | pass | pass | lock passes, bench 16 of 16, gatesim 24 of 24 | met |
+| X2's test, faults | fails on release 1.3's RTL, passes now; faults caught | no test | fails at cycle 196 on release 1.3's RTL, passes; faults 3 of 3 | met |
+| setup at SS, both modes, SS, TT and FF | within 10 ps of +42.6 ps or better | +42.6 ps | +38.6 ps | met |
+| hold at FF, both modes | not below 0 | +1.1 ps | +1.5 ps (func), +0.3 ps (shift) | met |
+| spare cells | 600 to 1,200 | 0 | 1,154 in 44 clusters | met |
+| every register within 30 um of a full cluster | every one | none | farthest 26.6 um | met |
+| gates within 30 um of the walk marks | at least 200 | none | at least 221 at every walk mark, 142 of them AND-OR | met |
+| placed cells without the spares | at most 73,500 | 72,867 | 73,105 | met |
+| hold buffers | at most 1,000 | 830 | 819 | met |
+| power on the workload at TT (estimate) | at most 90.9 mW | 90.70 mW | 91.27 mW | missed |
+| core_clk mean insertion, skew at SS (clock report) | at most 270 ps, 60 ps | 249.2 ps, 29.2 ps | 255.1 ps, 37.4 ps | met |
+| IR drop, SLVT share, slices within 2 um | 2%, 25%, 95% | 1.36%, 4.8%, 100% | 1.36%, 7.2%, 100% | met |
+| outline, pins, pin order | as release 1.3 | | `doc/pin_order.tsv` unchanged; abstract's pins and size equal (`make pin-compare`) | met |
+| SIGNOFF PASS at the release bars, own checks passing | pass | pass | see Status | |
+
+Power misses its target by 0.37 mW. The clock network takes 7.98 mW against release 1.3's
+7.62, because the tree builder, with release 1.2's settings, puts 586 buffers on release 2.0's
+placement against 464 on release 1.2's. A build without spares had as many, and the spares
+themselves take 0.035 mW. A pinned leaf slew aim, smaller leaf buffers, a tree built without
+timing and a skew bound were tried (the record), and none gave a smaller tree on both
+placements without breaking another target, so the tree step stayed release 1.2's and the
+miss stands in `signoff/pending` as `workload-power`.
+
+The figures come from `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of `e0c6116`
+with an empty build folder, which took 38 minutes and ended `SIGNOFF PASS oleron: 28 passed`,
+with every own check passing (`signoff: oleron: sign-off command and own checks exit 0`);
+`runs/signoff.csv` holds its main figures.
+
+## Targets and results
+
+The specification's targets, with release 2.0's figures from the same run.
+
+| target | specification | measured | check |
+|---|---|---|---|
+| setup | core_clk 941 ps, reg_clk 5 ns at SS with 5% OCV | met in both modes at SS, TT and FF; worst +38.6 ps (func, SS) | slack |
+| hold | met at FF with 8 ps uncertainty | met in both modes; worst +1.5 ps (func, FF) and +0.3 ps (shift, FF) | slack |
+| uncertainty, derates, port budgets | 28 / 150 / 8 ps, 5% OCV, AXI 330 ps, gyro 420 ps, register port 2.5 ns | sdc, clocks, constrained and exceptions pass; port register skew 18.2 ps at SS, 15.5 ps at FF | sign-off |
+| throughput | 2,500 samples per 1,000 cycles (8K60) | 2,948 | goals (bench workload) |
+| lane latency | at most 14 cycles on a hit | at most 12 cycles for a group that hits with one bank read and no stall | second bench build, workload run |
+| lanes and size | 6 to 10 lanes, about 50,000 placed cells | 6 lanes; 67,830 synthesized and 73,105 placed cells without the spares, 11,879 um2 with them | size, placement |
+| SLVT share | at most 25% of cells | 7.2% | own check (vt-mix) |
+| starting utilization | 52% | 52.6% of the synthesized cells (core 272.484 x 169.29 um); 56.5% after routing | placement, own check |
+| outline | fixed at RTL freeze: 47,320 to 47,330 um2, aspect 1.595 to 1.605 | 275.184 x 171.99 um, 47,329 um2, 1.600 | goals |
+| static IR drop | at most 2% per rail, 4 mW a macro | VDD 0.99%, VSS 1.36% | ir |
+| slice placement | 95% of slice registers within 2 um after routing | 100% (1,876 of 1,876) | own check (slice figure) |
+| scan | 12 balanced chains, clock gating throughout | 1,182 or 1,183 flops a chain, stitched in the tree's leaf order, shift simulation passes | own check (scan-sim) |
+| reset state | no control output unknown after reset | none unknown over 1,499 samples of 10 outputs | own check (xcheck) |
+| clock tree | registers near the mean at ports | core_clk skew 37.4 ps, mean insertion 255.1 ps at SS and 162.1 ps at FF (own clock report); registers' mean arrival 238.2 ps at SS (sign-off) | clocks, own clock report |
+| DRC, LVS | no class of error beyond a stock block's | drc passes (SRAMs as black boxes from their LEF pins), lvs passes | drc, lvs |
+| routing, grid, placement, macros | clean | pass; antenna: the kit has no rules | sign-off |
+| equivalence, crossings, structure | netlist equal to the RTL | equiv, rtl, crossings and structure pass | sign-off |
+| electrical, power | slew, capacitance, fanout, port buffers | electrical passes; 91.27 mW on the workload at TT (estimate) | electrical, power |
+| coverage | 90% of lines and branches | 99.6% and 99.4% (the main bench alone gives the same) | coverage |
+| mutants | 85% of 30, 70% of 20 in control | main bench alone: 93.3% (28 of 30), 95% (19 of 20); with the second bench build 96.7% (29 of 30) | mutants |
+| gate-level simulation | every run on both netlists | 24 of 24 | gatesim |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and read back; models within 3.5 ps (SS) and 2.1 ps (FF) of the block | own check (check-views) |
+
+## Status
+
+Release 2.0's record run ended SIGNOFF PASS with every own check passing. The release run at
+the release bars, on a clean checkout with an empty build folder, is the next step, and this
+paragraph will give its verdict.
+
+Two targets are missed and stand in `signoff/pending` as the project's own rows, which the
+sign-off command does not judge: the power on the workload (above), and the SRAM clocks of
+banks 2 to 7, which stop 6.8 to 33.9 ps short of their hold target (W5 in the review table,
+from release 1.2). Not checked: the prefetch mark test runs only in the simulator that runs the
+project's own checks; no chip-level run has used release 2.0's views; and no metal-only change
+has been made with the spares yet. The review of release 2.0 also noted that a way is marked
+used one cycle after the lookup that hits it, so a prefetch in that cycle might take a way just
+hit; no test or trace has shown it.
+
+## History
+
+### Release 1.3: the walk mark ECO
 
 Release 1.2 was handed off with a fault of its RTL: a walk mark that arrives in the cycle in
 which the next walk starts is dropped, so a tile may be fetched twice for a block that taps it.
-It costs a fetch and changes no data. Release 1.3 fixes it on release 1.2's routed database. The
-RTL, the flow, the constraints and `signoff/oleron.toml` are unchanged, so `make` still builds
-release 1.2's final DEF byte for byte. The RTL fix and the bench's new frames are patches in
-[eco/walk_mark/](eco/walk_mark/), applied by `make eco` to a copy in `build/eco/src`. The copy is
-synthesized with the same script, the changed registers' cones are brought into the database by
-`scripts/eco_cone.py` and `eco/walk_mark/eco.tcl`, and `signoff/oleron-eco.toml` signs the
-result off with release 1.2's limits and a [frozen] table. The record is
+It costs a fetch and changes no data. Release 1.3 fixed it on release 1.2's routed database,
+with release 1.2's RTL, flow, constraints and `signoff/oleron.toml` unchanged, so that its
+`make` still built release 1.2's final DEF byte for byte. The RTL fix and the bench's new
+frames were patches in [eco/walk_mark/](eco/walk_mark/), which that release's `make eco`
+applied to a copy. The copy was synthesized with the same script, the changed registers' cones
+were brought into the database by a cone script and `eco/walk_mark/eco.tcl`, and a
+configuration of its own, `signoff/oleron-eco.toml`, signed the result off with release 1.2's
+limits and a [frozen] table. The record is
 [runs/08-eco-walk-mark.rst](runs/08-eco-walk-mark.rst), and the ECO's review is X1 to X5 in
 [doc/design_review.rst](doc/design_review.rst).
 
@@ -60,9 +153,10 @@ result off with release 1.2's limits and a [frozen] table. The record is
 | release 1.2's limits, bars and own checks | held | all pass | met |
 | pin order file | unchanged | unchanged | met |
 
-The two missed targets stand in `signoff/pending` as the project's own rows. The resynthesized
-next-state logic of the 128 walk marks shares little with release 1.2's, which folds the walk
-start into every term, and three attempts to cut the cones smaller failed (the run record).
+The two missed targets stood in `signoff/pending` as the project's own rows until release
+2.0. The resynthesized next-state logic of the 128 walk marks shares little with release 1.2's,
+which folds the walk start into every term, and three attempts to cut the cones smaller failed
+(the run record).
 
 | figure | release 1.2 (`oleron`) | release 1.3 (`oleron-eco`) |
 |---|---|---|
@@ -84,50 +178,6 @@ check passing (30 of 30 figures within 2% of `runs/signoff.csv`), and the line
 came out byte for byte that of its release run, and the ECO's that of the `--record` run of
 `0aa95d0`, which wrote the ECO's rows of `runs/signoff.csv`. `make ci` passed on a clean clone of
 `e0a5772` with an empty HOME in 8 minutes 18 seconds, beside the release run.
-
-## Targets and results
-
-The figures come from one `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
-commit `4f82f3a` with an empty build folder (about 52 minutes), which ended
-`SIGNOFF PASS oleron: 28 passed` with every own check passing; `runs/signoff.csv` holds its
-main figures. The release run of release 1.2 (below, commit `85befad`) repeated them. The RTL
-is frozen at `0413b00` and has not changed since. These are release 1.2's figures, and release
-1.3's ECO holds every target of this table (above).
-
-| target | specification | measured | check |
-|---|---|---|---|
-| setup | core_clk 941 ps, reg_clk 5 ns at SS with 5% OCV | met in both modes at SS, TT and FF; worst +42.6 ps (func, SS) | slack |
-| hold | met at FF with 8 ps uncertainty | met in both modes; worst +1.2 ps (func, FF) and +1.2 ps (shift, FF) | slack |
-| uncertainty, derates, port budgets | 28 / 150 / 8 ps, 5% OCV, AXI 330 ps, gyro 420 ps, register port 2.5 ns | sdc, clocks, constrained and exceptions pass; port register skew 12.7 ps at SS, 14.6 ps at FF | sign-off |
-| throughput | 2,500 samples per 1,000 cycles (8K60) | 2,948 | goals (bench workload) |
-| lane latency | at most 14 cycles on a hit | at most 12 cycles for a group that hits with one bank read and no stall | second bench build, workload run |
-| lanes and size | 6 to 10 lanes, about 50,000 placed cells | 6 lanes; 68,009 synthesized and 72,862 placed cells, 11,732 um2 | size, placement |
-| SLVT share | at most 25% of cells | 4.8% | own check (vt-mix) |
-| starting utilization | 52% | 51.96% (core 272.484 x 169.29 um); 56.2% after routing | placement |
-| outline | fixed at RTL freeze: 47,320 to 47,330 um2, aspect 1.595 to 1.605 | 275.184 x 171.99 um, 47,329 um2, 1.600 | goals |
-| static IR drop | at most 2% per rail, 4 mW a macro | VDD 0.99%, VSS 1.36% | ir |
-| slice placement | 95% of slice registers within 2 um after routing | 100% (1,876 of 1,876) | own check (slice figure) |
-| scan | 12 balanced chains, clock gating throughout | 1,182 or 1,183 flops a chain, stitched in the tree's leaf order, shift simulation passes | own check (scan-sim) |
-| reset state | no control output unknown after reset | none unknown over 1,499 samples of 10 outputs | own check (xcheck) |
-| clock tree | registers near the mean at ports | core_clk skew 28.5 ps, mean insertion 249.1 ps at SS and 158.2 ps at FF (own clock report); registers' mean arrival 232.7 ps at SS (sign-off) | clocks, own clock report |
-| hold buffers | release 1.2: at most 4,000, 1,000 on SRAM inputs, 1,500 on scan inputs | 830, 600 and 119 | own check (hold trace) |
-| DRC, LVS | no class of error beyond a stock block's | drc passes (SRAMs as black boxes from their LEF pins), lvs passes | drc, lvs |
-| routing, grid, placement, macros | clean | pass; antenna: the kit has no rules | sign-off |
-| equivalence, crossings, structure | netlist equal to the RTL | equiv, rtl, crossings and structure pass | sign-off |
-| electrical, power | slew, capacitance, fanout, port buffers | electrical passes; 90.7 mW on the workload at TT (estimate) | electrical, power |
-| coverage | 90% of lines and branches | 99.6% and 99.4% (the main bench alone gives the same) | coverage |
-| mutants | 85% of 30, 70% of 20 in control | release run of `85befad`, main bench alone: 93.3% (28 of 30), 95% (19 of 20); recorded run of `4f82f3a`, with the second bench build: 96.7% (29 of 30), 95% (19 of 20) | mutants |
-| gate-level simulation | every run on both netlists | 24 of 24 | gatesim |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and read back; models within 4.2 ps (SS) and 2.2 ps (FF) of the block | own check (check-views) |
-
-## Status
-
-Both configurations are signed off by `make signoff`, at the release bars too: release 1.2's
-block (`oleron`) and release 1.3's ECO (`oleron-eco`). The release run of release 1.3 (above)
-ended SIGNOFF PASS for both, and every own check of both passed. Three targets are missed
-and stand in `signoff/pending` as the project's own rows, which the sign-off command does not
-judge: banks 2 to 7 of release 1.2 stop short of their SRAM clocks' hold target (below), and
-the ECO of release 1.3 adds 470 and removes 465 cells against bounds of 300 each (above).
 
 ### Release 1.2
 
@@ -230,11 +280,11 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the reference model's self-tests, the sign-off command on the RTL, testbench,
-coverage and mutants, the flow through global placement with its own checks, the equivalence
-proof of the placed netlist and the sign-off command's early checks on the placed database.
-It also applies the ECO's patches to a copy and runs the ECO configuration's lock, design and
-bench checks on it.
+It runs the reference model's self-tests, the own checks' bad cases, the prefetch mark test, the
+four-state reset check, the sign-off command on the RTL, testbench, coverage and mutants, the flow
+through global placement with its own checks (the spare coverage and its bad cases among them), the
+equivalence proof of the placed netlist and the sign-off command's early checks on the placed
+database.
 
 | command | what it does |
 |---|---|
@@ -242,12 +292,12 @@ bench checks on it.
 | `make views` | hand-off views in `build/views`: GDS, LEF, Liberty at SS and FF, netlist, SPEF and each mode's SDC |
 | `make check-views` | reads every view back against the layout and the specification |
 | `make pin-order` | writes `doc/pin_order.tsv` from the final DEF |
-| `make hold-trace` | counts the final layout's hold buffers by the kind of endpoint that they delay, against the bounds of release 1.2 |
-| `make signoff` | both configurations: release 1.2's flow to GDS and the views, then the walk mark ECO and its views, each followed by the sign-off command and the project's own checks; `SIGNOFF_FLAGS=--record` or `--release` are passed on |
-| `make eco` | the walk mark ECO in `build/eco`: the patched copy, its synthesis, the cone script and the ECO script on release 1.2's final database |
-| `make eco-signoff` | the ECO's configuration alone, with its own checks |
-| `make eco-except` | writes the [frozen] exceptions, the cells that the ECO removed, to `signoff/oleron-eco-removed.toml` |
-| `make eco-paths`, `make eco-picture` | the worst paths through the added cells, and the picture of the ECO over its start |
+| `make pin-compare REFERENCE_LEF=PATH` | compares the abstract's pins and size with another release's abstract |
+| `make mark-test` | the prefetch mark test of the tag array and the prefetcher |
+| `make spare-check`, `make spare-check-bad` | the spare coverage of a layout (`SPARE_DESIGN`, the final DEF by default), and its bad cases |
+| `make hold-trace` | counts the final layout's hold buffers by the kind of endpoint that they delay |
+| `make signoff` | the flow to GDS and the views, then the sign-off command and the project's own checks; `SIGNOFF_FLAGS=--record` or `--release` are passed on |
+| `make eco-round ECO_SCRIPT=NAME.tcl` | one scripted ECO round on the final database |
 | `make picture` | the README picture and the congestion estimate |
 | `make model` | the Murphi models of the tile cache (outside CI) |
 | `python3 -m model.gen_cases` | regenerates the bench cases in `tests/cases` from the reference model |
@@ -256,5 +306,7 @@ bench checks on it.
 synthesis, layout, simulation and equivalence tools, listed with their versions and the steps
 they run in [tools/README.rst](tools/README.rst), and the `signoff` command, which is the
 project's sign-off. KLayout merges the GDS and draws the floorplan picture, OpenROAD draws
-the congestion picture, and OpenSTA reads the views back. The ECO's cone script needs the
-Python package z3-solver (`pip install z3-solver`).
+the congestion picture, and OpenSTA reads the views back. No make target needs a Python package
+beyond the machine's own. Release 1.3 is rebuilt from its commit, `2d78da8`, whose `make signoff`
+also needs the Python package z3-solver (`python3 -m pip install z3-solver`) for its ECO's cone
+script.
