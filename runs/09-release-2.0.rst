@@ -163,7 +163,9 @@ reaches its target with two delay buffers, banks 0 and 1 reach theirs, and banks
 
 The outline, the pins and ``doc/pin_order.tsv`` are release 1.3's: ``make pin-order`` on
 the final DEF wrote the file byte for byte, and ``make pin-compare`` found the abstract's 529
-pins and size equal to those of release 1.3's abstract from its release run (``e0a5772``).
+pins and size equal to those of release 1.3's abstract, built by release 1.3's release run on
+a clean checkout of ``e0a5772``, which differs from release 1.3's commit ``2d78da8`` only in
+documents.
 
 Worst paths
 -----------
@@ -205,9 +207,54 @@ core_clk mean insertion at most 270 ps, skew at       255.1 ps, 37.4 ps         
 most 60 ps at SS
 IR drop 2%, SLVT 25%, slices 95%                      1.36%, 7.2%, 100%                   met
 outline, pins, pin order as release 1.3's             equal                               met
-SIGNOFF PASS at the release bars, own checks          record run: SIGNOFF PASS; the       see the
-                                                      release run is in the README        README
+SIGNOFF PASS at the release bars, own checks          release run of ``be36351``:         met
+passing                                               SIGNOFF PASS, 29 passed, own
+                                                      checks exit 0
 ====================================================  ==================================  ========
+
+The release run
+---------------
+
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8`` on a clean checkout of ``be36351``,
+with an empty build folder, took 39 minutes. Its final DEF is byte for byte that of the record
+run. The sign-off command printed::
+
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  bench        16 of 16 items passed, 36 s
+    PASS  size         2 of 2 items passed, 39 s
+    PASS  structure    7 of 7 items passed, 51 s
+    PASS  placement    4 of 4 items passed, 53 s
+    PASS  grid         7 of 7 items passed, 72 s
+    PASS  coverage     3 of 3 items passed, 109 s
+    PASS  crossings    7 of 7 items passed, 134 s
+    PASS  equiv        6 of 6 items passed, 206 s
+    PASS  lvs          7 of 7 items passed, 249 s
+    PASS  parasitics   3 of 3 items passed, 299 s
+    PASS  macros       7 of 7 items passed, 299 s
+    PASS  electrical   13 of 13 items passed, 299 s
+    PASS  slack        36 of 36 items passed, 302 s
+    PASS  corners      11 of 11 items passed, 302 s
+    PASS  exceptions   3 of 3 items passed, 808 s
+    PASS  clocks       16 of 16 items passed, 808 s
+    PASS  sdc          21 of 21 items passed, 809 s
+    PASS  constrained  19 of 19 items passed, 809 s
+    PASS  rtl          7 of 7 items passed, 1176 s
+    PASS  routing      6 of 6 items passed, 1471 s
+    PASS  power        4 of 4 items passed, 1710 s
+    PASS  gatesim      24 of 24 items passed, 1752 s
+    PASS  drc          3 of 3 items passed, 1757 s
+    PASS  ir           2 of 2 items passed, 1864 s
+    PASS  mutants      2 of 2 items passed, 1965 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 32 s
+    PASS  record       30 of 30 items passed, 0 s
+    SIGNOFF PASS oleron: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+The own checks that follow it (mark test, reset state, scan shift, Vt mix, clock report, hold
+trace, slices, spare coverage and its bad cases, and the views) all passed, and the run ended
+``signoff: oleron: sign-off command and own checks exit 0``. The lock check has nothing to
+compare in a checkout that stands elsewhere, and ``signoff lock`` passes in the working
+checkout.
 
 What was not checked
 --------------------

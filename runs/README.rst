@@ -373,6 +373,17 @@ extracted layout. Area is the standard-cell area without the ten SRAMs (14,045 u
      - 11,879
      - 74,259 placed (1,154 spares)
      - `09-release-2.0.rst`_
+   * - release 2.0 run (--release), clean checkout
+     - ``8f6a3fc`` (scripts ``be36351``)
+     - sign-off, SIGNOFF PASS at a release (mutants 28 of 30 and 19 of 20), record 30 of 30
+     - +38.6
+     - 0
+     - +0.3
+     - 0
+     - 0
+     - 11,879
+     - 74,259 placed (1,154 spares)
+     - `09-release-2.0.rst`_
 
 .. _01-trial-synthesis.rst: 01-trial-synthesis.rst
 .. _02-first-full-pass.rst: 02-first-full-pass.rst

@@ -54,7 +54,7 @@ z3-solver).
 |---|---|---|---|---|
 | `signoff lock`, bench on the RTL and both netlists | pass | pass | lock passes, bench 16 of 16, gatesim 24 of 24 | met |
 | X2's test, faults | fails on release 1.3's RTL, passes now; faults caught | no test | fails at cycle 196 on release 1.3's RTL, passes; faults 3 of 3 | met |
-| setup at SS, both modes, SS, TT and FF | within 10 ps of +42.6 ps or better | +42.6 ps | +38.6 ps | met |
+| setup, met in both modes at SS, TT and FF | at SS within 10 ps of +42.6 ps or better | +42.6 ps | +38.6 ps | met |
 | hold at FF, both modes | not below 0 | +1.1 ps | +1.5 ps (func), +0.3 ps (shift) | met |
 | spare cells | 600 to 1,200 | 0 | 1,154 in 44 clusters | met |
 | every register within 30 um of a full cluster | every one | none | farthest 26.6 um | met |
@@ -65,11 +65,11 @@ z3-solver).
 | core_clk mean insertion, skew at SS (clock report) | at most 270 ps, 60 ps | 249.2 ps, 29.2 ps | 255.1 ps, 37.4 ps | met |
 | IR drop, SLVT share, slices within 2 um | 2%, 25%, 95% | 1.36%, 4.8%, 100% | 1.36%, 7.2%, 100% | met |
 | outline, pins, pin order | as release 1.3 | | `doc/pin_order.tsv` unchanged; abstract's pins and size equal (`make pin-compare`) | met |
-| SIGNOFF PASS at the release bars, own checks passing | pass | pass | see Status | |
+| SIGNOFF PASS at the release bars, own checks passing | pass | pass | SIGNOFF PASS, 29 passed, own checks exit 0 | met |
 
 Power misses its target by 0.37 mW. The clock network takes 7.98 mW against release 1.3's
 7.62, because the tree builder, with release 1.2's settings, puts 586 buffers on release 2.0's
-placement against 464 on release 1.2's. A build without spares had as many, and the spares
+placement against 464 on release 1.2's. A build without spares had 614, and the spares
 themselves take 0.035 mW. A pinned leaf slew aim, smaller leaf buffers, a tree built without
 timing and a skew bound were tried (the record), and none gave a smaller tree on both
 placements without breaking another target, so the tree step stayed release 1.2's and the
@@ -111,9 +111,16 @@ The specification's targets, with release 2.0's figures from the same run.
 
 ## Status
 
-Release 2.0's record run ended SIGNOFF PASS with every own check passing. The release run at
-the release bars, on a clean checkout with an empty build folder, is the next step, and this
-paragraph will give its verdict.
+Release 2.0 is signed off by `make signoff` at the release bars. Release 2.0 is the commit that
+adds this paragraph, and its figures come from commit `be36351`, which differs from it only in
+documents. `make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8` on a clean checkout of
+`be36351`, with an empty build folder, took 39 minutes and ended `SIGNOFF PASS oleron: 29
+passed`, with the record check passing (30 of 30 figures within 2% of `runs/signoff.csv`) and
+the line `signoff: oleron: sign-off command and own checks exit 0`. Its final DEF is byte for
+byte that of the record run of `e0c6116`. The main bench alone caught 28 of 30 mutants over all
+modules and 19 of 20 in control logic, and the survivors were 3, 14 and 106, as in release 1.3.
+`make ci` (through `.ci/run`) passed on a clean clone of `be36351` with an empty HOME and no
+environment but PATH in 7 minutes 1 second.
 
 Two targets are missed and stand in `signoff/pending` as the project's own rows, which the
 sign-off command does not judge: the power on the workload (above), and the SRAM clocks of
