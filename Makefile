@@ -22,7 +22,7 @@ STAMP = python3 scripts/stamp.py
 
 .PHONY: synth floorplan pdn place cts route finish gds views eco-round ci ci-flow function early equivalence signoff model-test picture \
 	check-place check-floorplan check-vt check-slices check-views check-view-gds check-view-lef check-view-netlist \
-	pin-order pin-compare test-checks mark-test xcheck scan-sim vt-mix clock-report hold-trace spare-check spare-check-bad model clean FORCE
+	pin-order pin-compare test-checks mark-test used-test xcheck scan-sim vt-mix clock-report hold-trace spare-check spare-check-bad model clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -263,6 +263,16 @@ mark-test:
 		tests/unit/prefetch_mark_tb.sv
 	python3 scripts/checks/run_check.py --name mark-test --log $(CHECKS)/mark/sim.log --pass-line "PREFETCH MARK PASS" \
 		--timeout 120 -- $(call four_state_sim,$(CHECKS)/mark/files.f,prefetch_mark_tb,1)
+
+# lookups and allocations driven straight into the tag array: a prefetch never takes a way that a lookup of the
+# current block hit in an earlier cycle
+USED_TEST_RTL ?= rtl/oleron_tcache_tags.sv
+
+used-test:
+	@mkdir -p $(CHECKS)/used
+	python3 scripts/checks/file_list.py --out $(CHECKS)/used/files.f $(USED_TEST_RTL) tests/unit/used_mark_tb.sv
+	python3 scripts/checks/run_check.py --name used-test --log $(CHECKS)/used/sim.log --pass-line "USED MARK PASS" \
+		--timeout 120 -- $(call four_state_sim,$(CHECKS)/used/files.f,used_mark_tb,1)
 
 vt-mix: $(VT_DESIGN)
 	python3 scripts/checks/vt_mix.py $(VT_DESIGN)
