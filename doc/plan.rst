@@ -415,14 +415,17 @@ fills complete in request order. The following rules govern the tags.
   kept for split reads), C4 and C3 are requested in turn as lookahead requests, until
   the stall ends. A lookahead
   fill takes an empty way of its set, else the least recently used way that is
-  neither pending nor hit by the held group in the previous cycle. A lookahead
-  request that finds no way is dropped.
+  neither pending nor hit by the lookup of the previous cycle, which in a stall is
+  the held group's. A lookahead request that finds no way is dropped.
 - The prefetcher runs one block ahead. It bounds the next block's source footprint
   from its four corners, taken modulo W, walks the tile box described below row by
   row from its north-west tile and requests the missing tiles. It chooses a way as a
-  demand fill does, but never a way used by the current block (a way is marked used
-  when a lookup hits it, and the marks are cleared when the first group of a block
-  is looked up) and never a way marked by the last two walks. A prefetch that finds
+  demand fill does, but never a way used by the current block and never a way marked
+  by the last two walks. A way counts as used from the cycle after the lookup that
+  hits it, when the lookup's hits are registered. In that cycle the registered hits
+  stand for the used mark, which is written one cycle later, and the marks are
+  cleared when the first group of a block is looked up. A prefetch chosen in the
+  cycle of the lookup itself does not see that lookup's hits. A prefetch that finds
   no way is dropped. Near a source pole the block therefore runs on demand and
   lookahead fills. The sequencer reads the corners of the next block for the
   prefetcher only once the lanes have started the current block and the prefetcher
@@ -1096,6 +1099,25 @@ on release 1.2's walk marks, and on a found mark counted for every set, and it p
 release 2.0's RTL, where (0, 1) takes way 1, and on a fix that holds such a prefetch off for
 a cycle instead.
 
+Up to release 2.0 the victim choice read the used marks, which show a lookup's hits two
+cycles after the lookup, and the ways that the held group hit in the last cycle, for
+lookahead fills alone. A prefetch in the cycle after a lookup could therefore take a way
+that the lookup had just hit for the first time in the block (Z1 in *Oleron-EIS design
+review*). Release 2.1 makes the victim choice read the last lookup's registered hits for
+lookahead fills and prefetches alike, and takes them in place of the held marks, which
+were the same hits under a stall. The used mark test (``tests/unit/used_mark_tb.sv``,
+``make used-test``) drives the tag array alone, as the tile cache drives it, and holds
+every allocation to a shadow of the rules above in which a way counts as used from the
+cycle after the lookup that hits it. Its boxes put a prefetch of a set in the cycle after
+a first hit on the way that the prefetch would otherwise take, in the same cycle as such
+a hit, after a hit of the held group in a stall, after the first lookup of a block and
+two cycles after a hit, and a random phase of 200,000 cycles with seed 2114 follows. It
+fails on release 2.0's RTL, where a prefetch at cycle 31 takes the way hit at cycle 30,
+and passes on release 2.1's. The top-level testbench sees no lookup, and on its frames
+a prefetch in the cycle after a first hit never takes that way. In the workload run one
+prefetch takes a way hit in its own cycle, which the rule allows, and its tile is
+fetched again once (``make used-cost``).
+
 On the same frames every run also makes a replacement check. The least-recently-used
 state ranks the four ways of a set, so a way that is not touched while four other
 tiles of its set are allocated is the oldest from the third allocation on, and the
@@ -1162,7 +1184,7 @@ the stalled group completes, or the pipeline drains).
 
 The models leave out C4 (its input is free in the models), windows and splits (a
 split read is one more group to them), the walk marks and the prefetch box, the rule
-that a lookahead fill spares the ways hit by the held group, more than 2 ways and 2
+that a lookahead fill spares the ways hit by the last lookup, more than 2 ways and 2
 fills in flight, the writer's stall together with the grid, 16 bursts a tile, read
 error responses and the AR address. ``lookup_pipe.m`` also leaves out the used marks
 and lookahead requests, registers only the first missing tile of a lookup rather
@@ -1171,7 +1193,9 @@ than one cycle later. It looks up one group a cycle, where the RTL compares the 
 group and the held group in parallel and selects between the results, which gives
 the same function. The RTL has 4 ways, 16 sets, 8 tiles in flight and an 8-entry
 buffer. Since neither model holds the walk marks, the fixes of the marks in releases
-1.3 and 2.0 change neither model.
+1.3 and 2.0 change neither model, and since ``lookup_pipe.m`` leaves out the used marks
+and the other model the lookup pipeline, neither changes with release 2.1's fix of the
+used mark window.
 
 Each fault below was put into a model and seen to fail, and each counterexample is a
 test of the tile cache unit testbench.
