@@ -10,6 +10,7 @@ export NETLIST = $(BUILD)/1_synth.v
 
 include tools/tools.mk
 include tools/xcheck.mk
+include tools/cost.mk
 
 LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SLOW_LIBERTY = $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
@@ -22,7 +23,7 @@ STAMP = python3 scripts/stamp.py
 
 .PHONY: synth floorplan pdn place cts route finish gds views eco-round ci ci-flow function early equivalence signoff model-test picture \
 	check-place check-floorplan check-vt check-slices check-views check-view-gds check-view-lef check-view-netlist \
-	pin-order pin-compare test-checks mark-test used-test xcheck scan-sim vt-mix clock-report hold-trace spare-check spare-check-bad model clean FORCE
+	pin-order pin-compare test-checks mark-test used-test xcheck scan-sim vt-mix clock-report hold-trace spare-check spare-check-bad model used-cost eco eco-source eco-synth eco-map eco-except eco-picture eco-paths eco-probe eco-signoff signoff-config pin-compare-eco clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -76,8 +77,14 @@ $(BUILD)/5_cts.odb: $(BUILD)/stamps/cts
 $(BUILD)/6_route.odb: $(BUILD)/stamps/route
 	$(call layout,flow/route.tcl,$(BUILD)/logs/6_route.log)
 
+# a configuration whose final database another step writes, such as an ECO, names it with FINAL_GIVEN
+ifdef FINAL_GIVEN
+$(BUILD)/7_final.odb:
+	test -f $@
+else
 $(BUILD)/7_final.odb: $(BUILD)/stamps/finish
 	$(call layout,flow/finish.tcl,$(BUILD)/logs/7_finish.log)
+endif
 
 # files that the stages write beside their databases
 $(BUILD)/4_place.def $(BUILD)/4_place.v: $(BUILD)/4_place.odb ;
@@ -92,6 +99,100 @@ $(BUILD)/$(TOP).gds: $(BUILD)/7_final.odb scripts/merge_gds.py
 	klayout -zz -rd def=$(BUILD)/7_final.def -rd out=$@ -r scripts/merge_gds.py > $(BUILD)/logs/gds.log 2>&1 \
 		|| (tail -20 $(BUILD)/logs/gds.log; false)
 
+# release 2.1: the used mark fix on release 2.0's routed block, in metal alone; the patch goes to a copy of the
+# RTL, which is synthesized with the same script for the equivalence check, and the layout change is the change
+# table on release 2.0's final DEF
+ECO = eco/used_mark
+ECO_BUILD = build/eco
+ECO_SOURCE = $(ECO_BUILD)/src
+ECO_CONFIG = signoff/$(TOP)-eco.toml
+ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL_FILES))
+
+# the ECO's own steps, which a make for the ECO's configuration (FINAL_GIVEN) leaves out
+ifndef FINAL_GIVEN
+$(ECO_BUILD)/stamps/eco_source: FORCE
+	@$(STAMP) $@ $(ECO)/rtl.patch design.json scripts/eco_design.py $(RTL_FILES)
+
+$(ECO_SOURCE)/design.json: $(ECO_BUILD)/stamps/eco_source
+	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	cp -r rtl $(ECO_SOURCE)/
+	patch -s -p1 -d $(ECO_SOURCE) < $(ECO)/rtl.patch
+	python3 scripts/eco_design.py design.json $(ECO_SOURCE) > $@
+
+eco-source: $(ECO_SOURCE)/design.json
+
+$(ECO_BUILD)/stamps/eco_synth: $(ECO_SOURCE)/design.json FORCE
+	@$(STAMP) $@ $(ECO_RTL_FILES) tools/synth.tcl constraints/func.sdc constraints/common.sdc
+
+$(ECO_BUILD)/synth.v: $(ECO_BUILD)/stamps/eco_synth
+	rm -rf $(ECO_BUILD)/synth && mkdir -p $(ECO_BUILD)/synth $(ECO_BUILD)/logs
+	$(call synthesize,$(ECO_BUILD)/synth,constraints/func.sdc,$(ECO_RTL_FILES))
+	cp $(ECO_BUILD)/synth/$(TOP).v $@
+
+eco-synth: $(ECO_BUILD)/synth.v
+
+# the change table, mapped on release 2.0's final DEF; it is committed, and the ECO checks each pin's net in the
+# start against it
+eco-map: $(BUILD)/7_final.odb
+	python3 scripts/eco_map.py $(BUILD)/7_final.def --out $(ECO)/change.tsv
+
+$(ECO_BUILD)/stamps/eco_layout: $(BUILD)/7_final.odb FORCE
+	@$(STAMP) $@ $(BUILD)/7_final.def $(ECO)/change.tsv $(ECO)/eco.tcl $(ECO)/finish.tcl scripts/eco_splice.py $(SETUP)
+
+# the touched nets are routed in a scratch database that holds every other net fixed, and their new entries go
+# into the start's DEF, which the last session reads
+$(ECO_BUILD)/7_final.odb: $(ECO_BUILD)/stamps/eco_layout
+	@mkdir -p $(ECO_BUILD)/logs
+	cp $(BUILD)/slices.tsv $(BUILD)/scan_chains.tsv $(ECO_BUILD)/
+	BUILD_DIR=$(ECO_BUILD) ECO_START=$(BUILD)/7_final.def ECO_CHANGE=$(ECO)/change.tsv \
+		$(call layout,$(ECO)/eco.tcl,$(ECO_BUILD)/logs/eco_route.log)
+	! grep -q "violation type" $(ECO_BUILD)/eco_route_drc.rpt
+	python3 scripts/eco_splice.py $(BUILD)/7_final.def $(ECO_BUILD)/eco_routed.def $(ECO_BUILD)/eco_nets.txt \
+		--out $(ECO_BUILD)/eco_spliced.def
+	BUILD_DIR=$(ECO_BUILD) ECO_DEF=$(ECO_BUILD)/eco_spliced.def ECO_CHANGE=$(ECO)/change.tsv \
+		$(call layout,$(ECO)/finish.tcl,$(ECO_BUILD)/logs/eco_finish.log)
+
+eco: $(ECO_BUILD)/7_final.odb
+
+# the [frozen] table's exceptions, from the ECO's final DEF: the nets whose wires changed on the frozen layers
+ECO_FROZEN_LAYERS = V4,M5,V5,M6,V6,M7,V7,M8,V8,M9,V9
+eco-except: $(ECO_BUILD)/7_final.odb
+	python3 scripts/eco_except.py $(BUILD)/7_final.def $(ECO_BUILD)/7_final.def $(ECO_BUILD)/eco_nets.txt \
+		--frozen $(ECO_FROZEN_LAYERS) --out signoff/$(TOP)-eco-except.toml
+
+# the worst paths through the cells that the change touched, on the sign-off's parasitics of the ECO's configuration
+eco-paths: $(ECO_BUILD)/7_final.odb
+	BUILD_DIR=$(ECO_BUILD) ECO_CHANGE=$(ECO)/change.tsv PATHS_SPEF_SS=$(SIGNOFF_OUT)/$(TOP)-eco/parasitics/SS.spef \
+		PATHS_SPEF_FF=$(SIGNOFF_OUT)/$(TOP)-eco/parasitics/FF.spef python3 scripts/checks/run_check.py --name eco-paths \
+		--log $(ECO_BUILD)/paths.rpt --pass-line "paths: done" --timeout 900 -- $(call timing_script,$(ECO)/paths.tcl)
+
+# the change over its start, around the change: the spares taken, the other cells whose pins moved and the new wires
+eco-picture: $(ECO_BUILD)/7_final.odb
+	klayout -zz -rd start=$(BUILD)/7_final.def -rd def=$(ECO_BUILD)/7_final.def -rd change=$(ECO)/change.tsv \
+		-rd png=$(CURDIR)/doc/eco_used_mark.png -r scripts/eco_picture.py > $(ECO_BUILD)/logs/picture.log 2>&1 \
+		|| (tail -5 $(ECO_BUILD)/logs/picture.log; false)
+	tail -1 $(ECO_BUILD)/logs/picture.log
+
+# the equivalence probe: release 2.0's synthesized netlist against the patched RTL's, with the job of make
+# equivalence; a difference leaves it inconclusive, and the points that it names are the result
+ECO_PROBE = $(ECO_BUILD)/probe
+eco-probe: $(BUILD)/1_synth.v $(ECO_BUILD)/synth.v
+	rm -rf $(ECO_PROBE) && mkdir -p $(ECO_PROBE)/in
+	$(call reference,$(ECO_PROBE)/in/ref.v,$(RTL_FILES),$(SLOW_LIBERTY))
+	cp $(BUILD)/1_synth.v $(ECO_PROBE)/in/ref.v
+	cp $(ECO_BUILD)/synth.v $(ECO_PROBE)/in/net.v
+	cp -r $(ECO_BUILD)/synth/stages $(ECO_PROBE)/in/stages
+	-$(call equivalence,$(ECO_PROBE),$(SLOW_LIBERTY))
+	grep -E "points that differ|Verdict" $(ECO_PROBE)/eqcheck.log
+
+endif
+
+# the ECO's configuration, with its database standing in for the final one and its own views
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) FINAL_GIVEN=1 SIGNOFF_CONFIG=$(ECO_CONFIG) \
+	SIGNOFF_NAME=$(TOP)-eco VIEWS=build/views-eco VIEW_CHECKS=build/viewsC-eco/checks XCHECK_DESIGN=$(ECO_SOURCE)/design.json \
+	USED_TEST_RTL=$(ECO_SOURCE)/rtl/oleron_tcache_tags.sv MARK_TEST_RTL=$(ECO_SOURCE)/rtl/oleron_tcache_tags.sv \
+	SPARE_USED=$(ECO)/change.tsv OWN_CHECKS="$(ECO_OWN_CHECKS)"
+
 # project checks
 check-floorplan: $(BUILD)/4_place.odb
 	python3 flow/checks/floorplan_rules.py --floorplan $(BUILD)/2_floorplan.def --placed $(BUILD)/4_place.def \
@@ -105,8 +206,9 @@ check-slices: $(SLICE_DESIGN)
 	python3 flow/checks/slice_figure.py $(SLICE_DESIGN) $(BUILD)/slices.tsv
 
 SPARE_DESIGN ?= $(BUILD)/7_final.def
+SPARE_USED ?=
 spare-check: $(SPARE_DESIGN)
-	python3 scripts/spare_check.py $(SPARE_DESIGN)
+	python3 scripts/spare_check.py $(SPARE_DESIGN) $(if $(SPARE_USED),--used $(SPARE_USED))
 
 # the spare check must fail on a copy of the layout with a cluster taken out or one spare broken, each with its
 # own message; the copies come from SPARE_DESIGN, so the clock cases meet the tree on a final layout
@@ -125,6 +227,10 @@ spare-check-bad: $(SPARE_DESIGN)
 	$(call spare_bad,--damage tie,spare_grid_0_0_ao22_0 input A1 is on spare_grid_0_1_low)
 	$(call spare_bad,--damage clock,spare flop spare_grid_0_0_flop_0 has no clock net)
 	$(call spare_bad,--damage gated,spare flop spare_grid_0_0_flop_0 is behind .* which is no clock tree buffer)
+	! python3 scripts/spare_check.py $(SPARE_DESIGN) --used tests/cases/spare_bad_change.tsv > $(BUILD)/logs/test_spare_used.log
+	grep -q "spare check: FAIL, used spare spare_tags_0_or2_0 pin A is on spare_tags_0_low, not eco_bad" \
+		$(BUILD)/logs/test_spare_used.log
+	grep -q "spare check: FAIL, used spare spare_tags_0_or2_0 keeps inputs B on its tie" $(BUILD)/logs/test_spare_used.log
 
 SIGNOFF_OUT = build/signoff
 early: $(BUILD)/4_place.odb
@@ -194,15 +300,18 @@ test-checks:
 model-test:
 	python3 -m unittest discover -s model
 
-ci: model-test test-checks mark-test xcheck
-	rm -rf $(SIGNOFF_OUT)/ci-function && mkdir -p $(BUILD)/logs
+ci: model-test test-checks mark-test xcheck eco-source
+	$(MAKE) --no-print-directory used-test USED_TEST_RTL=$(ECO_SOURCE)/rtl/oleron_tcache_tags.sv
+	rm -rf $(SIGNOFF_OUT)/ci-function $(SIGNOFF_OUT)/ci-eco && mkdir -p $(BUILD)/logs
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(SIGNOFF_OUT)/ci-function \
 		> $(BUILD)/logs/ci_function.log 2>&1 & function=$$!; \
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j 2 --out $(SIGNOFF_OUT)/ci-eco \
+		> $(BUILD)/logs/ci_eco.log 2>&1 & eco=$$!; \
 	$(MAKE) --no-print-directory ci-flow; flow=$$?; \
-	wait $$function; result=$$?; \
-	tail -25 $(BUILD)/logs/ci_function.log; \
-	echo "ci: flow exit $$flow, function checks exit $$result"; \
-	test $$flow -eq 0 -a $$result -eq 0
+	wait $$function; result=$$?; wait $$eco; eco_result=$$?; \
+	tail -25 $(BUILD)/logs/ci_function.log; tail -8 $(BUILD)/logs/ci_eco.log; \
+	echo "ci: flow exit $$flow, function checks exit $$result, ECO function checks exit $$eco_result"; \
+	test $$flow -eq 0 -a $$result -eq 0 -a $$eco_result -eq 0
 
 ci-flow:
 	$(MAKE) --no-print-directory place
@@ -212,15 +321,26 @@ ci-flow:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function
 
-# the sign-off command and then the project's own checks, whatever its verdict; SIGNOFF_FLAGS takes --record or
-# --release
+# both configurations, release 2.0's block and its ECO, each by the sign-off command and then the project's own
+# checks, whatever its verdict; SIGNOFF_FLAGS takes --record or --release
 SIGNOFF_JOBS = 6
 SIGNOFF_FLAGS =
 SIGNOFF_NAME = $(TOP)
-signoff: gds views
+OWN_CHECKS = mark-test xcheck scan-sim vt-mix clock-report hold-trace check-slices spare-check spare-check-bad check-views
+ECO_OWN_CHECKS = used-test mark-test xcheck scan-sim vt-mix clock-report hold-trace check-slices spare-check check-views \
+	pin-compare-eco
+signoff:
+	status=0; $(MAKE) --no-print-directory signoff-config || status=1; \
+	$(MAKE) --no-print-directory eco eco-source eco-synth || status=1; \
+	$(ECO_MAKE) signoff-config || status=1; \
+	echo "signoff: both configurations exit $$status"; exit $$status
+
+eco-signoff: eco eco-source eco-synth
+	$(ECO_MAKE) signoff-config
+
+signoff-config: gds views
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME) || status=$$?; \
-	$(MAKE) --no-print-directory -k mark-test xcheck scan-sim vt-mix clock-report hold-trace check-slices spare-check \
-		spare-check-bad check-views SLICE_DESIGN=$(BUILD)/7_final.def || status=1; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) SLICE_DESIGN=$(BUILD)/7_final.def || status=1; \
 	echo "signoff: $(SIGNOFF_NAME): sign-off command and own checks exit $$status"; exit $$status
 
 # project checks outside sign-off
@@ -257,9 +377,10 @@ scan-sim: $(CHECKS)/cells.v $(SCAN_NETLIST)
 		--timeout 900 -- $(call netlist_sim,$(CHECKS)/scan/files.f,scan_tb)
 
 # the tag array's prefetch allocation driven by the prefetcher: a prefetch of one set in the cycle after a find
+MARK_TEST_RTL ?= rtl/oleron_tcache_tags.sv
 mark-test:
 	@mkdir -p $(CHECKS)/mark
-	python3 scripts/checks/file_list.py --out $(CHECKS)/mark/files.f rtl/oleron_tcache_tags.sv rtl/oleron_prefetch.sv \
+	python3 scripts/checks/file_list.py --out $(CHECKS)/mark/files.f $(MARK_TEST_RTL) rtl/oleron_prefetch.sv \
 		tests/unit/prefetch_mark_tb.sv
 	python3 scripts/checks/run_check.py --name mark-test --log $(CHECKS)/mark/sim.log --pass-line "PREFETCH MARK PASS" \
 		--timeout 120 -- $(call four_state_sim,$(CHECKS)/mark/files.f,prefetch_mark_tb,1)
@@ -297,8 +418,37 @@ clock-report: $(BUILD)/$(CLOCK_STAGE).odb
 model:
 	MODEL_BUILD_DIR=$(BUILD)/model verif/murphi/run.sh
 
+# prefetches that take a way hit by the lookup before them, with the refetches and stalls that follow, counted on
+# the top-level testbench for rtl/ and for a copy with the used mark patch, and the bench must pass on both
+USED_COST = $(CHECKS)/used_cost
+USED_COST_PATCH ?= eco/used_mark/rtl.patch
+USED_COST_TESTS = workload seam pole
+USED_COST_FILES = $(SRAM_MODEL) $(shell python3 scripts/design_files.py bench.files) tests/cost/used_mark_monitor.sv
+USED_COST_JOBS = 4
+
+used-cost:
+	test -f $(USED_COST_PATCH)
+	rm -rf $(USED_COST) && mkdir -p $(USED_COST)/src $(USED_COST)/release $(USED_COST)/patched
+	cp -r rtl $(USED_COST)/src/
+	patch -p1 -d $(USED_COST)/src < $(USED_COST_PATCH)
+	$(call compiled_bench,$(USED_COST)/release/obj,oleron_tb,$(RTL_FILES) $(USED_COST_FILES),$(USED_COST_JOBS)) \
+		> $(USED_COST)/release/build.log 2>&1 || (tail -20 $(USED_COST)/release/build.log; false)
+	$(call compiled_bench,$(USED_COST)/patched/obj,oleron_tb,$(patsubst rtl/%,$(USED_COST)/src/rtl/%,$(RTL_FILES)) \
+		$(USED_COST_FILES),$(USED_COST_JOBS)) > $(USED_COST)/patched/build.log 2>&1 || (tail -20 $(USED_COST)/patched/build.log; false)
+	status=0; \
+	for test in $(USED_COST_TESTS); do \
+		for rtl in release patched; do \
+			log=$(USED_COST)/$$rtl/$$test.log; \
+			python3 scripts/checks/run_check.py --name used-cost --log $$log --pass-line "BENCH PASS" --timeout 300 \
+				-- $(call compiled_run,$(USED_COST)/$$rtl/obj,+test=$$test +period_ns=0.941) || status=1; \
+			grep -q "^used mark cost: .* lost=0$$" $$log || { echo "used-cost: $$rtl $$test: no complete count"; status=1; }; \
+			sed -n "s/^used mark cost: /used mark cost, $$rtl, $$test: /p" $$log; \
+		done; \
+	done; \
+	exit $$status
+
 # hand-off views, the timing model of one corner or the abstract a session
-$(BUILD)/$(TOP)_ss.lib $(BUILD)/$(TOP)_ff.lib: $(BUILD)/$(TOP)_%.lib: $(BUILD)/7_final.odb flow/views.tcl
+$(BUILD)/$(TOP)_ss.lib $(BUILD)/$(TOP)_tt.lib $(BUILD)/$(TOP)_ff.lib: $(BUILD)/$(TOP)_%.lib: $(BUILD)/7_final.odb flow/views.tcl
 	VIEW=$* $(call layout,flow/views.tcl,$(BUILD)/logs/views_$*.log)
 
 $(BUILD)/$(TOP)_view.lef: $(BUILD)/7_final.odb flow/views.tcl
@@ -309,10 +459,11 @@ $(BUILD)/$(TOP)_func.sdc $(BUILD)/$(TOP)_shift.sdc: $(BUILD)/$(TOP)_%.sdc: $(BUI
 	VIEW=sdc_$* $(call layout,flow/views.tcl,$(BUILD)/logs/views_sdc_$*.log)
 
 VIEWS = build/views
-views: $(BUILD)/7_final.odb $(BUILD)/$(TOP).gds $(BUILD)/$(TOP)_ss.lib $(BUILD)/$(TOP)_ff.lib $(BUILD)/$(TOP)_view.lef \
+views: $(BUILD)/7_final.odb $(BUILD)/$(TOP).gds $(BUILD)/$(TOP)_ss.lib $(BUILD)/$(TOP)_tt.lib $(BUILD)/$(TOP)_ff.lib \
+		$(BUILD)/$(TOP)_view.lef \
 		$(BUILD)/$(TOP)_func.sdc $(BUILD)/$(TOP)_shift.sdc
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
-	cp $(BUILD)/$(TOP).gds $(BUILD)/$(TOP)_ss.lib $(BUILD)/$(TOP)_ff.lib $(VIEWS)/
+	cp $(BUILD)/$(TOP).gds $(BUILD)/$(TOP)_ss.lib $(BUILD)/$(TOP)_tt.lib $(BUILD)/$(TOP)_ff.lib $(VIEWS)/
 	cp $(BUILD)/$(TOP)_view.lef $(VIEWS)/$(TOP).lef
 	cp $(BUILD)/7_final.v $(VIEWS)/$(TOP).v
 	cp $(BUILD)/7_final.spef $(VIEWS)/$(TOP).spef
@@ -329,7 +480,8 @@ VIEW_SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/$(SIGNOFF_NAME)/report.json
 VIEW_PORTS = src_axi_rdata[0] src_axi_rdata[127] src_axi_rvalid dst_axi_wready gyro_data[0] gyro_valid csr_wdata[0] \
 	csr_req src_axi_araddr[5] src_axi_rready dst_axi_wdata[127] dst_axi_awvalid gyro_ready csr_rdata[3] csr_ack irq
 VIEW_TOLERANCE = 5
-check-views: check-view-gds check-view-lef check-view-timing-ss check-view-timing-ff check-view-netlist check-view-sdc-func \
+check-views: check-view-gds check-view-lef check-view-timing-ss check-view-timing-tt check-view-timing-ff check-view-netlist \
+	check-view-sdc-func \
 	check-view-sdc-shift
 
 check-view-gds: views
@@ -357,6 +509,10 @@ check-view-timing-%: views
 pin-compare: views
 	test -n "$(REFERENCE_LEF)"
 	python3 scripts/checks/pin_compare.py $(VIEWS)/$(TOP).lef $(REFERENCE_LEF)
+
+# the ECO's abstract against release 2.0's, which the first configuration of make signoff builds
+pin-compare-eco: views
+	python3 scripts/checks/pin_compare.py $(VIEWS)/$(TOP).lef build/views/$(TOP).lef
 
 check-view-netlist: views
 	python3 scripts/checks/view_netlist.py $(VIEWS)/$(TOP).v --config $(SIGNOFF_CONFIG) --report $(VIEW_SIGNOFF_REPORT)

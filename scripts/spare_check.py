@@ -231,6 +231,8 @@ def main():
     parser.add_argument("--remove-cluster", metavar="NAME", help="write the DEF without this cluster to --write, and stop")
     parser.add_argument("--damage", choices=sorted(DAMAGES), help="write the DEF with one spare broken to --write, and stop")
     parser.add_argument("--write", metavar="DEF")
+    parser.add_argument("--used", metavar="TSV", help="change table of a metal-only change: the spares that it takes "
+                        "and the nets of their pins")
     args = parser.parse_args()
 
     if args.remove_cluster or args.damage:
@@ -250,7 +252,24 @@ def main():
     except (OSError, ValueError) as error:
         sys.exit(f"spare check: FAIL, {error}")
 
+    # spares that a change took are held to the change table's nets, and count no more as spares near a register
+    used = {}
+    if args.used:
+        try:
+            with open(args.used) as handle:
+                for line in handle:
+                    if line.startswith("#") or not line.strip():
+                        continue
+                    name, master, pin, _, after, _ = line.rstrip("\n").split("\t")
+                    if name.startswith("spare_"):
+                        used.setdefault(name, {})[pin] = after
+        except (OSError, ValueError) as error:
+            sys.exit(f"spare check: FAIL, change table {args.used}: {error}")
+        if not used:
+            sys.exit(f"spare check: FAIL, the change table {args.used} takes no spare")
+
     failures = []
+    losses = []
     clusters = collections.defaultdict(collections.Counter)
     members = collections.defaultdict(list)
     spares = []
@@ -305,6 +324,15 @@ def main():
     clock_faults = 0
     for name, cluster, kind, _ in spares:
         master = design.components[name][0]
+        if name in used:
+            for pin, net in sorted(used[name].items()):
+                if pins.get((name, pin)) != net:
+                    failures.append(f"used spare {name} pin {pin} is on {pins.get((name, pin))}, not {net}")
+            free = [pin for pin, direction in directions.get(master, {}).items()
+                    if direction == "INPUT" and pin not in used[name]]
+            if free:
+                failures.append(f"used spare {name} keeps inputs {', '.join(free)} on its tie")
+            continue
         if kind in TIES:
             level, pin = ("high", "H") if kind == "tiehi" else ("low", "L")
             if pins.get((name, pin)) != f"spare_{cluster}_{level}":
@@ -322,6 +350,17 @@ def main():
                     clock_faults += 1
             elif pins.get((name, pin)) != f"spare_{cluster}_{level}":
                 failures.append(f"{name} input {pin} is on {pins.get((name, pin))}, not spare_{cluster}_{level}")
+    if used:
+        by_cluster = collections.Counter()
+        for name in used:
+            match = NAME.match(name)
+            if match is None or name not in design.components:
+                failures.append(f"used spare {name} is no spare cell of the layout")
+                continue
+            by_cluster[f"{match.group(2)} of {match.group(1)}"] += 1
+        print(f"FIGURE spare_used {len(used)}: " + ", ".join(f"{count} {what}" for what, count in sorted(by_cluster.items())))
+        for name in sorted(used):
+            print(f"spare used: {name}")
     flops = totals["flop"]
     print(f"FIGURE spare_flops_clocked {flops - clock_faults} of {flops} on {CLOCK}'s "
           f"{'tree leaves' if tree else 'root net'}")
@@ -341,8 +380,8 @@ def main():
                         f"the farthest {worst[1]} at {worst[0]:.2f} um")
 
     # the fewest spare gates within the reach of any one register of the walk marks and of each control group
-    gates = Buckets([(x, y, kind) for _, _, kind, (x, y) in spares if kind not in TIES and kind != "flop"],
-                    args.reach)
+    gates = Buckets([(x, y, kind) for name, _, kind, (x, y) in spares
+                     if kind not in TIES and kind != "flop" and name not in used], args.reach)
     for group, pattern in [("walk marks", WALK_MARKS)] + GROUPS:
         found = [(name, point) for name, point in registers if re.match(pattern, name)]
         if not found:
@@ -357,22 +396,26 @@ def main():
         fewest_and_or = min(sum(kind in AND_OR for _, _, kind in gates.near(x, y, args.reach)) for _, (x, y) in found)
         print(f"FIGURE spare_fewest_{group.replace(' ', '_')} at least {total} gates and {fewest_and_or} AND-OR "
               f"within {args.reach:g} um of each of {len(found)} registers (the fewest gates at {name})")
+        # after a change the spares that it took are gone, and a shortfall is the change's loss, printed as such
+        short = losses if used else failures
         if group == "walk marks":
             if total < args.min_walk_gates:
-                failures.append(f"{total} spare gates within {args.reach:g} um of walk mark {name}, "
-                                f"under {args.min_walk_gates}")
+                short.append(f"{total} spare gates within {args.reach:g} um of walk mark {name}, "
+                             f"under {args.min_walk_gates}")
             if fewest_and_or < args.min_walk_and_or:
-                failures.append(f"{fewest_and_or} AND-OR gates within {args.reach:g} um of a walk mark, "
-                                f"under {args.min_walk_and_or}")
+                short.append(f"{fewest_and_or} AND-OR gates within {args.reach:g} um of a walk mark, "
+                             f"under {args.min_walk_and_or}")
         elif total < args.min_group_gates:
-            failures.append(f"{total} spare gates within {args.reach:g} um of {name} of the {group}, "
-                            f"under {args.min_group_gates}")
+            short.append(f"{total} spare gates within {args.reach:g} um of {name} of the {group}, "
+                         f"under {args.min_group_gates}")
 
+    for loss in losses:
+        print(f"spare check: LOSS after the change, {loss}")
     if failures:
         for failure in failures:
             print(f"spare check: FAIL, {failure}")
         sys.exit(1)
-    print("spare check: pass")
+    print("spare check: pass" + (f", with {len(losses)} coverage losses after the change" if losses else ""))
 
 
 if __name__ == "__main__":
