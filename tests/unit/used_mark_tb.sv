@@ -204,6 +204,8 @@ module used_mark_tb;
   int        open_choices = 0;
   int        issue_cases = 0;
   int        same_cycle_cases = 0;
+  int        ahead_cases = 0;
+  int        ahead_held_cases = 0;
   int        lookups = 0;
   int        dropped = 0;
   bit        verbose = 1'b1;
@@ -274,7 +276,9 @@ module used_mark_tb;
     return best;
   endfunction
 
-  // every choice that the rules allow, the open ways being counted as blocked or not in turn
+  // every choice that the rules allow, the open ways being counted as blocked or not in turn; only a prefetch
+  // has open ways, where the last block's marks may still stand in the cycle after a block's first lookup, and
+  // where a hit on a way's old tile in the cycle of its choice or tag write may leave the new tile marked
   function automatic bit [4:0] accepted(int set, bit [3:0] blocked, bit [3:0] open);
     bit [4:0] result;
     int way;
@@ -493,17 +497,25 @@ module used_mark_tb;
                 end
               end
               if (kind == AHEAD && hit_last[slot]) begin
-                if (stall_last) begin
-                  blocked[w] = 1'b1;
-                end else begin
-                  open[w] = 1'b1;
-                end
+                blocked[w] = 1'b1;
               end
             end
             accept = accepted(set, blocked, open);
             expect_reason = ways_text(set, kind);
 
-            // the issue's case: the way that age alone would give was hit for the first time in the last cycle
+            // the way that age alone would give was hit in the last cycle
+            if (kind == AHEAD) begin
+              without = choose(set, blocked_before);
+              if (without >= 0 && hit_last[set * 4 + without] && !accept[without]) begin
+                if (stall_last) begin
+                  ahead_held_cases++;
+                end else begin
+                  ahead_cases++;
+                end
+                note($sformatf("%0d: lookahead of set %0d in the cycle after the %s group hit way %0d, its oldest way",
+                               cycle, set, stall_last ? "held" : "C5", without));
+              end
+            end
             if (kind == PREFETCH) begin
               without = choose(set, blocked_before);
               if (without >= 0 && hit_last[set * 4 + without] && !accept[without]) begin
@@ -843,6 +855,32 @@ module used_mark_tb;
     prefetch_tr = tr;
   endtask
 
+  // a lookahead tile, after a stall often one absent from a set that the last lookup hit
+  task automatic new_lookahead();
+    int sets [$];
+    int set;
+    ahead_valid = 1'b1;
+    ahead_plane = chance(5);
+    if (!stall_next && chance(80) != 0) begin
+      for (int s = 0; s < 16; s++) begin
+        if (hit_last[s * 4 +: 4] != 4'd0) begin
+          sets.push_back(s);
+        end
+      end
+    end
+    if (sets.size() == 0) begin
+      tile_in_set($urandom_range(15), ahead_tc, ahead_tr);
+      return;
+    end
+    set = sets[$urandom_range(sets.size() - 1)];
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      tile_in_set(set, ahead_tc, ahead_tr);
+      if (present_slot(set, tag_of(ahead_plane, ahead_tc, ahead_tr)) < 0) begin
+        break;
+      end
+    end
+  endtask
+
   // one cycle of traffic; a quiet cycle only finishes the demand requests
   task automatic random_cycle(bit quiet);
     // the request of the last cycle leaves its source once taken
@@ -893,9 +931,7 @@ module used_mark_tb;
       prefetch_valid = 1'b0;
     end else begin
       if (!ahead_valid && ahead_left > 0 && chance(40) != 0) begin
-        ahead_valid = 1'b1;
-        ahead_plane = chance(5);
-        tile_in_set($urandom_range(15), ahead_tc, ahead_tr);
+        new_lookahead();
       end
       if ((!prefetch_valid || chance(30) != 0) && chance(70) != 0) begin
         new_prefetch();
@@ -1056,6 +1092,21 @@ module used_mark_tb;
     step();
     expect_count(count_before, dropped, "the dropped prefetch of box e");
 
+    // (f) box a with a lookahead: the C5 group hits the oldest way 0 with no stall before it, and a lookahead
+    // of (1, 5) in the next cycle must take way 1
+    $display("box f: lookahead in the cycle after the C5 group's first hit of the oldest way");
+    fill_set_five();
+    look(1, 1, 1'b0);
+    step();
+    count_before = ahead_cases;
+    request(AHEAD, 0, 1, 5);
+    step();
+    step();
+    expect_count(count_before, ahead_cases, "the lookahead of box f");
+    if (!slot_pending[21] || slot_pending[20]) begin
+      fail("box f: the lookahead of (1, 5) did not take way 1");
+    end
+
     // random phase, with a frame start half way
     $display("random phase: %0d cycles, seed %0d", RANDOM_CYCLES, SEED);
     new_frame();
@@ -1080,8 +1131,13 @@ module used_mark_tb;
              checked, checked_kind[DEMAND], checked_kind[AHEAD], checked_kind[PREFETCH], dropped, open_choices, lookups);
     $display("%0d prefetches in the cycle after the first hit of the way that age would give, %0d in the cycle of that hit",
              issue_cases, same_cycle_cases);
+    $display("%0d lookaheads in the cycle after a C5 hit on the way that age would give, %0d after a held hit",
+             ahead_cases, ahead_held_cases);
     if (issue_cases < 100 || same_cycle_cases < 10) begin
       fail("too few prefetches after or in the cycle of a first hit");
+    end
+    if (ahead_cases < 30 || ahead_held_cases < 30) begin
+      fail("too few lookaheads in the cycle after a hit on their oldest way");
     end
     $display("USED MARK PASS");
     $finish;
