@@ -107,6 +107,7 @@ ECO_BUILD = build/eco
 ECO_SOURCE = $(ECO_BUILD)/src
 ECO_CONFIG = signoff/$(TOP)-eco.toml
 ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL_FILES))
+ECO_FROZEN_LAYERS = V4,M5,V5,M6,V6,M7,V7,M8,V8,M9,V9
 
 # the ECO's own steps, which a make for the ECO's configuration (FINAL_GIVEN) leaves out
 ifndef FINAL_GIVEN
@@ -151,14 +152,18 @@ $(ECO_BUILD)/7_final.odb: $(ECO_BUILD)/stamps/eco_layout
 		--out $(ECO_BUILD)/eco_spliced.def
 	BUILD_DIR=$(ECO_BUILD) ECO_DEF=$(ECO_BUILD)/eco_spliced.def ECO_CHANGE=$(ECO)/change.tsv \
 		$(call layout,$(ECO)/finish.tcl,$(ECO_BUILD)/logs/eco_finish.log)
+	python3 scripts/eco_except.py $(BUILD)/7_final.def $(ECO_BUILD)/7_final.def $(ECO_BUILD)/eco_nets.txt \
+		--frozen $(ECO_FROZEN_LAYERS) --out $(ECO_BUILD)/except.toml
+	cmp -s $(ECO_BUILD)/except.toml signoff/$(TOP)-eco-except.toml || (rm -f $@; \
+		echo "eco: the frozen table's exceptions differ from the committed ones: make eco-except, then make eco"; false)
 
 eco: $(ECO_BUILD)/7_final.odb
 
-# the [frozen] table's exceptions, from the ECO's final DEF: the nets whose wires changed on the frozen layers
-ECO_FROZEN_LAYERS = V4,M5,V5,M6,V6,M7,V7,M8,V8,M9,V9
-eco-except: $(ECO_BUILD)/7_final.odb
-	python3 scripts/eco_except.py $(BUILD)/7_final.def $(ECO_BUILD)/7_final.def $(ECO_BUILD)/eco_nets.txt \
-		--frozen $(ECO_FROZEN_LAYERS) --out signoff/$(TOP)-eco-except.toml
+# the [frozen] table's exceptions, as the last make eco found them from the ECO's final DEF: the nets whose wires
+# changed on the frozen layers
+eco-except:
+	test -f $(ECO_BUILD)/except.toml
+	cp $(ECO_BUILD)/except.toml signoff/$(TOP)-eco-except.toml
 
 # the worst paths through the cells that the change touched, on the sign-off's parasitics of the ECO's configuration
 eco-paths: $(ECO_BUILD)/7_final.odb
@@ -257,6 +262,9 @@ test-checks:
 		--placed tests/cases/flow_bad_floorplan.def --chains tests/cases/flow_bad_chains.tsv \
 		--config tests/cases/flow_bad_config.tcl > $(BUILD)/logs/test_floorplan_rules.log
 	! python3 scripts/checks/vt_mix.py tests/cases/flow_bad_floorplan.def > $(BUILD)/logs/test_vt_mix.log
+	! python3 scripts/eco_except.py tests/cases/eco_bad_start.def tests/cases/eco_bad_final.def tests/cases/eco_bad_nets.txt \
+		--frozen $(ECO_FROZEN_LAYERS) --out $(BUILD)/logs/test_eco_except.toml > $(BUILD)/logs/test_eco_except.log
+	grep -q "eco except: FAIL, the change adds wires on frozen layers, on eco_bad" $(BUILD)/logs/test_eco_except.log
 	! python3 scripts/hold_trace.py tests/cases/flow_bad_hold.def --max-total 1 --max-sram 0 --max-scan 0 \
 		> $(BUILD)/logs/test_hold_trace.log
 	grep -q "FAIL, hold buffers: 2 over 1; on SRAM inputs: 1 over 0; on scan inputs: 1 over 0" $(BUILD)/logs/test_hold_trace.log
@@ -422,7 +430,7 @@ model:
 # the top-level testbench for rtl/ and for a copy with the used mark patch, and the bench must pass on both
 USED_COST = $(CHECKS)/used_cost
 USED_COST_PATCH ?= eco/used_mark/rtl.patch
-USED_COST_TESTS = workload seam pole
+USED_COST_TESTS = workload seam pole identity wide roll filter reset_core
 USED_COST_FILES = $(SRAM_MODEL) $(shell python3 scripts/design_files.py bench.files) tests/cost/used_mark_monitor.sv
 USED_COST_JOBS = 4
 

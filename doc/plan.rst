@@ -835,6 +835,14 @@ gate given another cell, a gate no longer fixed, a gate input moved to another c
 tie net, and a spare flop's clock pin left open or moved behind a clock gate. It runs in CI
 on the placed DEF and at sign-off on the final DEF, where the clock cases meet the real tree.
 
+After a change in metal the check is given the change table (``--used``). A spare that the
+table takes must have each pin on the table's net and no input left on a tie, and it no longer
+counts as a spare near a register. The bounds on cells and on the distance to a full cluster
+still fail the check. A control register or walk mark that is left with fewer gates than its
+bound is printed as the change's loss, with its figure, since the change took those gates by
+design, and the next change near it must look further off. A change table whose spare is on
+another net in the layout is the check's bad case for this rule.
+
 Release 2.0's record run (``runs/09-release-2.0.rst``) gave these figures on its final DEF:
 
 =============================================  ===============================  ===============
@@ -857,11 +865,22 @@ Changes in metal
 
 A fix of control logic is synthesized and mapped onto the spare kinds: a 2:1 multiplexer
 becomes an AO22 with an inverter, a synchronous reset an AND2, and a new state bit a spare
-flop, with an inverter where Q is needed. The change takes spares of each kind from the
-clusters within 30 um of the registers that it changes, nearest first. Their inputs leave
-the tie nets for the new logic's nets, the gates that the fix replaces are disconnected, and
-only the nets whose pins changed are routed again. No cell is added, removed or moved, so
-the base layers stay as they are. A spare that a change uses loses its dont_touch.
+flop, with an inverter where Q is needed. An AND or OR of two nets can also be an AO21, AO22
+or OA22 with both inputs of each pair on one net, so that no input of a used spare stays on
+its tie. The change takes spares of each kind from the clusters within 30 um of the registers
+that it changes, nearest first. Their inputs leave the tie nets for the new logic's nets, the
+gates that the fix replaces are disconnected, and only the nets whose pins changed are routed
+again. A new load takes the copy of its net that a buffer repeats nearest to it, where there
+is one. No cell is added, removed or moved, so the base layers stay as they are. A spare that
+a change uses loses its dont_touch.
+
+The nets are routed in a scratch database in which every other net is held as fixed shapes,
+since the router otherwise also moves wires of nets that the change does not touch, and their
+new entries go into the start's DEF. New wires stay on M2 to M4. The router keeps a touched
+net's wires where they still serve, and routes anew a touched net that had wires above M4,
+whose upper wires then go. The ECO's [frozen] table holds V4 to V9 and M5 to M9 and excepts
+those nets by name, and the ECO stops if it adds a wire on a frozen layer. Release 2.1's change
+(``eco/used_mark``, ``runs/10-release-2.1.rst``) is the first made this way.
 
 Sizes and margins
 -----------------

@@ -86,6 +86,10 @@ def main():
         handle.write("except = [" + ", ".join(f'"{name}"' for name in changed) + "]\n")
     added = sum(new for _, _, new in changed.values())
     print(f"eco except: {len(changed)} nets changed on frozen layers, {added} statements added there")
+    if added:
+        growing = [name for name, (_, _, new) in changed.items() if new]
+        print(f"eco except: FAIL, the change adds wires on frozen layers, on {', '.join(growing[:5])}")
+        return 1
     return 0
 
 

@@ -93,6 +93,24 @@ keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
 reason = "the change moves pins of 32 spare gates, 28 select gates and one inverter of the tag array's victim choice onto the last lookup's registered hits; no cell is added, removed, moved or resized, and only the 191 nets whose pins changed are routed again, with new wires on M2 to M4 alone; the excepted nets (signoff/oleron-eco-except.toml) had wires above M4, which the router removed when it routed them anew below"
 
+# release 2.0's faults, planted in the patched copy
+[[fault]]
+name = "walk_mark_dropped"
+build = "patch -s -p1 -d build/eco/src < tests/faults/walk_mark_dropped.patch"
+fails = "bench:run/test=seam"
+
+[[fault]]
+name = "found_mark_ignored"
+build = "patch -s -p1 -d build/eco/src < tests/faults/found_mark_ignored.patch"
+command = "make --no-print-directory mark-test MARK_TEST_RTL=build/eco/src/rtl/oleron_tcache_tags.sv"
+says = "prefetch mark test failed"
+
+[[fault]]
+name = "found_mark_any_set"
+build = "patch -s -p1 -d build/eco/src < tests/faults/found_mark_any_set.patch"
+command = "make --no-print-directory mark-test MARK_TEST_RTL=build/eco/src/rtl/oleron_tcache_tags.sv"
+says = "prefetch mark test failed"
+
 # the fix taken out of the patched copy: release 2.0's victim choice
 [[fault]]
 name = "used_mark_window"
