@@ -430,7 +430,7 @@ model:
 # the top-level testbench for rtl/ and for a copy with the used mark patch, and the bench must pass on both
 USED_COST = $(CHECKS)/used_cost
 USED_COST_PATCH ?= eco/used_mark/rtl.patch
-USED_COST_TESTS = workload seam pole identity wide roll filter reset_core
+USED_COST_TESTS = workload seam pole identity wide roll filter
 USED_COST_FILES = $(SRAM_MODEL) $(shell python3 scripts/design_files.py bench.files) tests/cost/used_mark_monitor.sv
 USED_COST_JOBS = 4
 

@@ -15,7 +15,10 @@ requirements and the changes to the flow, with the layout and its reports to rea
 come from a review of release 1.3's walk mark ECO, given the requirements, V3's row, the ECO's
 patches, script and configuration and a partial sign-off run. Y1 to Y8 come from a review of
 release 2.0, given the requirements, the RTL change, the prefetch mark test, the spare plan and
-the record run's reports. Each row gives
+the record run's reports. Z1 is a fault that release 2.0's record raised without showing it,
+shown by the used mark test and fixed in metal in release 2.1, and Z2 to Z8 come from a review
+of that change, given the requirements, the patch, the test, the ECO's scripts, its
+configuration, its record and the built layouts. Each row gives
 the failing case, its severity, the fix now in *Oleron-EIS specification* or
 *Oleron-EIS interface*, and the test or run that covers it.
 
@@ -598,6 +601,80 @@ find no error. Coverage marked not run is planned.
      - minor
      - The documents quote each figure as the report gives it.
      - ``runs/09-release-2.0.rst``
+     - fixed
+   * - Z1
+     - A lookup's hits reach the used marks two cycles after the lookup, and the victim choice
+       of a prefetch read the used marks alone. A prefetch of a set in the cycle after a lookup
+       that hit a way of it for the first time in the block could take that way. In the used
+       mark test, at cycle 31 a prefetch of tile (1, 5) took set 5 way 0, hit at cycle 30, where
+       the rules take way 1. On the top-level bench's frames no prefetch does so.
+     - minor
+     - Release 2.1 takes the last lookup's registered hits into the victim choice of lookahead
+       fills and prefetches alike, in place of the held marks, by a change in metal on release
+       2.0's layout (*Oleron-EIS specification*, Fills and replacement). A prefetch in the cycle
+       of the lookup itself still does not see its hits, which the rule now states.
+     - used mark test (``make used-test``), the [[fault]] ``used_mark_window`` of the ECO's
+       configuration
+     - closed in release 2.1: the test fails on release 2.0's RTL and passes on the patched
+       copy, and the fault is caught (``runs/10-release-2.1.rst``)
+   * - Z2
+     - The first build of the change tied every new load to the look registers' own outputs.
+       ``look_want[14]`` then fed six spare inputs 110 um off past its own buffer, and 17 pins
+       missed the 320 ps slew limit at SS, the worst ``spare_channel_1_0_ao21_0/B`` at 379 ps.
+     - serious
+     - A new load takes the copy of its net that a buffer repeats nearest to it (*Oleron-EIS
+       specification*, Changes in metal).
+     - electrical of the ECO's configuration
+     - fixed; electrical passes 13 of 13
+   * - Z3
+     - The select nets of groups that held the select twice lost one input and were routed
+       again below M4, and the inverter's new input loaded the demand register's own output, which
+       starts the set select. ``write_way[0]``'s slack fell from 86.5 to 43.2 ps in the review's
+       timing, where the record said no late net was touched.
+     - minor
+     - Such groups take a spare OR, so the select nets are not touched, and the inverter takes the
+       demand register's output as its buffer repeats it.
+     - ``make eco-paths``
+     - fixed; +99.1 ps through the change at SS against release 2.0's +102.0 ps
+   * - Z4
+     - The frozen table's exceptions are whole nets, so a wire added on M5 to an excepted net
+       passed both the exception script and the frozen check.
+     - minor
+     - The exception script fails on any statement added on a frozen layer, and ``make eco``
+       stops on it and on exceptions that differ from the committed ones.
+     - own bad case (``make test-checks``), ``make eco``
+     - fixed; the bad case fails with its own message
+   * - Z5
+     - The used mark test accepted either way for a lookahead outside a stall, so a fix that
+       spared the last lookup's hits only after a stall passed.
+     - minor
+     - The test holds a lookahead to the rule in every cycle and has a box of a lookahead in the
+       cycle after a first hit of the C5 group.
+     - used mark test, on that fix in a scratch copy
+     - fixed; that fix fails at cycle 211
+   * - Z6
+     - After the change the tag array's control registers have 22 spare gates within 30 um, under
+       the plan's 42, and the spare check passes with a loss line that no document stated.
+     - minor
+     - The specification states the check's rule after a change in metal, and the record and the
+       integration notes give the figure; the next change near the tags must look further off.
+     - spare check of the ECO's configuration
+     - stated; the loss stands by design
+   * - Z7
+     - The ECO's configuration dropped release 2.0's three faults, although they apply to the
+       patched copy.
+     - minor
+     - They are planted in the patched copy.
+     - faults check of the ECO's configuration
+     - fixed; 4 of 4 caught
+   * - Z8
+     - The record cited runs of six more bench tests that no target made, and a faults result that
+       no run had made yet.
+     - minor
+     - ``make used-cost`` runs four of them too (``reset_core`` prints a read error line that the
+       run's check takes for a failure, so it was left out), and the record cites the faults check
+       of its record run.
+     - ``make used-cost``, the record run
      - fixed
 
 The cost of the block rows around a source pole is not bounded by either review. The

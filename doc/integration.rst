@@ -317,6 +317,41 @@ The hand-off views are built from release 2.0's database by the same rules and r
 read, and both modes' SDC read without a warning. The views of releases 1.2 and 1.3 must not
 be mixed with release 2.0's, since the netlist, the timing and the GDS differ.
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0's routed block with a fix of the tag array's victim choice made in
+metal alone (Z1 in *Oleron-EIS design review*): a prefetch in the cycle after a lookup no longer
+takes a way that the lookup hit for the first time in the block. Like the fixes of release 2.0,
+it changes only which tiles the source read port fetches, and on the testbench's frames it
+changes none. The output data, the registers and every other port behave as in release 2.0.
+
+No cell is added, removed, moved or resized, so the cell layers, the fill, the placement, the
+clock tree and the power grid are release 2.0's. The change moves pins of 33 spare cells, 28
+select gates of the tag array and one inverter, and routes again the 184 nets whose pins
+moved, with new wires on M2 to M4. 33 of those nets had wires on M5 to M7, which went when they
+were routed again below; no wire was added above M4. The outline, the pins, the pin order file,
+the constraints and the port timing are release 2.0's: ``doc/pin_order.tsv`` is unchanged and
+the abstract's pins and size equal release 2.0's (``make pin-compare-eco``). The registers'
+mean arrival and the port registers' spread are release 2.0's: the sign-off reads core_clk's
+mean at 238.3 ps at SS with the farthest port register 18.1 ps off, and the clock report gives
+255.1 ps of mean insertion and 37.3 ps of skew at SS (release 2.0: 255.1 and 37.4).
+
+The views of release 2.1 replace all of release 2.0's: the GDS, the netlist and the SPEF differ
+in the changed nets and the spares' connections, and the timing models, which now come at SS,
+TT and FF, are built from the changed database. The abstract LEF holds release 2.0's lines,
+with the supply pins first. They are
+built from the ECO's database by the same rules into ``build/views-eco`` and read back by
+``make check-views`` in the ECO's configuration: the models lie within 3.5 ps (SS), 2.5 ps (TT)
+and 2.1 ps (FF) of the block at the 16 ports checked, the netlist holds the cells and
+connections of the DEF that the sign-off read, and both modes' SDC read without a warning. The
+held mark registers of release 2.0 stay in the netlist and in the scan chains, which keep
+their lengths and order, and nothing else reads them. In the netlist the spares that the
+change took are ordinary cells with the new nets; the others keep their tied inputs. The
+change took 33 spares near the tag array, and its control registers now have 22 spare gates
+within 30 um, under the 42 that release 2.0 placed for them; a later change there must take
+spares from farther off.
+
 Slice placement
 ---------------
 

@@ -384,6 +384,28 @@ extracted layout. Area is the standard-cell area without the ten SRAMs (14,045 u
      - 11,879
      - 74,259 placed (1,154 spares)
      - `09-release-2.0.rst`_
+   * - release 2.1 ECO, first build (own timing)
+     - ``2f276a9`` patched (scripts ``dcb507f``)
+     - change in metal on release 2.0's final DEF; electrical failed (17 slew misses)
+     - +38.6
+     - 0
+     - +0.1
+     - 0
+     - 0
+     - 11,879
+     - 74,259 placed (32 spares used)
+     - `10-release-2.1.rst`_
+   * - release 2.1 ECO run (--record), ECO configuration
+     - ``2f276a9`` patched (scripts ``d80f3a2``)
+     - sign-off, SIGNOFF PASS (30 passed), own checks exit 0
+     - +38.6
+     - 0
+     - +0.1
+     - 0
+     - 0
+     - 11,879
+     - 74,259 placed (33 spares used)
+     - `10-release-2.1.rst`_
 
 .. _01-trial-synthesis.rst: 01-trial-synthesis.rst
 .. _02-first-full-pass.rst: 02-first-full-pass.rst
@@ -394,5 +416,6 @@ extracted layout. Area is the standard-cell area without the ten SRAMs (14,045 u
 .. _07-release-1.2.rst: 07-release-1.2.rst
 .. _08-eco-walk-mark.rst: 08-eco-walk-mark.rst
 .. _09-release-2.0.rst: 09-release-2.0.rst
+.. _10-release-2.1.rst: 10-release-2.1.rst
 
 The mutants runs have their own record, `04-mutants.rst`_.

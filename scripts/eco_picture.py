@@ -14,7 +14,7 @@ SRAM = 0x606060
 SPARE = 0xE00000
 MOVED = 0xF39200
 NEW_WIRE = 0x1F4FD0
-WIRE_WIDTH = 0.12
+WIRE_WIDTH = 0.08
 MARGIN = 4.0
 
 sizes = {}
@@ -135,6 +135,6 @@ for colour in (START, SRAM, MOVED, SPARE, NEW_WIRE):
     view.insert_layer(view.end_layers(), properties)
 view.zoom_box(pya.DBox(window.left / units, window.bottom / units, window.right / units, window.top / units))
 view.max_hier()
-view.save_image(globals()["png"], 900, round(900 * window.height() / window.width()))
+view.save_image(globals()["png"], 500, round(500 * window.height() / window.width()))
 print(f"eco picture: {len(spares)} spares, {len(moved)} moved cells, {added} new wire segments in "
       f"{window.width() / units:.1f} x {window.height() / units:.1f} um")

@@ -31,7 +31,109 @@ has a typical-only Liberty view and a LEF abstract with no layout. Every figure 
 it is an estimate: the timing of paths that start or end at an SRAM, the SRAM share of the
 power (70.2 of 91.3 mW) and the SRAM clock arrivals.
 
-## Release 2.0
+## Release 2.1
+
+Release 2.1 is release 2.0's routed block with a fix of the tag array's victim choice made in
+metal alone, on spare cells that release 2.0 placed. A lookup's hits reach the used marks two
+cycles after the lookup, so a prefetch in the cycle after a lookup could take a way that the
+lookup had just hit for the first time in the block (Z1 in the review table). The fix makes the
+victim choice read the last lookup's registered hits for prefetches as well as lookahead fills.
+The used mark test (`make used-test`) shows the fault on release 2.0's RTL at cycle 31 and
+passes on the patched RTL. On the top-level testbench's frames no prefetch takes such a way, so
+the fix changes no count, fill or cycle there (`make used-cost`). Where the fault shows, it
+costs a tile fetched again and a stall, never wrong data.
+
+`rtl/` stays release 2.0's, so `make signoff` still builds release 2.0's final DEF. The fix is a
+patch (`eco/used_mark/rtl.patch`) that make applies to a copy, and the change in metal is a
+committed change table (`eco/used_mark/change.tsv`) that `eco/used_mark/eco.tcl` applies to
+release 2.0's final DEF. It moves 213 pins of 33 spare ORs, 28 select gates and one inverter.
+The 184 nets whose pins moved are routed again in a scratch database that holds every other net
+fixed, with new wires on M2 to M4 alone, and spliced into the start's DEF. 33 of them had wires on
+M5 to M7, which went when they were routed again below. The ECO has its own sign-off
+configuration, `signoff/oleron-eco.toml`, with a [frozen] table. The record is
+[runs/10-release-2.1.rst](runs/10-release-2.1.rst), with the picture of the change
+([doc/eco_used_mark.png](doc/eco_used_mark.png)), and the review of the change is Z2 to Z8 in
+the review table.
+
+| target of release 2.1 | bound | release 2.0 | release 2.1 | |
+|---|---|---|---|---|
+| the test | fails on release 2.0's RTL with a trace, passes on the patched RTL; fault caught | no test | fails at cycle 31, passes; faults 4 of 4 | met |
+| `signoff lock`, bench on the patched RTL, gatesim on the ECO's netlists | pass | | lock passes, bench 16 of 16, gatesim 24 of 24 | met |
+| equivalence probe | names only victim choice points | | `write_way[0]`, `write_way[1]`, `write_valid`, and the 64 held marks removed | met |
+| [frozen] base layers, ports, pins, pin order, outline, clock tree | pass | | 18 of 18 items | met |
+| cells added, removed, moved, resized | 0, 0, 0, 0 | | 0, 0, 0, 0 | met |
+| nets rerouted | at most 1,000 | | 184 | met |
+| spare cells used | as few as the change needs, each listed | | 33, listed in the record | met |
+| layers changed | M1 to M4 and their vias, or the reason | | new wires on M2 to M4 alone; 33 nets lost wires on M5 to M7 when routed again, named in `signoff/oleron-eco-except.toml` | met, with the reason |
+| setup, both modes, SS, TT and FF | met; at SS not below +30 ps | +38.6 ps | +38.6 ps | met |
+| hold at FF, both modes | not below 0 | +1.5, +0.3 ps | +1.5, +0.1 ps | met |
+| power on the workload at TT (estimate) | at most 91.4 mW | 91.27 mW | 91.28 mW | met |
+| IR drop, SLVT share, slices within 2 um | 2%, 25%, 95% | 1.36%, 7.2%, 100% | 1.36%, 7.2%, 100% | met |
+| core_clk mean insertion, skew at SS (clock report) | within 1 ps of release 2.0's | 255.1, 37.4 ps | 255.1, 37.3 ps | met |
+| `doc/pin_order.tsv`, abstract pins and size | byte-equal; equal by `make pin-compare-eco` | | unchanged; 529 pins and the size equal | met |
+| release 2.0's final DEF from `make signoff` | byte for byte that of release 2.0's release run | | see Status | see Status |
+| SIGNOFF PASS at the release bars, both configurations, own checks | pass | | ECO: SIGNOFF PASS, 30 passed, own checks exit 0 (record run); both: see Status | see Status |
+
+The change took most of the spares beside the tag array: its control registers now have 22
+spare gates within 30 um, under the 42 of release 2.0's plan, and the spare check prints that
+loss. Release 2.0's power miss (91.27 mW against the specification's 90.9 mW) and the SRAM clock
+row W5 stay open as they were, since the change touches neither the clock tree nor the power.
+
+## Targets and results
+
+The specification's targets, with release 2.1's figures from the record run of its ECO's
+configuration; where release 2.0's differ they follow in parentheses.
+
+| target | specification | measured | check |
+|---|---|---|---|
+| setup | core_clk 941 ps, reg_clk 5 ns at SS with 5% OCV | met in both modes at SS, TT and FF; worst +38.6 ps (func, SS) | slack |
+| hold | met at FF with 8 ps uncertainty | met in both modes; worst +1.5 ps (func, FF) and +0.1 ps (shift, FF; release 2.0 +0.3 ps) | slack |
+| uncertainty, derates, port budgets | 28 / 150 / 8 ps, 5% OCV, AXI 330 ps, gyro 420 ps, register port 2.5 ns | sdc, clocks, constrained and exceptions pass; port register skew 18.2 ps at SS, 15.5 ps at FF | sign-off |
+| throughput | 2,500 samples per 1,000 cycles (8K60) | 2,948 | goals (bench workload) |
+| lane latency | at most 14 cycles on a hit | at most 12 cycles for a group that hits with one bank read and no stall | second bench build, workload run |
+| lanes and size | 6 to 10 lanes, about 50,000 placed cells | 6 lanes; 67,830 synthesized and 73,105 placed cells without the spares, 11,879 um2 with them | size, placement |
+| SLVT share | at most 25% of cells | 7.2% | own check (vt-mix) |
+| starting utilization | 52% | 52.6% of the synthesized cells (core 272.484 x 169.29 um); 56.5% after routing | placement, own check |
+| outline | fixed at RTL freeze: 47,320 to 47,330 um2, aspect 1.595 to 1.605 | 275.184 x 171.99 um, 47,329 um2, 1.600 | goals |
+| static IR drop | at most 2% per rail, 4 mW a macro | VDD 0.99%, VSS 1.36% | ir |
+| slice placement | 95% of slice registers within 2 um after routing | 100% (1,876 of 1,876) | own check (slice figure) |
+| scan | 12 balanced chains, clock gating throughout | 1,182 or 1,183 flops a chain, stitched in the tree's leaf order, shift simulation passes | own check (scan-sim) |
+| reset state | no control output unknown after reset | none unknown over 1,499 samples of 10 outputs | own check (xcheck) |
+| clock tree | registers near the mean at ports | core_clk skew 37.4 ps, mean insertion 255.1 ps at SS and 162.1 ps at FF (own clock report); registers' mean arrival 238.2 ps at SS (sign-off) | clocks, own clock report |
+| DRC, LVS | no class of error beyond a stock block's | drc passes (SRAMs as black boxes from their LEF pins), lvs passes | drc, lvs |
+| routing, grid, placement, macros | clean | pass; antenna: the kit has no rules | sign-off |
+| equivalence, crossings, structure | netlist equal to the RTL | equiv, rtl, crossings and structure pass | sign-off |
+| electrical, power | slew, capacitance, fanout, port buffers | electrical passes; 91.28 mW on the workload at TT (estimate; release 2.0 91.27 mW) | electrical, power |
+| coverage | 90% of lines and branches | 99.6% and 99.4% (the main bench alone gives the same) | coverage |
+| mutants | 85% of 30, 70% of 20 in control | main bench alone: 93.3% (28 of 30), 95% (19 of 20); with the second bench build 96.7% (29 of 30) | mutants |
+| gate-level simulation | every run on both netlists | 24 of 24 | gatesim |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and read back; models within 3.5 ps (SS), 2.5 ps (TT) and 2.1 ps (FF) of the block | own check (check-views) |
+
+## Status
+
+Release 2.1's ECO configuration passed its record run, `make eco-signoff SIGNOFF_FLAGS=--record
+SIGNOFF_JOBS=8` on `d80f3a2`, on release 2.0's final DEF as release 2.0's release run built it:
+`SIGNOFF PASS oleron-eco: 30 passed` and `signoff: oleron-eco: sign-off command and own checks
+exit 0`, in 41 minutes. The release run of both configurations from a clean checkout, `make
+signoff SIGNOFF_FLAGS=--release`, is the next step and its result is not yet recorded here.
+
+Release 2.0 stays signed off as it was: `make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8`
+on a clean checkout of `be36351` ended `SIGNOFF PASS oleron: 29 passed`, with the record check
+passing (30 of 30) and every own check passing.
+
+Two targets of the specification are missed and stand in `signoff/pending` as the project's own
+rows, which the sign-off command does not judge: the power on the workload (91.28 mW in release
+2.1, 91.27 mW in release 2.0, against 90.9 mW), and the SRAM clocks of banks 2 to 7, which stop
+6.8 to 33.9 ps short of their hold target (W5 in the review table, from release 1.2); release 2.1
+keeps release 2.0's clock tree and power, so neither changed. Not checked: the prefetch and used
+mark tests run only in the simulator that runs the project's own checks; no chip-level run has
+used the views of release 2.0 or 2.1; a prefetch in the cycle of a lookup still cannot see that
+lookup's hits, which the specification now states and the workload run shows once; and the
+held mark registers stay in the layout and the scan chains with nothing else reading them.
+
+## History
+
+### Release 2.0
 
 Release 2.0 is the block built again from new RTL, frozen at `8f6a3fc`. The RTL holds release
 1.3's walk mark fix (V3 in the review table) and a fix of X2: a way that a prefetch finds
@@ -79,59 +181,6 @@ The figures come from `make signoff SIGNOFF_FLAGS=--record` on a clean checkout 
 with an empty build folder, which took 38 minutes and ended `SIGNOFF PASS oleron: 28 passed`,
 with every own check passing (`signoff: oleron: sign-off command and own checks exit 0`);
 `runs/signoff.csv` holds its main figures.
-
-## Targets and results
-
-The specification's targets, with release 2.0's figures from the same run.
-
-| target | specification | measured | check |
-|---|---|---|---|
-| setup | core_clk 941 ps, reg_clk 5 ns at SS with 5% OCV | met in both modes at SS, TT and FF; worst +38.6 ps (func, SS) | slack |
-| hold | met at FF with 8 ps uncertainty | met in both modes; worst +1.5 ps (func, FF) and +0.3 ps (shift, FF) | slack |
-| uncertainty, derates, port budgets | 28 / 150 / 8 ps, 5% OCV, AXI 330 ps, gyro 420 ps, register port 2.5 ns | sdc, clocks, constrained and exceptions pass; port register skew 18.2 ps at SS, 15.5 ps at FF | sign-off |
-| throughput | 2,500 samples per 1,000 cycles (8K60) | 2,948 | goals (bench workload) |
-| lane latency | at most 14 cycles on a hit | at most 12 cycles for a group that hits with one bank read and no stall | second bench build, workload run |
-| lanes and size | 6 to 10 lanes, about 50,000 placed cells | 6 lanes; 67,830 synthesized and 73,105 placed cells without the spares, 11,879 um2 with them | size, placement |
-| SLVT share | at most 25% of cells | 7.2% | own check (vt-mix) |
-| starting utilization | 52% | 52.6% of the synthesized cells (core 272.484 x 169.29 um); 56.5% after routing | placement, own check |
-| outline | fixed at RTL freeze: 47,320 to 47,330 um2, aspect 1.595 to 1.605 | 275.184 x 171.99 um, 47,329 um2, 1.600 | goals |
-| static IR drop | at most 2% per rail, 4 mW a macro | VDD 0.99%, VSS 1.36% | ir |
-| slice placement | 95% of slice registers within 2 um after routing | 100% (1,876 of 1,876) | own check (slice figure) |
-| scan | 12 balanced chains, clock gating throughout | 1,182 or 1,183 flops a chain, stitched in the tree's leaf order, shift simulation passes | own check (scan-sim) |
-| reset state | no control output unknown after reset | none unknown over 1,499 samples of 10 outputs | own check (xcheck) |
-| clock tree | registers near the mean at ports | core_clk skew 37.4 ps, mean insertion 255.1 ps at SS and 162.1 ps at FF (own clock report); registers' mean arrival 238.2 ps at SS (sign-off) | clocks, own clock report |
-| DRC, LVS | no class of error beyond a stock block's | drc passes (SRAMs as black boxes from their LEF pins), lvs passes | drc, lvs |
-| routing, grid, placement, macros | clean | pass; antenna: the kit has no rules | sign-off |
-| equivalence, crossings, structure | netlist equal to the RTL | equiv, rtl, crossings and structure pass | sign-off |
-| electrical, power | slew, capacitance, fanout, port buffers | electrical passes; 91.27 mW on the workload at TT (estimate) | electrical, power |
-| coverage | 90% of lines and branches | 99.6% and 99.4% (the main bench alone gives the same) | coverage |
-| mutants | 85% of 30, 70% of 20 in control | main bench alone: 93.3% (28 of 30), 95% (19 of 20); with the second bench build 96.7% (29 of 30) | mutants |
-| gate-level simulation | every run on both netlists | 24 of 24 | gatesim |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and read back; models within 3.5 ps (SS) and 2.1 ps (FF) of the block | own check (check-views) |
-
-## Status
-
-Release 2.0 is signed off by `make signoff` at the release bars. Release 2.0 is the commit that
-adds this paragraph, and its figures come from commit `be36351`, which differs from it only in
-documents. `make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8` on a clean checkout of
-`be36351`, with an empty build folder, took 39 minutes and ended `SIGNOFF PASS oleron: 29
-passed`, with the record check passing (30 of 30 figures within 2% of `runs/signoff.csv`) and
-the line `signoff: oleron: sign-off command and own checks exit 0`. Its final DEF is byte for
-byte that of the record run of `e0c6116`. The main bench alone caught 28 of 30 mutants over all
-modules and 19 of 20 in control logic, and the survivors were 3, 14 and 106, as in release 1.3.
-`make ci` (through `.ci/run`) passed on a clean clone of `be36351` with an empty HOME and no
-environment but PATH in 7 minutes 1 second.
-
-Two targets are missed and stand in `signoff/pending` as the project's own rows, which the
-sign-off command does not judge: the power on the workload (above), and the SRAM clocks of
-banks 2 to 7, which stop 6.8 to 33.9 ps short of their hold target (W5 in the review table,
-from release 1.2). Not checked: the prefetch mark test runs only in the simulator that runs the
-project's own checks; no chip-level run has used release 2.0's views; and no metal-only change
-has been made with the spares yet. The review of release 2.0 also noted that a way is marked
-used one cycle after the lookup that hits it, so a prefetch in that cycle might take a way just
-hit; no test or trace has shown it.
-
-## History
 
 ### Release 1.3: the walk mark ECO
 
@@ -288,7 +337,9 @@ The test command, which CI runs, is
     make ci
 
 It runs the reference model's self-tests, the own checks' bad cases, the prefetch mark test, the
-four-state reset check, the sign-off command on the RTL, testbench, coverage and mutants, the flow
+four-state reset check, the used mark test on the patched copy of the RTL, the sign-off command on
+the RTL, testbench, coverage and mutants and, for the ECO's configuration, on its patched RTL and
+testbench, the flow
 through global placement with its own checks (the spare coverage and its bad cases among them), the
 equivalence proof of the placed netlist and the sign-off command's early checks on the placed
 database.
@@ -296,14 +347,19 @@ database.
 | command | what it does |
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `finish`, `gds` | the flow, stage by stage, in `build/oleron`; a stage reruns when the content of its inputs changes |
-| `make views` | hand-off views in `build/views`: GDS, LEF, Liberty at SS and FF, netlist, SPEF and each mode's SDC |
+| `make views` | hand-off views in `build/views`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and each mode's SDC |
 | `make check-views` | reads every view back against the layout and the specification |
 | `make pin-order` | writes `doc/pin_order.tsv` from the final DEF |
 | `make pin-compare REFERENCE_LEF=PATH` | compares the abstract's pins and size with another release's abstract |
 | `make mark-test` | the prefetch mark test of the tag array and the prefetcher |
+| `make used-test` | the used mark test of the tag array (`USED_TEST_RTL` names a patched copy) |
+| `make used-cost` | the top-level testbench on release 2.0's and the patched RTL with a counting monitor |
+| `make eco` | release 2.1's change in metal on release 2.0's final DEF, into `build/eco` (with `eco-source` and `eco-synth` for the patched RTL and its synthesis) |
+| `make eco-map`, `eco-except`, `eco-probe`, `eco-paths`, `eco-picture` | the change table from release 2.0's DEF, the frozen table's exceptions, the equivalence probe, the paths through the change and its picture |
+| `make eco-signoff` | the ECO's configuration alone: the sign-off command and its own checks |
 | `make spare-check`, `make spare-check-bad` | the spare coverage of a layout (`SPARE_DESIGN`, the final DEF by default), and its bad cases |
 | `make hold-trace` | counts the final layout's hold buffers by the kind of endpoint that they delay |
-| `make signoff` | the flow to GDS and the views, then the sign-off command and the project's own checks; `SIGNOFF_FLAGS=--record` or `--release` are passed on |
+| `make signoff` | both configurations, release 2.0's block and its ECO: the flow to GDS and the views, then the sign-off command and the project's own checks of each; `SIGNOFF_FLAGS=--record` or `--release` are passed on |
 | `make eco-round ECO_SCRIPT=NAME.tcl` | one scripted ECO round on the final database |
 | `make picture` | the README picture and the congestion estimate |
 | `make model` | the Murphi models of the tile cache (outside CI) |
