@@ -39,5 +39,8 @@ equivalence = cd "$$(realpath $(1))" && { \
 	echo "report_json: report.json"; \
 	} > job.yaml && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || (tail -30 eqcheck.log; false)
 
+# $(call equivalence_points,DIR): the points that an inconclusive check of DIR names, and its verdict
+equivalence_points = grep -E "points that differ|registers without partner|Verdict" $(1)/eqcheck.log
+
 # $(call unmatched,LOG): a constraint that names nothing is an error of the flow
 unmatched = ! grep -E "WARNING (STA|ORD)-[0-9]+\].*(not found|matches nothing|is dropped)" $(1)
