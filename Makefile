@@ -188,7 +188,7 @@ eco-probe: $(BUILD)/1_synth.v $(ECO_BUILD)/synth.v
 	cp $(ECO_BUILD)/synth.v $(ECO_PROBE)/in/net.v
 	cp -r $(ECO_BUILD)/synth/stages $(ECO_PROBE)/in/stages
 	-$(call equivalence,$(ECO_PROBE),$(SLOW_LIBERTY))
-	grep -E "points that differ|Verdict" $(ECO_PROBE)/eqcheck.log
+	$(call equivalence_points,$(ECO_PROBE))
 
 endif
 

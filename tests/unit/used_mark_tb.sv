@@ -202,7 +202,7 @@ module used_mark_tb;
   int        checked = 0;
   int        checked_kind [3] = '{0, 0, 0};
   int        open_choices = 0;
-  int        issue_cases = 0;
+  int        window_cases = 0;
   int        same_cycle_cases = 0;
   int        ahead_cases = 0;
   int        ahead_held_cases = 0;
@@ -519,7 +519,7 @@ module used_mark_tb;
             if (kind == PREFETCH) begin
               without = choose(set, blocked_before);
               if (without >= 0 && hit_last[set * 4 + without] && !accept[without]) begin
-                issue_cases++;
+                window_cases++;
                 note($sformatf("%0d: prefetch of set %0d in the cycle after the first hit of way %0d, its oldest way",
                                cycle, set, without));
               end
@@ -978,11 +978,11 @@ module used_mark_tb;
     fill_set_five();
     look(1, 1, 1'b0);
     step();
-    count_before = issue_cases;
+    count_before = window_cases;
     request(PREFETCH, 0, 1, 5);
     step();
     step();
-    expect_count(count_before, issue_cases, "the prefetch of box a");
+    expect_count(count_before, window_cases, "the prefetch of box a");
 
     // (b) the same, with the prefetch in the cycle of the lookup, which does not see that lookup's hit and
     // takes way 0
@@ -1027,11 +1027,11 @@ module used_mark_tb;
         fail("box c: (1, 5) is not held in set 5 way 0");
       end
     end
-    count_before = issue_cases;
+    count_before = window_cases;
     request(PREFETCH, 0, 17, 1);
     step();
     step();
-    expect_count(count_before, issue_cases, "the prefetch of box c");
+    expect_count(count_before, window_cases, "the prefetch of box c");
     request(AHEAD, 0, 21, 0);
     step();
     step();
@@ -1051,11 +1051,11 @@ module used_mark_tb;
     fill_hold = 1'b1;
     look(1, 1, 1'b1);
     step();
-    count_before = issue_cases;
+    count_before = window_cases;
     request(PREFETCH, 0, 1, 5);
     step();
     step();
-    expect_count(count_before, issue_cases, "the prefetch of box d");
+    expect_count(count_before, window_cases, "the prefetch of box d");
     request(PREFETCH, 0, 17, 1);
     step();
     step();
@@ -1130,10 +1130,10 @@ module used_mark_tb;
     $display("%0d allocations checked (%0d demand, %0d lookahead, %0d prefetch), %0d without a write, %0d with an open choice; %0d lookups",
              checked, checked_kind[DEMAND], checked_kind[AHEAD], checked_kind[PREFETCH], dropped, open_choices, lookups);
     $display("%0d prefetches in the cycle after the first hit of the way that age would give, %0d in the cycle of that hit",
-             issue_cases, same_cycle_cases);
+             window_cases, same_cycle_cases);
     $display("%0d lookaheads in the cycle after a C5 hit on the way that age would give, %0d after a held hit",
              ahead_cases, ahead_held_cases);
-    if (issue_cases < 100 || same_cycle_cases < 10) begin
+    if (window_cases < 100 || same_cycle_cases < 10) begin
       fail("too few prefetches after or in the cycle of a first hit");
     end
     if (ahead_cases < 30 || ahead_held_cases < 30) begin
