@@ -298,6 +298,23 @@ Lines of the report::
     PASS  faults       4 of 4 items passed, 72 s
     SIGNOFF PASS oleron-eco: 30 passed; not applicable: antenna, rebuilt, levels, record
 
+The release run
+---------------
+
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8`` on a clean checkout of ``0f1d890``, with
+an empty build folder, rebuilt release 2.0 from its RTL and the ECO on it, and took 77 minutes::
+
+    SIGNOFF PASS oleron: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+    signoff: oleron: sign-off command and own checks exit 0
+    SIGNOFF PASS oleron-eco: 30 passed; not applicable: lock, antenna, rebuilt, levels
+    signoff: oleron-eco: sign-off command and own checks exit 0
+    signoff: both configurations exit 0
+
+Both record checks passed 30 of 30. Release 2.0's final DEF is byte for byte that of its
+release run (``be36351``), and the ECO's final DEF that of the record run. The lock check is not
+applicable in a checkout that has no lock beside it; ``signoff lock`` passes in the working
+repository. ``make ci`` passed on a clean clone of ``0f1d890`` in 424 seconds.
+
 Review
 ------
 

@@ -406,6 +406,17 @@ extracted layout. Area is the standard-cell area without the ten SRAMs (14,045 u
      - 11,879
      - 74,259 placed (33 spares used)
      - `10-release-2.1.rst`_
+   * - release 2.1 run (--release), clean checkout, both configurations
+     - ``2f276a9`` patched (scripts ``0f1d890``)
+     - sign-off, SIGNOFF PASS for both (29 and 30 passed), record 30 of 30 each, own checks exit 0
+     - +38.6
+     - 0
+     - +0.1
+     - 0
+     - 0
+     - 11,879
+     - 74,259 placed (33 spares used)
+     - `10-release-2.1.rst`_
 
 .. _01-trial-synthesis.rst: 01-trial-synthesis.rst
 .. _02-first-full-pass.rst: 02-first-full-pass.rst

@@ -71,8 +71,8 @@ the review table.
 | IR drop, SLVT share, slices within 2 um | 2%, 25%, 95% | 1.36%, 7.2%, 100% | 1.36%, 7.2%, 100% | met |
 | core_clk mean insertion, skew at SS (clock report) | within 1 ps of release 2.0's | 255.1, 37.4 ps | 255.1, 37.3 ps | met |
 | `doc/pin_order.tsv`, abstract pins and size | byte-equal; equal by `make pin-compare-eco` | | unchanged; 529 pins and the size equal | met |
-| release 2.0's final DEF from `make signoff` | byte for byte that of release 2.0's release run | | see Status | see Status |
-| SIGNOFF PASS at the release bars, both configurations, own checks | pass | | ECO: SIGNOFF PASS, 30 passed, own checks exit 0 (record run); both: see Status | see Status |
+| release 2.0's final DEF from `make signoff` | byte for byte that of release 2.0's release run | | byte for byte that of release 2.0's release run | met |
+| SIGNOFF PASS at the release bars, both configurations, own checks | pass | | `SIGNOFF PASS oleron: 29 passed`, `SIGNOFF PASS oleron-eco: 30 passed`, own checks of both exit 0 | met |
 
 The change took most of the spares beside the tag array: its control registers now have 22
 spare gates within 30 um, under the 42 of release 2.0's plan, and the spare check prints that
@@ -111,13 +111,20 @@ configuration; where release 2.0's differ they follow in parentheses.
 
 ## Status
 
-Release 2.1's ECO configuration passed its record run, `make eco-signoff SIGNOFF_FLAGS=--record
-SIGNOFF_JOBS=8` on `d80f3a2`, on release 2.0's final DEF as release 2.0's release run built it:
-`SIGNOFF PASS oleron-eco: 30 passed` and `signoff: oleron-eco: sign-off command and own checks
-exit 0`, in 41 minutes. The release run of both configurations from a clean checkout, `make
-signoff SIGNOFF_FLAGS=--release`, is the next step and its result is not yet recorded here.
+Release 2.1 is signed off by `make signoff` at the release bars, in both configurations.
+Release 2.1 is the commit that adds this paragraph, and its figures come from commit `0f1d890`;
+the commits after it change only this paragraph and the record, a name in the used mark test and
+where the probe's log lines are read. `make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8` on a
+clean checkout of `0f1d890`, with an empty build folder, took 77 minutes and ended
+`SIGNOFF PASS oleron: 29 passed` and `SIGNOFF PASS oleron-eco: 30 passed`, each with the record
+check passing (30 of 30 figures within 2% of `runs/signoff.csv`) and its own checks passing
+(`signoff: both configurations exit 0`). Release 2.0's final DEF from that run is byte for byte
+that of release 2.0's release run, and the ECO's final DEF is that of the record run. The main
+bench alone caught 28 of 30 mutants over all modules and 19 of 20 in control logic in both
+configurations. `make ci` (through `.ci/run`) passed on a clean clone of `0f1d890` with a new
+HOME and no environment but PATH in 7 minutes 4 seconds.
 
-Release 2.0 stays signed off as it was: `make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8`
+Release 2.0 was signed off in its own release: `make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8`
 on a clean checkout of `be36351` ended `SIGNOFF PASS oleron: 29 passed`, with the record check
 passing (30 of 30) and every own check passing.
 
