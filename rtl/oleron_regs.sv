@@ -87,6 +87,7 @@ module oleron_regs (
   logic        ev_ack;
   logic        core_reset_seen;
   logic        busy_prev;
+  logic [2:0]  reg_settle;
 
   logic [9:0]  word;
   logic        access;
@@ -310,11 +311,23 @@ module oleron_regs (
     if (!reg_rst_sync_n) begin
       ev_ack <= 1'b0;
       core_reset_seen <= 1'b0;
-      busy_prev <= 1'b0;
     end else begin
       ev_ack <= ev_req_sync;
       core_reset_seen <= core_in_reset_sync;
-      busy_prev <= busy;
+    end
+  end
+
+  // busy_prev stays 0 for four edges after the register reset, so that a core reset that crosses in that time
+  // counts with it as a reset of both domains and sets no ABORTED
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_sync_n) begin
+      reg_settle <= 3'd0;
+      busy_prev <= 1'b0;
+    end else begin
+      if (!reg_settle[2]) begin
+        reg_settle <= reg_settle + 3'd1;
+      end
+      busy_prev <= busy & reg_settle[2];
     end
   end
 
@@ -350,12 +363,13 @@ module oleron_regs (
     end
   end
 
-  // busy falls one cycle after the reset state rises, so reg_clk never sees it fall first
+  // busy falls one cycle after the reset state rises, so reg_clk never sees it fall first; it stays up while an
+  // event is raised, pending or on its handshake, so that STATUS holds a frame's events before BUSY falls
   always_ff @(posedge core_clk) begin
     if (core_in_reset) begin
       busy_out <= 1'b0;
     end else begin
-      busy_out <= core_busy;
+      busy_out <= core_busy | (|ev_new) | (|ev_pending) | ev_req;
     end
   end
 

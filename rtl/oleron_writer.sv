@@ -34,9 +34,15 @@ module oleron_writer #(
   logic       take;
   logic [7:0] columns;
   logic [6:0] block_rows;
-  assign columns = cfg_width[12:5];
-  assign block_rows = cfg_width[12:6];
+  assign block_rows = columns[7:1];
   assign take = en_dn & out_valid & active;
+
+  // every command reloads the configuration copy, so the frame's width is held from its start
+  always_ff @(posedge clk) begin
+    if (frame_start) begin
+      columns <= cfg_width[12:5];
+    end
+  end
 
   // packing into beats of eight samples
   logic            push;
