@@ -23,7 +23,7 @@ STAMP = python3 scripts/stamp.py
 
 .PHONY: synth floorplan pdn place cts route finish gds views eco-round ci ci-flow function early equivalence signoff model-test picture \
 	check-place check-floorplan check-vt check-slices check-views check-view-gds check-view-lef check-view-netlist \
-	pin-order pin-compare test-checks mark-test used-test xcheck scan-sim vt-mix clock-report hold-trace spare-check spare-check-bad model used-cost sram-shares gating-probe gating-paths power-breakdown signoff-config clean FORCE
+	pin-order pin-compare test-checks mark-test used-test port-test xcheck scan-sim vt-mix clock-report hold-trace spare-check spare-check-bad model used-cost sram-shares gating-probe gating-paths power-breakdown signoff-config clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -264,7 +264,7 @@ test-checks:
 model-test:
 	python3 -m unittest discover -s model
 
-ci: model-test test-checks mark-test used-test xcheck
+ci: model-test test-checks mark-test used-test port-test xcheck
 	rm -rf $(SIGNOFF_OUT)/ci-function && mkdir -p $(BUILD)/logs
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(SIGNOFF_OUT)/ci-function \
 		> $(BUILD)/logs/ci_function.log 2>&1 & function=$$!; \
@@ -287,7 +287,7 @@ function:
 SIGNOFF_JOBS = 6
 SIGNOFF_FLAGS =
 SIGNOFF_NAME = $(TOP)
-OWN_CHECKS = mark-test used-test sram-shares xcheck scan-sim vt-mix clock-report hold-trace check-slices spare-check \
+OWN_CHECKS = mark-test used-test port-test sram-shares xcheck scan-sim vt-mix clock-report hold-trace check-slices spare-check \
 	spare-check-bad check-views
 signoff: signoff-config
 
@@ -349,12 +349,40 @@ used-test:
 	python3 scripts/checks/run_check.py --name used-test --log $(CHECKS)/used/sim.log --pass-line "USED MARK PASS" \
 		--timeout 120 -- $(call four_state_sim,$(CHECKS)/used/files.f,used_mark_tb,1)
 
+# three faults seen at the ports, each case at both lane counts: an ORIENT_RESET in mid-frame against the frame's
+# width, STATUS after a reset of both domains, and BUSY against the frame's events; PORT_DESIGN may name the
+# design.json of another checkout, whose own RTL is then simulated
+PORT_TEST = build/port
+PORT_DESIGN ?= design.json
+PORT_ROOT = $(patsubst %/,%,$(dir $(PORT_DESIGN)))
+PORT_RTL = $(addprefix $(PORT_ROOT)/,$(shell cd $(PORT_ROOT) && python3 $(CURDIR)/scripts/design_files.py files))
+PORT_CASES ?= orient_width both_resets busy_done
+PORT_LANES ?= 6 8
+
+$(PORT_TEST)/cells.v: scripts/checks/cell_models.py
+	@mkdir -p $(PORT_TEST)
+	python3 scripts/checks/cell_models.py $(CELL_FILES) --out $@
+
+port-test: $(PORT_TEST)/cells.v
+	test -f $(PORT_DESIGN)
+	python3 scripts/checks/file_list.py --out $(PORT_TEST)/files.f --library $(PORT_TEST)/cells.v \
+		$(addprefix --library ,$(CELL_FILES)) $(PORT_RTL) $(SRAM_MODEL) tb/tb_pkg.sv tests/port/port_tb.sv
+	status=0; \
+	for lanes in $(PORT_LANES); do \
+		for case in $(PORT_CASES); do \
+			python3 scripts/checks/run_check.py --name $$case --log $(PORT_TEST)/$${case}_$$lanes.log \
+				--pass-line "PORT TEST PASS $$case" --timeout 120 \
+				-- $(call four_state_test,$(PORT_TEST)/files.f,port_tb,1,+test=$$case,LANES=$$lanes) || status=1; \
+		done; \
+	done; \
+	exit $$status
+
 vt-mix: $(VT_DESIGN)
 	python3 scripts/checks/vt_mix.py $(VT_DESIGN)
 
-# hold buffers by the kind of endpoint that they delay, against the bounds of release 1.2
+# hold buffers by the kind of endpoint that they delay, against the release's bounds
 HOLD_DESIGN ?= $(BUILD)/7_final.def
-HOLD_LIMITS = --max-total 4000 --max-sram 1000 --max-scan 1500
+HOLD_LIMITS = --max-total 1000 --max-sram 250 --max-scan 1500
 hold-trace: $(HOLD_DESIGN)
 	@mkdir -p $(CHECKS)/hold
 	python3 scripts/hold_trace.py $(HOLD_DESIGN) $(HOLD_LIMITS) --per-endpoint $(CHECKS)/hold/endpoints.tsv

@@ -126,3 +126,25 @@ name = "sram_gate_open"
 build = "patch -s -p1 < tests/faults/sram_gate_open.patch"
 command = "make --no-print-directory sram-shares"
 says = "clock edges for"
+
+# the writer's frame width taken from the configuration copy, which an ORIENT_RESET in mid-frame reloads
+[[fault]]
+name = "orient_width"
+build = "patch -s -p1 < tests/faults/orient_width.patch"
+command = "make --no-print-directory port-test PORT_CASES=orient_width PORT_LANES=6"
+says = "orient_width: FAIL"
+
+# the register side's busy level taken from its first edge after its reset, so a core reset that crosses just
+# after it sets ABORTED
+[[fault]]
+name = "both_resets"
+build = "patch -s -p1 < tests/faults/both_resets.patch"
+command = "make --no-print-directory port-test PORT_CASES=both_resets PORT_LANES=6"
+says = "both_resets: FAIL"
+
+# BUSY dropped with the core's busy level, ahead of the frame's events
+[[fault]]
+name = "busy_done"
+build = "patch -s -p1 < tests/faults/busy_done.patch"
+command = "make --no-print-directory port-test PORT_CASES=busy_done PORT_LANES=6"
+says = "busy_done: FAIL"
