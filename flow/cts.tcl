@@ -78,6 +78,15 @@ proc spine_buffer {index input} {
   return $net
 }
 
+# the register tree's root buffer joins them at the pin, so that the port drives three buffers over a short net;
+# where the builder put it further in, the port's own wire slowed the edge at the SRAM roots by 15 ps at SS
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [string match clkbuf_* [$inst getName]]} {
+    $inst setLocation $root_x [expr {$port_y + [ord::microns_to_dbu 4.32]}]
+  }
+}
+
 set root_net [clock_buffer BUFx24_ASAP7_75t_SL sram_clock_root $root_x $port_y $clock_net]
 set feed $root_net
 for {set index 0} {$index < $middle} {incr index} { set feed [spine_buffer $index $feed] }
