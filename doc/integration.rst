@@ -85,6 +85,17 @@ chains are stitched again after the clock tree, in the order of its leaves, so t
 the flops in a chain follows the layout and is given by the routed netlist, not by the
 RTL. The scan ports are timed with 4 ns of input and output delay in shift mode.
 
+Two parts of a scan test are timed in neither mode. The paths between core_clk and
+reg_clk registers carry a bound of one core cycle and no hold check in both modes,
+and ``scan_en`` is held constant in each mode, so neither a capture cycle that pulses
+both clocks nor the change of ``scan_en`` between shift and capture is timed. The
+reg_clk tree is about 120 ps shorter than the core_clk tree at FF, so in a capture
+cycle that pulses both clocks the core_clk registers that take reg_clk data (the
+configuration copy, the command bits and the first stages of the synchronizers into
+core_clk) can capture the new value. The test program must therefore pulse only one
+of the two clocks in a capture cycle, or mask those registers, and must let
+``scan_en`` settle for a whole shift period (10 ns) before the next clock edge.
+
 Pins and power
 --------------
 

@@ -60,9 +60,12 @@ Gyro stream
 A sample is transferred on a rising edge of core_clk at which ``gyro_valid`` and
 ``gyro_ready`` are both high. The source must hold ``gyro_data`` stable while
 ``gyro_valid`` is high and ``gyro_ready`` is low. After a transfer ``gyro_ready``
-stays low while the orientation filter updates, for fewer than 1,000 core cycles.
+stays low for 224 core cycles while the orientation filter updates, or 396 when the
+clamp acts, so samples offered back to back are taken 225 or 397 cycles apart.
 ``gyro_ready`` is high only when the filter is idle, the core is out of reset and no
-ORIENT_RESET is pending. The rates and time step are interpreted as given in
+ORIENT_RESET is pending, so behind a pending ORIENT_RESET it stays low until the reset
+is applied. The stream is paced by ``gyro_ready`` alone, so the source may offer a sample
+in any cycle, at any rate. The rates and time step are interpreted as given in
 *Oleron-EIS specification*, Orientation filter. The stream is accepted at the same
 rate whether or not a frame is running.
 
@@ -76,8 +79,9 @@ An access is a four-phase handshake on reg_clk. The master drives ``csr_addr``,
 ``csr_rdata`` valid for a read. The master then drops ``csr_req``, and the block
 drops ``csr_ack`` at the first edge at which ``csr_req`` is low. The master raises
 ``csr_req`` again only after ``csr_ack`` has fallen. ``csr_rdata`` holds the last
-value read until the next read. A configuration write held by a command handshake and
-a CTRL write that issues a command are acknowledged later, as given under Commands.
+value read until the next read, and a register reset clears it to 0. A configuration
+write held by a command handshake and a CTRL write that issues a command are
+acknowledged later, as given under Commands.
 
 Registers are 32 bits at byte addresses. An unmapped address reads 0, ignores a write
 and is acknowledged like any other. A write to a read-only register is ignored.
@@ -103,14 +107,17 @@ address  name        access  reset       fields
 0x030    DST_C_HI    RW      0           chroma output, as SRC_Y_HI
 0x034    SRC_STRIDE  RW      0           [23:6] bytes between source rows (both planes)
 0x038    DST_STRIDE  RW      0           [23:6] bytes between output rows (both planes)
-0x03C    FILTER_K    RW      0           Q1.30 signed path-filter gain
-0x040    CLAMP_SIN   RW      0x40000000  Q1.30 sine of half the clamp angle, must
-                                         not be negative
-0x044    CLAMP_COS   RW      0           Q1.30 cosine of half the clamp angle
+0x03C    FILTER_K    RW      0           Q1.30 path-filter gain, 0 to 0x40000000
+                                         (0 to 1.0)
+0x040    CLAMP_SIN   RW      0x40000000  Q1.30 sine of half the clamp angle, 0 to
+                                         0x40000000 (angle 0 to 180 degrees)
+0x044    CLAMP_COS   RW      0           Q1.30 cosine of half the clamp angle, 0 to
+                                         0x40000000
 =======  ==========  ======  ==========  ================================================
 
 Bits not listed read 0 and ignore writes. The registers from WIDTH to CLAMP_COS are
-the configuration registers.
+the configuration registers. Values of FILTER_K, CLAMP_SIN and CLAMP_COS outside the
+ranges given are not supported.
 
 Status and interrupt
 ~~~~~~~~~~~~~~~~~~~~
@@ -118,8 +125,9 @@ Status and interrupt
 ===  ===========  ==================================================================
 bit  name         set when
 ===  ===========  ==================================================================
-0    BUSY         a command handshake is in progress, or the core is busy (a level,
-                  not sticky)
+0    BUSY         a command handshake is in progress, or a frame runs or its events
+                  are crossing to STATUS (a level, not sticky); a pending
+                  ORIENT_RESET does not set it
 1    DONE         a frame is done
 2    RD_ERR       a source read returned a response other than OKAY
 3    WR_ERR       an output write returned a response other than OKAY
@@ -166,12 +174,19 @@ written together with a refused START is not sent either.
 - The register side sees the core in reset. A START sets ABORTED, and an
   ORIENT_RESET alone sets no bit, because the core reset already sets the identity.
 - A START is written while BUSY is set, or an ORIENT_RESET alone while a command
-  handshake is in progress. OVERRUN is set.
+  handshake is in progress. OVERRUN is set. A command handshake lasts until the
+  second or third reg_clk edge after its ``csr_ack`` rises, as its end crosses a
+  synchronizer. A command performed at the second edge is therefore refused, one
+  performed from the fourth edge on is taken, and at the third edge the order is
+  free.
 - A START is written with an illegal WIDTH, that is not a multiple of 64, below 128
   or above 7,680 (W = 64 included). BAD_WIDTH is set.
 
 When the frame is done (*Oleron-EIS specification*, Processing order), DONE is set
-and BUSY falls.
+and BUSY falls. The frame's events, DONE and any RD_ERR or WR_ERR, are set in STATUS
+before BUSY falls, so a read that shows BUSY low after a frame also shows them. BUSY
+falls 2 or 3 reg_clk edges after DONE is set, as the event's acknowledge and the busy
+level cross synchronizers.
 
 Source read port
 ----------------
@@ -229,7 +244,12 @@ reg alone      The registers, STATUS and ``irq`` return to their reset values. A
                Events that the core raises while it sees the register side in reset
                are dropped. After the reset BUSY shows the core's busy level.
 both           Both domains return to their reset state. STATUS is 0 afterwards,
-               whatever the order in which the pins fall and rise.
+               whatever the order in which the pins fall and rise. The resets
+               count as both when the pins are low at the same time, or when the
+               core pin falls within one reg_clk cycle after the register pin
+               rises. A core pin that falls more than six reg_clk cycles after
+               the register pin rises is a core reset alone, and in between
+               either outcome is correct.
 =============  ====================================================================
 
 The first access after each reset is served as follows.
@@ -303,6 +323,9 @@ event and refused command in one reg_clk cycle      both bits are set
 STATUS read while an event arrives                  the order is free
 ORIENT_RESET during a gyro update                   applied when the update ends, ``gyro_ready``
                                                     low until then
+START while an ORIENT_RESET waits for a gyro        taken, since the pending reset does not set
+update                                              BUSY, and the frame takes the matrix register
+                                                    as it stands when the core takes the command
 gyro sample and ORIENT_RESET                        a sample accepted before the CTRL write is
                                                     performed is undone by the reset, one accepted
                                                     after ``csr_ack`` rises is integrated from the
@@ -373,6 +396,29 @@ corner read and grid row write in one cycle         wide            read latency
                                                                     row 0 and tile requests checked
 ==================================================  ==============  ===================================
 
+The port test (``make port-test``) runs the whole block at the ports with its own
+AXI models and register master, at six and eight lanes, in three cases.
+
+==================================================  ==============  ===================================
+case                                                run             how
+==================================================  ==============  ===================================
+ORIENT_RESET during a frame, with a new WIDTH       orient_width    WIDTH written wider early in the
+                                                                    frame and late in it, narrower,
+                                                                    and cleared by a register reset;
+                                                                    every burst address, DONE and
+                                                                    BUSY checked, and the next frame
+                                                                    runs at the new width
+both resets                                         both_resets     300 pulses in a frame, the core
+                                                                    pin falling while the register pin
+                                                                    is low (most in its last 6 ns) or
+                                                                    within one reg_clk cycle after it
+                                                                    rises (STATUS 0), or more than six
+                                                                    cycles after it (ABORTED)
+frame's events before BUSY falls                    busy_done       STATUS read back to back until
+                                                                    BUSY falls, every other frame's
+                                                                    last burst answered with an error
+==================================================  ==============  ===================================
+
 The following cases are not checked by any run:
 
 - a configuration write during a command handshake, which the bench's register
@@ -382,4 +428,4 @@ The following cases are not checked by any run:
   a given reg_clk edge,
 - the cases whose order is free, in the window where either outcome is correct,
 - a core reset while the register side's reset state crosses to the core, and both
-  resets in any order but the one listed.
+  resets with the core pin falling first.

@@ -531,8 +531,11 @@ reg_clk    5.0 ns          10 ns            register file, interrupt, crossing e
 The clocks are asynchronous in func mode. Commands and a copy of every configuration
 register cross to core_clk through a four-phase request and acknowledge handshake,
 and the core takes its shadow copy when it sees the synchronized request. The held
-data is therefore a qualified crossing. Status events cross back through a second
-four-phase handshake, and the core's busy level through a synchronizer.
+data is therefore a qualified crossing. Every command reloads the copy, so each unit
+that works on a frame loads what it needs of it at the frame's start. Status events
+cross back through a second four-phase handshake, and the core's busy level through a
+synchronizer. The busy level stays high while an event is raised, pending or on its
+handshake, so STATUS holds a frame's events before BUSY falls.
 
 Each domain has its own active-low reset pin, synchronized inside the domain by an
 ``oleron_sync``. Every other register resets synchronously on the synchronized reset,
@@ -546,7 +549,10 @@ reset are given in *Oleron-EIS interface*, Resets.
 
 A core reset alone abandons the frame, its fills and its writes, so the NoC adapter
 is reset with the core. A register reset alone leaves a frame in progress to run to
-its end with its captured configuration. The outcomes seen at the ports are given in
+its end with its captured configuration. For four edges after its own reset the
+register side does not take a core reset that it sees as abandoning a frame, so a core
+reset that crosses just after the register reset counts with it as a reset of both
+domains. The outcomes seen at the ports are given in
 *Oleron-EIS interface*, Resets.
 
 Modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1). In shift mode
