@@ -88,6 +88,7 @@ module oleron_regs (
   logic        core_reset_seen;
   logic        busy_prev;
   logic [2:0]  reg_settle;
+  logic        done_seen;
 
   logic [9:0]  word;
   logic        access;
@@ -166,7 +167,7 @@ module oleron_regs (
 
   // command checks
   assign handshake_busy = cmd_req | cmd_ack_sync;
-  assign busy = handshake_busy | core_busy_sync;
+  assign busy = handshake_busy | (core_busy_sync & ~done_seen);
   assign width_legal = (width[5:0] == 6'd0) && (width >= 13'd128) && (width <= 13'd7680);
   assign command = write & (word == A_CTRL) & (csr_wdata[0] | csr_wdata[1]);
   assign refuse_reset = core_in_reset_sync;
@@ -314,6 +315,18 @@ module oleron_regs (
     end else begin
       ev_ack <= ev_req_sync;
       core_reset_seen <= core_in_reset_sync;
+    end
+  end
+
+  // the core's busy level crosses after the frame's DONE, so it is masked from the edge that sets DONE until it
+  // falls or a command is sent, and BUSY falls with DONE
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_sync_n) begin
+      done_seen <= 1'b0;
+    end else if (status_set[1]) begin
+      done_seen <= 1'b1;
+    end else if (send || !core_busy_sync) begin
+      done_seen <= 1'b0;
     end
   end
 
