@@ -10,6 +10,8 @@ module port_tb
   localparam realtime REG_PERIOD = 5.0;
   localparam int READ_LATENCY = 40;
   localparam int RESPONSE_LATENCY = 2;
+  localparam realtime PHASE_STEP = 0.4;
+  localparam int PHASES = 25;
   localparam int ACK_LIMIT = 64;
   localparam int END_LIMIT = 4000;
   localparam int RESET_REG_CYCLES = 6;
@@ -117,6 +119,13 @@ module port_tb
   longint      read_due [$];
   int          read_beat = 0;
 
+  // a frame's source reads and write beats, kept to compare a frame with its reference run
+  int           stream_run = -1;
+  logic [39:0]  reference_reads [$];
+  logic [39:0]  case_reads [$];
+  logic [127:0] reference_beats [$];
+  logic [127:0] case_beats [$];
+
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       read_address.delete();
@@ -128,6 +137,8 @@ module port_tb
       if (src_axi_arvalid && src_axi_arready) begin
         read_address.push_back(src_axi_araddr);
         read_due.push_back(core_cycles + READ_LATENCY);
+        if (stream_run == 0) reference_reads.push_back(src_axi_araddr);
+        if (stream_run == 1) case_reads.push_back(src_axi_araddr);
       end
       if (src_axi_rvalid && src_axi_rready) begin
         if (read_beat == 1) begin
@@ -159,6 +170,19 @@ module port_tb
   longint      last_response_cycle = 0;
   longint      b_due [$];
   logic [1:0]  b_resp [$];
+  bit          b_last [$];
+  int          response_latency = RESPONSE_LATENCY;
+  realtime     response_phase = -1.0;
+  realtime     phase_origin = 0.0;
+
+  // the frame's last response waits for an edge that falls in its window of two reg_clk periods from a read
+  function automatic bit response_phase_reached();
+    realtime phase;
+    if (response_phase < 0.0) return 1'b1;
+    phase = $realtime + CORE_PERIOD - phase_origin;
+    phase = phase - 2 * REG_PERIOD * $floor(phase / (2 * REG_PERIOD));
+    return phase >= response_phase && phase < response_phase + PHASE_STEP;
+  endfunction
 
   function automatic void open_frame(int width);
     frame_width = width;
@@ -181,6 +205,7 @@ module port_tb
       answered = 0;
       b_due.delete();
       b_resp.delete();
+      b_last.delete();
       dst_axi_bvalid <= 1'b0;
       dst_axi_bresp <= 2'd0;
     end else begin
@@ -200,6 +225,8 @@ module port_tb
       end
 
       if (dst_axi_wvalid && dst_axi_wready) begin
+        if (stream_run == 0) reference_beats.push_back(dst_axi_wdata);
+        if (stream_run == 1) case_beats.push_back(dst_axi_wdata);
         if (dst_axi_wlast !== (w_beat == 3)) begin
           fail($sformatf("dst_axi_wlast is %b on beat %0d of burst %0d", dst_axi_wlast, w_beat, w_count));
         end
@@ -213,8 +240,9 @@ module port_tb
 
       // a burst is answered once its address and its four beats are in
       while (answered < aw_count && answered < w_count) begin
-        b_due.push_back(core_cycles + RESPONSE_LATENCY);
+        b_due.push_back(core_cycles + response_latency);
         b_resp.push_back(answered == error_burst ? 2'b10 : 2'b00);
+        b_last.push_back(answered == frame_bursts(frame_width) - 1);
         answered++;
       end
 
@@ -223,10 +251,11 @@ module port_tb
         last_response_cycle = core_cycles;
       end
       if (!dst_axi_bvalid || dst_axi_bready) begin
-        if (b_due.size() > 0 && b_due[0] <= core_cycles) begin
+        if (b_due.size() > 0 && b_due[0] <= core_cycles && (!b_last[0] || response_phase_reached())) begin
           dst_axi_bvalid <= 1'b1;
           dst_axi_bresp <= b_resp.pop_front();
           b_due.pop_front();
+          b_last.pop_front();
         end else begin
           dst_axi_bvalid <= 1'b0;
           dst_axi_bresp <= 2'd0;
@@ -237,6 +266,7 @@ module port_tb
 
   // register port, four-phase, driven on the falling edge of reg_clk
   int          performed_edge;
+  realtime     performed_time;
   int          ack_edge;
 
   task automatic access(input bit write, input logic [11:0] address, input logic [31:0] data,
@@ -249,6 +279,7 @@ module port_tb
     csr_req = 1'b1;
     first = reg_edges;
     performed_edge = first + 1;
+    performed_time = $realtime + REG_PERIOD / 2;
     do @(negedge reg_clk); while (csr_ack !== 1'b1 && reg_edges - first < ACK_LIMIT);
     if (csr_ack !== 1'b1) begin
       fail($sformatf("no csr_ack within %0d reg_clk edges of an access to 0x%03h", ACK_LIMIT, address));
@@ -343,11 +374,59 @@ module port_tb
     repeat (24) @(posedge reg_clk);
   endtask
 
-  // an ORIENT_RESET in mid-frame, after the new width or a register reset
-  task automatic orient_case(input string label, input int width, input int new_width, input int after_bursts);
+  // a frame that ends with DONE alone
+  task automatic end_frame(input int width);
     logic [31:0] status;
-    step = label;
+    wait_frame_end(status);
+    stream_run = -1;
+    settled_status(status);
+    if (status[6:0] !== 7'h02) begin
+      fail($sformatf("STATUS 0x%02h after the W = %0d frame, not DONE alone", status, width));
+    end
+  endtask
+
+  // the bench's read data follow the address, so the frame reads and writes exactly what its reference run did
+  task automatic compare_streams(input int width);
+    for (int i = 0; i < case_reads.size() && i < reference_reads.size(); i++) begin
+      if (case_reads[i] !== reference_reads[i]) begin
+        fail($sformatf("source read %0d of the W = %0d frame went to 0x%010h, not 0x%010h as without the ORIENT_RESET",
+                       i, width, case_reads[i], reference_reads[i]));
+      end
+    end
+    if (case_reads.size() != reference_reads.size()) begin
+      fail($sformatf("%0d source reads in the W = %0d frame, not %0d as without the ORIENT_RESET", case_reads.size(),
+                     width, reference_reads.size()));
+    end
+    for (int i = 0; i < case_beats.size() && i < reference_beats.size(); i++) begin
+      if (case_beats[i] !== reference_beats[i]) begin
+        fail($sformatf("write beat %0d of burst %0d of the W = %0d frame is 0x%032h, not 0x%032h as without the %s",
+                       i % 4, i / 4, width, case_beats[i], reference_beats[i], "ORIENT_RESET"));
+      end
+    end
+    if (case_beats.size() != reference_beats.size()) begin
+      fail($sformatf("%0d write beats in the W = %0d frame, not %0d as without the ORIENT_RESET", case_beats.size(),
+                     width, reference_beats.size()));
+    end
+  endtask
+
+  // an ORIENT_RESET in mid-frame, after the new width or a register reset, against the same frame without it;
+  // both runs start from a reset, since the tile cache keeps its tiles from one frame to the next
+  task automatic orient_case(input string label, input int width, input int new_width, input int after_bursts);
+    step = {label, ", reference"};
+    reset_both();
     program_frame(width);
+    reference_reads.delete();
+    reference_beats.delete();
+    stream_run = 0;
+    start_frame(width);
+    end_frame(width);
+
+    step = label;
+    reset_both();
+    program_frame(width);
+    case_reads.delete();
+    case_beats.delete();
+    stream_run = 1;
     start_frame(width);
     while (aw_count < after_bursts) begin
       @(negedge reg_clk);
@@ -366,18 +445,15 @@ module port_tb
     end
     command(32'h2);
 
-    wait_frame_end(status);
-    settled_status(status);
-    if (status[6:0] !== 7'h02) begin
-      fail($sformatf("STATUS 0x%02h after the W = %0d frame, not DONE alone", status, width));
-    end
-    $display("%s: %s: W = %0d, ORIENT_RESET after burst %0d, %0d bursts in order, STATUS 0x%02h", test_name, label,
-             width, after_bursts, aw_count, status);
+    end_frame(width);
+    compare_streams(width);
+    $display("%s: %s: W = %0d, ORIENT_RESET after burst %0d, %0d bursts in order, %0d reads and %0d beats as %s",
+             test_name, label, width, after_bursts, aw_count, case_reads.size(), case_beats.size(),
+             "in the reference run, DONE");
     step = "";
   endtask
 
   task automatic run_orient_width();
-    logic [31:0] status;
     string part;
 
     if (!$value$plusargs("part=%s", part)) part = "all";
@@ -385,12 +461,8 @@ module port_tb
       orient_case("early", 128, 192, 10);
       step = "early, next frame";
       start_frame(192);
-      wait_frame_end(status);
-      settled_status(status);
-      if (status[6:0] !== 7'h02) begin
-        fail($sformatf("STATUS 0x%02h after the W = 192 frame, not DONE alone", status));
-      end
-      $display("%s: %s: W = 192, %0d bursts in order, STATUS 0x%02h", test_name, step, aw_count, status);
+      end_frame(192);
+      $display("%s: %s: W = 192, %0d bursts in order, DONE", test_name, step, aw_count);
       step = "";
     end
     if (part == "all" || part == "late") orient_case("late", 128, 192, 370);
@@ -471,57 +543,68 @@ module port_tb
              test_name, pulses, both, core_alone);
   endtask
 
-  // STATUS from the register's own view, for the figure: a read at an edge returns the value before it
+  // BUSY and DONE from the register's own view, for the figure
   bit watch_status = 1'b0;
-  int done_seen_edge;
+  int done_edge;
   int busy_low_edge;
 
   always @(posedge reg_clk) begin
     if (watch_status) begin
-      if (done_seen_edge < 0 && dut.u_regs.status[1] === 1'b1) done_seen_edge = reg_edges;
-      if (busy_low_edge < 0 && done_seen_edge >= 0 && dut.u_regs.busy === 1'b0) busy_low_edge = reg_edges;
+      if (done_edge < 0 && dut.u_regs.status[1] === 1'b1) done_edge = reg_edges;
+      if (busy_low_edge < 0 && dut.u_regs.busy === 1'b0) busy_low_edge = reg_edges;
     end
   end
 
-  // frames under an always-ready write port, STATUS read from the START until BUSY falls
+  // the last write response of each plain frame is held to a window PHASE_STEP later than the previous one, so that
+  // the plain frames end at every phase of two reg_clk periods, since the STATUS reads fall on every other edge
   task automatic run_busy_done();
     int frames;
     int width;
     bit error_frame;
+    int first_phase;
+    int plain_frames;
+    int gap;
+    int largest_gap;
     logic [31:0] status;
     logic [31:0] expected;
-    int first_done;
-    int largest_read_gap;
-    int largest_gap;
 
-    if (!$value$plusargs("frames=%d", frames)) frames = 8;
-    largest_read_gap = -1000;
-    largest_gap = -1000;
+    if (!$value$plusargs("frames=%d", frames)) frames = 30;
+    first_phase = draw(0, PHASES - 1);
+    plain_frames = 0;
+    largest_gap = 0;
     for (int frame = 0; frame < frames; frame++) begin
-      width = frame % 2 ? 192 : 128;
-      error_frame = (frame / 2) % 2;
+      width = frame % 4 == 3 ? 192 : 128;
+      error_frame = frame % 6 == 5;
       program_frame(width);
       error_burst = error_frame ? frame_bursts(width) - 1 : -1;
+      response_latency = draw(0, 5);
+      if (error_frame) begin
+        response_phase = PHASE_STEP * draw(0, PHASES - 1);
+      end else begin
+        response_phase = PHASE_STEP * ((first_phase + plain_frames) % PHASES);
+        plain_frames++;
+      end
 
-      // a few idle cycles move the core clock's phase at the frame's end against reg_clk
       repeat (draw(0, 15)) @(negedge reg_clk);
       start_frame(width);
-      done_seen_edge = -1;
+      done_edge = -1;
       busy_low_edge = -1;
       watch_status = 1'b1;
 
-      // the reads of every other pair of frames start one edge late, so that they meet both edges of the end
-      first_done = -1;
-      csr_read(REG_STATUS, (frame / 4) % 2 == 0, status);
+      // STATUS read back to back until BUSY falls
+      csr_read(REG_STATUS, 1'b0, status);
+      phase_origin = performed_time;
       while (status[ST_BUSY]) begin
-        if (status[ST_DONE] && first_done < 0) first_done = performed_edge;
+        if (status[ST_DONE]) begin
+          fail($sformatf("frame %0d: W = %0d, the read at reg_clk edge %0d shows DONE with BUSY set, STATUS 0x%02h",
+                         frame, width, performed_edge, status));
+        end
         if (core_cycles - frame_start_cycle > 200 * frame_bursts(width) + 20000) begin
           fail($sformatf("frame %0d: W = %0d frame not done, %0d of %0d bursts written", frame, width, b_count,
                          frame_bursts(width)));
         end
         csr_read(REG_STATUS, 1'b1, status);
       end
-      if (status[ST_DONE] && first_done < 0) first_done = performed_edge;
       watch_status = 1'b0;
 
       expected = (32'h1 << ST_DONE) | (error_frame ? 32'h1 << ST_WR_ERR : 32'h0);
@@ -533,14 +616,19 @@ module port_tb
         fail($sformatf("frame %0d: %0d bursts, not %0d", frame, aw_count, frame_bursts(width)));
       end
       frame_open = 1'b0;
-      if (performed_edge - first_done > largest_read_gap) largest_read_gap = performed_edge - first_done;
-      if (busy_low_edge - done_seen_edge > largest_gap) largest_gap = busy_low_edge - done_seen_edge;
-      $display("%s: frame %0d: W = %0d%s, STATUS 0x%02h in the first read with BUSY 0, %0d edges after DONE was read",
-               test_name, frame, width, error_frame ? ", last burst SLVERR" : "", status, performed_edge - first_done);
+
+      gap = busy_low_edge - done_edge;
+      if ((gap < 0 ? -gap : gap) > (largest_gap < 0 ? -largest_gap : largest_gap)) largest_gap = gap;
+      $display("%s: frame %0d: W = %0d%s, last response at %0.1f ns, STATUS 0x%02h as BUSY falls, %0d edges after DONE",
+               test_name, frame, width, error_frame ? ", last burst SLVERR" : "", response_phase, status, gap);
     end
     error_burst = -1;
+    response_latency = RESPONSE_LATENCY;
+    response_phase = -1.0;
     $display("FIGURE done_to_busy_low_edges %0d", largest_gap);
-    $display("FIGURE done_to_busy_low_read_edges %0d", largest_read_gap);
+    if (largest_gap != 0) begin
+      fail($sformatf("BUSY fell %0d reg_clk edges after DONE was set, not at the same edge", largest_gap));
+    end
   endtask
 
   initial begin
