@@ -20,7 +20,10 @@ shown by the used mark test and fixed in metal in release 2.1, and Z2 to Z8 come
 of that change, given the requirements, the patch, the test, the ECO's scripts, its
 configuration, its record and the built layouts. AA1 to AA6 come from a review of release 3.0's
 SRAM clock gates, given the requirements, the RTL change, the gating section, the clock script
-and the reports of its sign-off runs. Each row gives
+and the reports of its sign-off runs. AB1 to AB3 are faults of release 3.0's RTL seen at the
+ports, each with the input that showed it, and AB4 is a project check whose bounds were looser
+than the targets it stood for; AB5 to AB9 come from a review of release 3.1's mends, given the
+requirements, the RTL change, the new interface text and the port test. Each row gives
 the failing case, its severity, the fix now in *Oleron-EIS specification* or
 *Oleron-EIS interface*, and the test or run that covers it.
 
@@ -727,6 +730,88 @@ find no error. Coverage marked not run is planned.
      - minor
      - The log counts the buffers that stay.
      - the tree stage's log
+     - fixed
+   * - AB1
+     - A frame of W = 128, with WIDTH = 192 written after its tenth write burst and then an
+       ORIENT_RESET: burst 128, the first chroma burst of block row 0, went to DST_Y + 256, inside
+       luma block 4 and outside the frame. With the width written late the frame never ended, and
+       a narrower width or a register reset before the ORIENT_RESET did the same. The writer read
+       its block counts from the configuration copy, which every command reloads.
+     - serious
+     - The writer loads its column count at frame start, as the other units do, and the
+       specification says that every unit loads the copy at frame start.
+     - port test orient_width, fault ``orient_width``
+     - fixed
+   * - AB2
+     - A reset of both domains, the core pin falling in the last 6 ns of a 30 ns register pulse,
+       left STATUS at 0x10 (ABORTED) in 27 of 300 pulses: the register side left its reset with
+       the core's busy level still high, then saw the core's reset as a core reset alone.
+     - minor
+     - The register side takes no abort for four reg_clk edges after its reset, and the
+       interface gives which pairs of resets count as both.
+     - port test both_resets, fault ``both_resets``
+     - fixed
+   * - AB3
+     - STATUS read back to back after START: the first read with BUSY 0 had DONE 0 in two or
+       three of every four frames, 3.7 to 6.5 reg_clk cycles after the last write response,
+       because BUSY crossed on its own synchronizer while DONE waited for the event handshake.
+     - serious
+     - The core holds its busy level while an event is raised, pending or on its handshake
+       (and AB5 masks it from DONE on).
+     - port test busy_done, fault ``busy_done``
+     - fixed
+   * - AB4
+     - ``make hold-trace`` held the layout to release 1.2's bounds (4,000 hold buffers, 1,000 on
+       SRAM inputs), so a layout with 3,900, 990 of them on SRAM inputs, passed it and ``make
+       signoff`` while the README gave 1,000 and 250 as met.
+     - minor
+     - The check fails above 1,000 in all, 250 on SRAM inputs and 1,500 on scan inputs, and a
+       miss is listed in ``signoff/pending``.
+     - ``make hold-trace`` among the own checks
+     - fixed; the SRAM input bound is missed (``signoff/pending``)
+   * - AB5
+     - With AB3's first fix, BUSY fell 2 or 3 reg_clk edges after DONE, and ``irq`` one edge after
+       it. A master that polls ``irq`` and then reads STATUS at once, as the locked testbench's
+       register master can, reads 0x03 where the bench expects 0x02 whenever the busy level's
+       synchronizer takes its third edge, and a START written then is refused with OVERRUN.
+     - minor
+     - The register side masks the core's busy level from the edge that sets DONE, so BUSY
+       falls with DONE, before ``irq``.
+     - port test busy_done (BUSY and DONE in the same read)
+     - fixed
+   * - AB6
+     - The busy_done case ended every frame of one width at the same phase of reg_clk, within one
+       core cycle, so a design whose busy level dropped for one core cycle after the DONE edge
+       passed it.
+     - minor
+     - The case holds each frame's last write response to a window that moves by 0.4 ns from
+       frame to frame across two reg_clk periods, besides a latency drawn for every response.
+     - port test busy_done
+     - fixed
+   * - AB7
+     - The busy_done case printed the edges from DONE to BUSY low and never checked them: a
+       design that held BUSY 40 edges longer passed.
+     - minor
+     - The case fails on a read that shows the frame's DONE with BUSY set.
+     - port test busy_done
+     - fixed
+   * - AB8
+     - The orient_width case checked only the write addresses, so a fill unit, tile cache or
+       mapper that read the width from the configuration copy in mid-frame passed it, with other
+       read addresses and output data.
+     - minor
+     - The case compares the frame's read addresses and a digest of its write data with a run of
+       the same frame without the mid-frame writes.
+     - port test orient_width
+     - fixed
+   * - AB9
+     - The interface put the core's take of a command at its third edge after the write, where a
+       synchronizer that resolves late and the crossing's bound allow the fifth, and said that a
+       frame takes the matrix register when the core takes the command, where the mapper loads
+       it two core cycles later.
+     - minor
+     - The interface gives the third to fifth edge and the two cycles.
+     - *Oleron-EIS interface*, Commands and Requests that meet
      - fixed
 
 The cost of the block rows around a source pole is not bounded by either review. The

@@ -74,9 +74,9 @@ Scan
 ----
 
 The block has full scan in 12 chains, balanced to within one flop, between
-``scan_in[11:0]`` and ``scan_out[11:0]``. The final layout has 14,186 scan flops. Chains 0
-and 1 hold 1,183 flops and the other ten 1,182, so one load takes 1,183 shift cycles
-(11.83 us at 100 MHz). In func mode ``scan_en`` must be held at 0, and ``scan_out`` is then
+``scan_in[11:0]`` and ``scan_out[11:0]``. The final layout has 14,133 scan flops. Chains 0
+to 8 hold 1,178 flops and the other three 1,177, so one load takes 1,178 shift cycles
+(11.78 us at 100 MHz). In func mode ``scan_en`` must be held at 0, and ``scan_out`` is then
 0. In shift mode ``scan_en`` is 1, and core_clk and reg_clk both run at 100 MHz from their
 own ports. The two clocks are timed as one synchronous pair in shift mode, so the chip must
 drive them from one test clock with balanced delay. Chain 0 ends in the register port's

@@ -153,7 +153,8 @@ A write to CTRL with START or ORIENT_RESET set issues a command. The command car
 both bits and a copy of every configuration register to the core through a
 four-phase handshake, and BUSY is set from the write on. The register side raises
 its request at the edge P at which it performs the write, and the core takes the
-command and its copy at its third edge after P, within 3 core cycles. ``csr_ack`` of
+command and its copy at its third to fifth edge after P, as the request crosses a
+synchronizer. ``csr_ack`` of
 the CTRL write rises only after the register side has seen the core's acknowledge,
 3 or 4 reg_clk edges after P, so the core has always taken the command by then. A
 refused command is acknowledged at P like any other access.
@@ -183,10 +184,9 @@ written together with a refused START is not sent either.
   or above 7,680 (W = 64 included). BAD_WIDTH is set.
 
 When the frame is done (*Oleron-EIS specification*, Processing order), DONE is set
-and BUSY falls. The frame's events, DONE and any RD_ERR or WR_ERR, are set in STATUS
-before BUSY falls, so a read that shows BUSY low after a frame also shows them. BUSY
-falls 2 or 3 reg_clk edges after DONE is set, as the event's acknowledge and the busy
-level cross synchronizers.
+and BUSY falls at the same reg_clk edge, after every other event of the frame has been
+set, so a read that shows BUSY low after a frame also shows its DONE and any RD_ERR or
+WR_ERR.
 
 Source read port
 ----------------
@@ -324,8 +324,9 @@ STATUS read while an event arrives                  the order is free
 ORIENT_RESET during a gyro update                   applied when the update ends, ``gyro_ready``
                                                     low until then
 START while an ORIENT_RESET waits for a gyro        taken, since the pending reset does not set
-update                                              BUSY, and the frame takes the matrix register
-                                                    as it stands when the core takes the command
+update                                              BUSY; the reset is applied when the update
+                                                    ends, and the frame takes the matrix register
+                                                    as under gyro update ending near a START
 gyro sample and ORIENT_RESET                        a sample accepted before the CTRL write is
                                                     performed is undone by the reset, one accepted
                                                     after ``csr_ack`` rises is integrated from the
@@ -335,11 +336,12 @@ ORIENT_RESET during a frame                         the frame keeps its matrix a
                                                     the orientation filter takes FILTER_K,
                                                     CLAMP_SIN and CLAMP_COS from the new copy
 gyro update ending near a START                     the frame takes the matrix register as it
-                                                    stands when the core takes the command, so an
-                                                    update whose matrix changes before the CTRL
-                                                    write is performed is included, one whose
-                                                    matrix changes after ``csr_ack`` rises is not,
-                                                    and the order is free in between
+                                                    stands two core cycles after the core takes
+                                                    the command, so an update whose matrix
+                                                    changes before the CTRL write is performed
+                                                    is included, one whose matrix changes after
+                                                    ``csr_ack`` rises is not, and the order is
+                                                    free in between
 AXI error response during a frame                   RD_ERR or WR_ERR is set when the event
                                                     crosses, the data of a read beat is used
                                                     as returned, and the frame completes and
@@ -405,18 +407,23 @@ case                                                run             how
 ORIENT_RESET during a frame, with a new WIDTH       orient_width    WIDTH written wider early in the
                                                                     frame and late in it, narrower,
                                                                     and cleared by a register reset;
-                                                                    every burst address, DONE and
-                                                                    BUSY checked, and the next frame
-                                                                    runs at the new width
+                                                                    every read address and write beat
+                                                                    equal to the same frame's without
+                                                                    them, DONE and BUSY checked, and
+                                                                    the next frame runs at the new
+                                                                    width
 both resets                                         both_resets     300 pulses in a frame, the core
                                                                     pin falling while the register pin
                                                                     is low (most in its last 6 ns) or
                                                                     within one reg_clk cycle after it
                                                                     rises (STATUS 0), or more than six
                                                                     cycles after it (ABORTED)
-frame's events before BUSY falls                    busy_done       STATUS read back to back until
-                                                                    BUSY falls, every other frame's
-                                                                    last burst answered with an error
+frame's events before BUSY falls                    busy_done       30 frames, STATUS read back to
+                                                                    back until BUSY falls, the last
+                                                                    write response moved across two
+                                                                    reg_clk periods, and five frames'
+                                                                    last burst answered with an error;
+                                                                    no read may show DONE with BUSY
 ==================================================  ==============  ===================================
 
 The following cases are not checked by any run:

@@ -535,7 +535,9 @@ data is therefore a qualified crossing. Every command reloads the copy, so each 
 that works on a frame loads what it needs of it at the frame's start. Status events
 cross back through a second four-phase handshake, and the core's busy level through a
 synchronizer. The busy level stays high while an event is raised, pending or on its
-handshake, so STATUS holds a frame's events before BUSY falls.
+handshake, so it never falls ahead of the frame's events. The register side masks it
+from the edge that sets DONE until it falls or a command is sent, so BUSY falls with
+DONE, before ``irq`` rises.
 
 Each domain has its own active-low reset pin, synchronized inside the domain by an
 ``oleron_sync``. Every other register resets synchronously on the synchronized reset,
