@@ -465,7 +465,7 @@ sram-shares: $(CHECKS)/cells.v
 	python3 scripts/sram_shares.py $(SRAM_SHARES)/workload.log --out runs/sram_enable_shares.tsv
 
 # hand-off views, the timing model of one corner or the abstract a session
-$(BUILD)/$(TOP)_ss.lib $(BUILD)/$(TOP)_tt.lib $(BUILD)/$(TOP)_ff.lib: $(BUILD)/$(TOP)_%.lib: $(BUILD)/7_final.odb flow/views.tcl
+$(BUILD)/$(TOP)_ss.lib $(BUILD)/$(TOP)_tt.lib $(BUILD)/$(TOP)_ff.lib: $(BUILD)/$(TOP)_%.lib: $(BUILD)/7_final.odb flow/views.tcl tools/timing_hooks.tcl
 	VIEW=$* $(call layout,flow/views.tcl,$(BUILD)/logs/views_$*.log)
 
 $(BUILD)/$(TOP)_view.lef: $(BUILD)/7_final.odb flow/views.tcl

@@ -43,6 +43,8 @@ read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 read_db $build_dir/7_final.odb
 
 # the model counts a driving cell into every arc, so the constraints leave it out
+source tools/timing_hooks.tcl
+time_inputs_apart
 set ::views_without_driver 1
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc

@@ -16,6 +16,8 @@ if {$env(VIEW_SOURCE) eq "block"} {
   read_db $env(VIEW_DATABASE)
 
   # port delays from the clock edge at the port, as the model's arcs count them
+  source tools/timing_hooks.tcl
+  time_inputs_apart
   set ::views_without_driver 1
   set ::clock_tree_built 0
   read_sdc constraints/func.sdc
