@@ -671,7 +671,10 @@ end reaches its ``scan_out`` pin through repeaters at most 80 um apart and a por
 beside the pin.
 
 The core_clk tree is built from the clock pin on the west edge over the registers alone, in
-SLVT clock buffers, with its wires on M5. The SRAM clock gates have a branch of their own.
+SLVT clock buffers, with its wires on M5. Its root buffer stands beside the pin, behind a
+feed buffer of its own, so that the pin drives three buffers over a short net and the
+registers stand one stage after the SRAM branch, whose macros' inputs need their clock
+ahead of the registers that launch into them. The SRAM clock gates have a branch of their own.
 Two root buffers beside the clock pin drive a spine along the south edge of the SRAM row,
 with a buffer at the mouth of each channel. The first root feeds the two western channels in
 turn. The second feeds a trunk buffer 20 um short of the middle channel, which drives the
@@ -690,8 +693,9 @@ bank's inputs, so the group that launches the bank's worst input gets a delay bu
 each of its clock gates, one step at a time, for at most three steps. A step is taken only
 while the hold slack at the group's own inputs keeps 15 ps after it. The write data registers
 take the read port's data, so a clock gate whose registers would then lie more than 44 ps
-(5% of the period, less 3 ps) after the mean arrival of the registers on port paths keeps
-its clock. The way from the west clock pin up to the tops of the channels of banks 2 to 7 is
+(5% of the period, less 3 ps) after the mean arrival of the registers on port paths, or more
+than 48 ps (the skew bound of 60 ps, less 12 ps) after the earliest register, keeps its
+clock. The way from the west clock pin up to the tops of the channels of banks 2 to 7 is
 260 to 370 um long, against a register tree whose mean insertion delay at FF is about 170 ps,
 and the port window allows the write data registers of those banks one or two steps. Banks 2
 to 7 therefore stop 4.8 to 17.3 ps short of the target at the tree stage, and hold repair

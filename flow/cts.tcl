@@ -87,6 +87,15 @@ foreach iterm [$clock_net getITerms] {
   }
 }
 
+# the register tree hangs one buffer below the pin, so that its registers stand a stage after the SRAM roots
+set register_root [lindex [lmap iterm [$clock_net getITerms] {
+  expr {[$iterm isInputSignal] && [string match clkbuf_* [[$iterm getInst] getName]] ? [$iterm getInst] : [continue]}
+}] 0]
+set register_feed [clock_buffer BUFx12_ASAP7_75t_SL core_clock_register_feed $root_x \
+  [expr {$port_y + [ord::microns_to_dbu 6.48]}] $clock_net]
+[$register_root findITerm A] disconnect
+[$register_root findITerm A] connect $register_feed
+
 set root_net [clock_buffer BUFx24_ASAP7_75t_SL sram_clock_root $root_x $port_y $clock_net]
 set feed $root_net
 for {set index 0} {$index < $middle} {incr index} { set feed [spine_buffer $index $feed] }
@@ -193,7 +202,7 @@ for {set round 0} {$round < 8} {incr round} {
 # register within the registers' skew bound of 60 ps at SS, each less a margin
 set write_margin 15.0
 set window_margin 3.0
-set skew_margin 8.0
+set skew_margin 12.0
 set write_steps_max 3
 
 proc net_driver {net} {
