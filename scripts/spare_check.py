@@ -26,6 +26,8 @@ AND_OR = {"ao21", "ao22"}
 NAME = re.compile(r"^spare_(\w+?)_(" + "|".join(kind for kind, _ in KINDS) + r")(?:_\d+)?$")
 REGISTER = re.compile(r"^(SDF|DFF)")
 CLOCK = "core_clk"
+# the clock tree script puts this buffer between the clock pin and the tree's root
+TREE_FEED = "core_clock_register_feed"
 WALK_MARKS = r"^u_tcache\.u_tags\.walk_mark\["
 GROUPS = [
     ("tile cache tags", r"^u_tcache\.u_tags\.(valid|pending|used|age|hit_last|look_present|look_want|look_start|"
@@ -210,7 +212,7 @@ def clock_fault(net, nets, pins, components, directions, tree):
         if len(drivers) != 1:
             return f"is behind {net}, which has {len(drivers)} drivers"
         master = components[drivers[0]][0]
-        if not (drivers[0].startswith("clkbuf") and master.startswith("BUFx")):
+        if not ((drivers[0].startswith("clkbuf") or drivers[0] == TREE_FEED) and master.startswith("BUFx")):
             return f"is behind {net}, driven by {drivers[0]} ({master}), which is no clock tree buffer"
         net = pins.get((drivers[0], "A"))
         if net is None:
