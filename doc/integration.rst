@@ -201,9 +201,19 @@ The model check instantiates the block once in a wrapper, reads the model in Ope
 compares, at each of 16 ports, the setup and hold required times of an input and the
 latest and earliest arrival at an output with the block's own timing at that corner.
 Both sides count from the clock edge at the block's clock pin, with the same clocks,
-uncertainties, 2 fF loads and ideal input slews. The tolerance is 5 ps. The worst
-difference on the final layout is 4.2 ps at SS and 2.2 ps at FF, and 5 ps stays under the
-hold uncertainty of 8 ps.
+uncertainties, 2 fF loads and ideal input slews, and both time a gate's inputs that carry
+one signal one by one, as the sign-off's timing does. The tolerance is 5 ps, which stays
+under the hold uncertainty of 8 ps. The worst difference on the final layout is 0.41 ps at
+SS, 0.32 ps at TT and 0.24 ps at FF.
+
+The model writer leaves out the arcs of the kit's ``FAx1`` full adder from its CON output to
+its SN output. A port whose worst setup path takes such an arc therefore gets a setup
+constraint that is too loose: on an earlier layout of this RTL the SS model of
+``dst_axi_wready`` was 6.7 ps looser than the block, and on a test block of one adder
+14.5 ps. On the final layout a copy of the check, run once by hand over the 490 signal ports
+that have a timed path (scan ports, clocks and resets left out; it is not a make target), found every figure
+within 0.58 ps at SS, TT and FF, so no port's worst path takes such an arc there. A later
+layout can differ, so the model check of each release must pass before its models are used.
 
 The models hold the block's 5% OCV in their setup and hold constraints, but their
 clock-to-output arcs are nominal. The chip's analysis must therefore apply its own 5%
@@ -227,19 +237,22 @@ the released layout, and the farthest that a register on a port path stands from
 =========  ======  ========  ===========================
 clock      corner  mean      port registers, farthest
 =========  ======  ========  ===========================
-core_clk   SS      232.7 ps  12.7 ps (of 1,401)
-core_clk   TT      178.6 ps  13.8 ps
-core_clk   FF      149.0 ps  14.6 ps
-reg_clk    SS      79.4 ps   1.9 ps (of 332)
-reg_clk    TT      60.1 ps   1.7 ps
-reg_clk    FF      49.4 ps   1.8 ps
+core_clk   SS      257.9 ps  33.1 ps (of 1,404)
+core_clk   TT      198.1 ps  27.4 ps
+core_clk   FF      165.2 ps  23.7 ps
+reg_clk    SS      79.8 ps   1.4 ps (of 333)
+reg_clk    TT      60.3 ps   1.5 ps
+reg_clk    FF      49.5 ps   1.6 ps
 =========  ======  ========  ===========================
 
-The chip's tree must reach the block's clock pin that much earlier than the NoC adapter's
-and the gyro bridge's registers, or their budgets lose the difference. The models' arcs
-hold the insertion delay, so the chip's analysis with the models shows any such loss. The
-SRAMs are clocked from a branch of their own, ahead of the registers (109 to 154 ps at FF in
-the project's clock report), and no port path ends at an SRAM.
+The farthest core_clk port registers are the fill unit's write data registers of banks 1 to 7,
+whose write port is clocked later so that the SRAM inputs meet hold with fewer buffers, within
+5% of the period. The chip's tree must reach the block's clock pin that much earlier than the NoC
+adapter's and the gyro bridge's registers, or their budgets lose the difference. The models'
+arcs hold the insertion delay, so the chip's analysis with the models shows any such loss.
+The SRAMs are clocked from a branch of their own, one buffer stage ahead of the registers
+(126.2 to 145.3 ps at FF and 189.4 to 218.8 ps at SS in the project's clock report), and no
+port path ends at an SRAM.
 
 Release 1.3
 -----------
@@ -392,6 +405,28 @@ checked, the netlist holds the cells and connections of the DEF that the sign-of
 modes' SDC read without a warning. In the netlist each SRAM's clock pin is driven by its gate,
 ``u_bankN.u_gate.u_cell`` or ``u_rcacheN.u_gate.u_cell``, whose test enable is ``scan_en``. The
 held mark registers of release 2.0 and 2.1 are gone from the netlist and the scan chains.
+
+Release 3.1
+-----------
+
+Release 3.1 is the block built again from RTL with four mends at the ports (AB1 to AB3 and AB5
+in *Oleron-EIS design review*). A frame keeps the width captured at its START when an
+ORIENT_RESET in mid-frame reloads the core's configuration copy, where release 3.0's writer
+could send bursts outside the frame or never finish it. A reset of both domains leaves STATUS
+at 0, where release 3.0 could set ABORTED when the core pin fell just before the register pin
+rose. BUSY falls at the reg_clk edge that sets DONE, after the frame's other events, where
+release 3.0 could show BUSY low with DONE clear for a few reg_clk cycles. *Oleron-EIS
+interface* gives the rules, among them which pairs of resets count as both. A driver that
+polls BUSY and then reads DONE, or that takes ``irq`` and writes the next START at once, works
+on release 3.1 and could fail on release 3.0. Every other port, the registers and the output
+data behave as in release 3.0, and the testbench's cycles, fills and samples per 1,000 cycles
+on the workload are unchanged.
+
+The outline, the pins, the pin order file, the constraints and the power grid are release
+3.0's. The layout is new. The register tree now hangs one buffer below the clock pin, so its
+mean insertion delay at SS rose from 248.9 to 257.9 ps in the sign-off's reading (the table
+under Clocks, resets and port timing), and the chip's tree must allow for the 9 ps. The
+views of release 3.1 replace all of release 3.0's.
 
 Slice placement
 ---------------

@@ -696,10 +696,10 @@ take the read port's data, so a clock gate whose registers would then lie more t
 (5% of the period, less 3 ps) after the mean arrival of the registers on port paths, or more
 than 48 ps (the skew bound of 60 ps, less 12 ps) after the earliest register, keeps its
 clock. The way from the west clock pin up to the tops of the channels of banks 2 to 7 is
-260 to 370 um long, against a register tree whose mean insertion delay at FF is about 170 ps,
-and the port window allows the write data registers of those banks one or two steps. Banks 2
-to 7 therefore stop 4.8 to 17.3 ps short of the target at the tree stage, and hold repair
-closes the rest on their write data inputs.
+260 to 370 um long, against a register tree whose mean insertion delay at FF is about
+175 ps, and the port window allows the write data registers of those banks one or two steps.
+Banks 4 to 7 therefore stop 2.6 to 11.9 ps short of the target at the tree stage, and hold
+repair closes the rest on their write data inputs.
 Other registers on port paths stay near the mean insertion delay. The reg_clk tree serves
 the register port on the west side.
 
@@ -904,23 +904,21 @@ bound is printed as the change's loss, with its figure, since the change took th
 design, and the next change near it must look further off. A change table whose spare is on
 another net in the layout is the check's bad case for this rule.
 
-Release 2.0's record run (``runs/09-release-2.0.rst``) and release 3.0's, in which the spares are placed
-again on the new netlist (``runs/11-release-3.0.rst``), gave these figures on their final DEF:
+The spares are placed again on every new netlist. Release 3.1's record run
+(``runs/12-release-3.1.rst``) gave these figures on its final DEF:
 
-=============================================  ===========================  ===========================  ============
-figure                                         release 2.0                  release 3.0                  bound
-=============================================  ===========================  ===========================  ============
-spare cells                                    1,154 in 44 clusters         1,108 in 42 clusters         600 to 1,200
-full clusters                                  26 (26 flops)                26 (26 flops)
-farthest register from a full cluster          26.6 um                      26.8 um                      30 um
-fewest gates near a walk mark                  221, 142 of them AND-OR      221, 142 of them AND-OR      200 and 130
-fewest gates near a control register           42 (44 at the prefetcher)    42                           42
-spare cells' power on the workload at TT       0.035 mW, of which the       not split out                (estimate)
-                                               flops 0.034 mW
-=============================================  ===========================  ===========================  ============
+=============================================  ===========================  ============
+figure                                         release 3.1                  bound
+=============================================  ===========================  ============
+spare cells                                    1,154 in 44 clusters         600 to 1,200
+full clusters                                  26 (26 flops)
+farthest register from a full cluster          26.4 um                      30 um
+fewest gates near a walk mark                  221, 142 of them AND-OR      200 and 130
+fewest gates near a control register           42                           42
+=============================================  ===========================  ============
 
-By kind the block holds 194 AO21, 194 AO22, 84 OA21, 84 OA22, 84 NAND2, 88 NOR2, 62 AND2, 46
-OR2, 26 XOR2, 110 inverters, 26 buffers, 26 flops and 42 tie cells of each level.
+By kind the block holds 202 AO21, 202 AO22, 88 OA21, 88 OA22, 88 NAND2, 92 NOR2, 66 AND2, 48
+OR2, 26 XOR2, 114 inverters, 26 buffers, 26 flops and 44 tie cells of each level.
 
 Changes in metal
 ~~~~~~~~~~~~~~~~

@@ -6,7 +6,7 @@ and once a frame re-renders the equirectangular P010 source under the correction
 a grid mapper maps the output back into the source on a 32-sample grid, a tile cache of eight
 SRAM banks holds the source, and six output lanes interpolate bilinearly. The block is one flat
 ASAP7 partition, `oleron`, with ten 256x128 SRAMs, each clocked through its own clock gate only
-in the cycles that access it, and 1,108 spare cells, closed at 1.0625 GHz (941 ps) at the SS
+in the cycles that access it, and 1,154 spare cells, closed at 1.0625 GHz (941 ps) at the SS
 corner with 5% OCV.
 
 ![Floorplan of the routed block](doc/layout.png)
@@ -32,72 +32,78 @@ The block is one flat level with no hardened partition, so there is no hierarchy
 timing would need to be joined, and the IR-drop limit is the block's alone. The kit's SRAM
 has a typical-only Liberty view and a LEF abstract with no layout. Every figure that rests on
 it is an estimate: the timing of paths that start or end at an SRAM, the SRAM share of the
-power (49.3 of 70.1 mW) and the SRAM clock arrivals.
+power (49.3 of 69.7 mW) and the SRAM clock arrivals.
 
-## Release 3.0
+## Release 3.1
 
-Release 3.0 is the block built again from new RTL, frozen at `9274d73`. Each SRAM is clocked
-through its own kit clock gate, enabled by the macro's own chip enable, so a macro's clock pin,
-which the SRAM's Liberty view charges on every edge, runs only in the cycles that read or write
-the macro: 34% of the workload's cycles for a bank and 0.43% for a rotation cache macro
-(`make sram-shares`). Power on the workload falls from 91.28 to 70.15 mW, against 70.49 mW
-predicted from those shares. The RTL also holds release 2.1's used mark fix, which that release
-had made in metal. Nothing changes at the ports, and the workload's cycles, fills and samples per
-1,000 cycles equal release 2.1's. The SRAM clock branch is built again around the gates, and the
-write port of a bank that the branch reaches late is clocked later, so the hold buffers on SRAM
-inputs fall from 556 to 227. The record is [runs/11-release-3.0.rst](runs/11-release-3.0.rst),
-and the review of the release is AA1 to AA6 in the review table.
+Release 3.1 is the block built again from RTL with four mends, each seen at the ports. A frame
+keeps the width captured at its START when an ORIENT_RESET in mid-frame reloads the core's
+configuration copy (release 3.0's writer read the copy and sent bursts outside the frame). A
+reset of both domains leaves STATUS at 0 when the core pin falls just before or after the
+register pin rises. BUSY falls at the reg_clk edge that sets DONE, after the frame's other
+events, where release 3.0 could show BUSY low with DONE clear. A port test (`make port-test`)
+fails on each fault and passes on the mends, and the interface gives the new rules. The hold
+buffer check now holds the layout to the release's bounds, and the register tree hangs one
+buffer below the clock pin, so its registers stand a stage after the SRAM branch: the hold
+buffers on SRAM inputs fall from 586 to 14 on the new placement, at the cost of 5.1 ps over the
+bound on core_clk's mean insertion delay. The record is
+[runs/12-release-3.1.rst](runs/12-release-3.1.rst), and the faults and the review of the mends
+are AB1 to AB9 in the review table.
 
-| target of release 3.0 | bound | release 2.1 | release 3.0 | |
+| target of release 3.1 | bound | release 3.0 | release 3.1 | |
 |---|---|---|---|---|
-| `signoff lock`, bench on the RTL and both netlists, mark and used mark tests on `rtl/`, faults | pass; every fault caught | pass; faults 4 of 4 | lock passes, bench 16 of 16, gatesim 24 of 24, both tests pass, faults 6 of 6 (the gate enabled late and the gate held open among them) | met |
-| power on the workload at TT (estimate) | at most 75.0 mW; each bank at most 1.5 mW, each rotation cache macro 0.3 mW | 91.28 mW; 3.01 to 3.02 mW a bank | 70.15 mW: 40 mW fixed, 9.28 mW of the macros' own (1.11 to 1.14 mW a bank, 0.14 mW a rotation cache macro), 0.05 mW of gates, 7.85 mW of clock network, 7.29 mW of registers, 5.67 mW of other logic | met |
-| setup in both modes at SS, TT and FF; hold at FF | met, at SS at least +30 ps; hold at least 0 | +38.6 ps; +1.5 ps | +35.2 ps; +3.1 ps (func and shift) | met |
-| W5: each SRAM clock at its hold target at FF | every one | banks 0, 1 and the rotation cache at it | banks 0, 1 and the rotation cache at it; banks 2 to 7 4.8 to 17.3 ps short | missed |
-| hold buffers, on SRAM inputs (`make hold-trace`) | at most 1,000, 250 | 819, 556 | 637, 227 | met |
-| placed cells without the spares | at most 73,500 | 73,105 | 73,063 | met |
-| core_clk mean insertion, skew at SS (clock report) | at most 270 ps, 60 ps | 255.1 ps, 37.3 ps | 266.5 ps, 59.4 ps | met |
-| IR drop, SLVT share, slices within 2 um | 2%, 25%, 95% | 1.36%, 7.2%, 100% | 1.05%, 6.5%, 100% | met |
-| scan | 12 balanced chains, shift simulation | pass | 1,176 or 1,177 flops a chain, shift simulation passes | met |
-| spares | 600 to 1,200; every register within 30 um of a full cluster; 200 gates near the walk marks; 42 near every control register | 1,154; 26.6 um; 221; 22 near the tags after the change | 1,108 in 42 clusters; 26.8 um; 221; at least 42 | met |
-| `doc/pin_order.tsv`, abstract pins and size | unchanged; equal to release 2.1's (`make pin-compare`) | | unchanged; 529 pins and the size equal to release 2.1's abstract, built from `feaedea` | met |
-| SIGNOFF PASS at the release bars, own checks | pass | pass | `SIGNOFF PASS oleron: 29 passed`, record 30 of 30, own checks exit 0 | met |
+| port test: ORIENT_RESET width, both resets, BUSY against DONE | fails on release 3.0's RTL, passes; each fault caught | no test | fails on release 3.0's RTL in all three cases, passes at six and eight lanes; faults 9 of 9 | met |
+| `signoff lock`, bench on the RTL and both netlists, mark and used mark tests | pass | pass | lock passes, bench 16 of 16, gatesim 24 of 24, both tests pass | met |
+| bench cycles, prefetched tiles checked, samples per 1,000 cycles | equal to release 3.0's | 234,463; 5,027; 2,948 | 234,463; 5,027; 2,948 | met |
+| setup in both modes at SS, TT and FF; hold at FF | met, at SS at least +30 ps; hold at least 0 | +35.2 ps; +3.1 ps | +50.1 ps; +2.5 ps | met |
+| hold buffers in all, on SRAM inputs, on scan inputs (`make hold-trace`) | at most 1,000, 250, 1,500 | 637, 227, 194 | 439, 14, 155 | met |
+| W5: each SRAM clock at its hold target at FF at the tree stage | every one | banks 0, 1 and the rotation cache | banks 0 to 3 and the rotation cache; banks 4 to 7 2.6 to 11.9 ps short | missed |
+| core_clk mean insertion, skew at SS (clock report) | at most 270 ps, 60 ps | 266.5 ps, 59.4 ps | 275.1 ps, 51.6 ps | missed (insertion) |
+| power on the workload at TT (estimate) | at most 75.0 mW | 70.15 mW | 69.74 mW | met |
+| placed cells without the spares | at most 73,500 | 73,063 | 72,695 | met |
+| IR drop, SLVT share, slices within 2 um | 2%, 25%, 95% | 1.05%, 6.5%, 100% | 1.14%, 3.6%, 100% | met |
+| hand-off models against the block (`make check-views`) | within 5 ps at 16 ports | 0.5 ps | 0.41 ps (SS), 0.32 ps (TT), 0.24 ps (FF) | met |
+| `doc/pin_order.tsv`, abstract pins and size | unchanged, equal to release 3.0's | | unchanged; 529 pins and the size equal | met |
+| SIGNOFF PASS at the release bars, own checks | pass | pass | RELEASEVERDICT | OWNCHECKS |
 
-W5 stays open after three attempts, each recorded: the gates on release 2.0's branch, eight
-branch forms with the trunk fed side by side from its own root, and the write port clocked later
-within the port window and the skew bound. The tops of the channels of banks 2 to 7 are 260 to
-370 um from the west clock pin, and the write data registers take the read port's data, so they
-can move only a few tens of ps from the mean.
+The register tree's feed buffer is the trade behind the insertion miss. Without it, on the new
+placement, the register tree came out about 10 ps faster against an SRAM branch that did not
+change, and 586 of 971 hold buffers stood on SRAM inputs, against the bound of 250. With it the
+mean insertion at SS is 275.1 ps against 255.0 ps, and the port budgets, which follow the tree,
+lose nothing. The miss stands in `signoff/pending` as `clock-insertion`.
+On the new layouts the timing model writer also showed two faults, one of which
+(`view-model-arcs`) has no setting; the final layout's models were compared at every timed
+port by hand and agree within 0.58 ps.
 
 ## Targets and results
 
-The specification's targets, with release 3.0's figures from its record run; where release 2.1's
+The specification's targets, with release 3.1's figures from its record run; where release 3.0's
 differ they follow in parentheses.
 
 | target | specification | measured | check |
 |---|---|---|---|
-| setup | core_clk 941 ps, reg_clk 5 ns at SS with 5% OCV | met in both modes at SS, TT and FF; worst +35.2 ps (func, SS; +38.6 ps) | slack |
-| hold | met at FF with 8 ps uncertainty | met in both modes; worst +3.1 ps (func and shift, FF; +1.5 and +0.1 ps) | slack |
-| uncertainty, derates, port budgets | 28 / 150 / 8 ps, 5% OCV, AXI 330 ps, gyro 420 ps, register port 2.5 ns | sdc, clocks, constrained and exceptions pass; port register skew 34.8 ps at SS, 24.6 ps at FF (18.2, 15.5 ps), the write data registers of banks 2 to 7 being clocked later | sign-off |
+| setup | core_clk 941 ps, reg_clk 5 ns at SS with 5% OCV | met in both modes at SS, TT and FF; worst +50.1 ps (func, SS; +35.2 ps) | slack |
+| hold | met at FF with 8 ps uncertainty | met in both modes; worst +2.5 ps (FF; +3.1 ps) | slack |
+| uncertainty, derates, port budgets | 28 / 150 / 8 ps, 5% OCV, AXI 330 ps, gyro 420 ps, register port 2.5 ns | sdc, clocks, constrained and exceptions pass; port register skew 33.1 ps at SS, 23.7 ps at FF (34.8, 24.6 ps), the write data registers of banks 1 to 7 being clocked later | sign-off |
 | throughput | 2,500 samples per 1,000 cycles (8K60) | 2,948 | goals (bench workload) |
 | lane latency | at most 14 cycles on a hit | at most 12 cycles for a group that hits with one bank read and no stall | second bench build, workload run |
-| lanes and size | 6 to 10 lanes, about 50,000 placed cells | 6 lanes; 67,796 synthesized and 73,063 placed cells without the spares, 11,848 um2 with them | size, placement |
-| SLVT share | at most 25% of cells | 6.5% (7.2%) | own check (vt-mix) |
-| starting utilization | 52% | 52.6% of the synthesized cells (core 272.484 x 169.29 um); 56.5% after routing | placement, own check |
+| lanes and size | 6 to 10 lanes, about 50,000 placed cells | 6 lanes; 67,912 synthesized and 72,695 placed cells without the spares, 11,814 um2 with them | size, placement |
+| SLVT share | at most 25% of cells | 3.6% (6.5%) | own check (vt-mix) |
+| starting utilization | 52% | 52.5% of the synthesized cells (core 272.484 x 169.29 um); 56.6% after routing | placement, own check |
 | outline | fixed at RTL freeze: 47,320 to 47,330 um2, aspect 1.595 to 1.605 | 275.184 x 171.99 um, 47,329 um2, 1.600 | goals |
-| static IR drop | at most 2% per rail, 4 mW a macro | VDD 0.85%, VSS 1.05% (0.99%, 1.36%) | ir |
+| static IR drop | at most 2% per rail, 4 mW a macro | VDD 0.99%, VSS 1.14% (0.85%, 1.05%) | ir |
 | slice placement | 95% of slice registers within 2 um after routing | 100% (1,876 of 1,876) | own check (slice figure) |
-| scan | 12 balanced chains, clock gating throughout | 1,176 or 1,177 flops a chain, stitched in the tree's leaf order, shift simulation passes | own check (scan-sim) |
+| scan | 12 balanced chains, clock gating throughout | 1,177 or 1,178 flops a chain, stitched in the tree's leaf order, shift simulation passes | own check (scan-sim) |
 | reset state | no control output unknown after reset | none unknown over 1,499 samples of 10 outputs | own check (xcheck) |
-| clock tree | registers near the mean at ports | core_clk skew 59.4 ps, mean insertion 266.5 ps at SS and 169.5 ps at FF (own clock report; 37.3, 255.1 and 162.1 ps); registers' mean arrival 248.9 ps at SS (sign-off); SRAM clocks 166.6 to 206.0 ps at SS and 110.8 to 146.1 ps at FF, behind their gates | clocks, own clock report |
+| clock tree | registers near the mean at ports | core_clk skew 51.6 ps, mean insertion 275.1 ps at SS and 174.8 ps at FF (own clock report; 59.4, 266.5 and 169.5 ps), over its bound of 270 ps; registers' mean arrival 257.9 ps at SS (sign-off; 248.9 ps); SRAM clocks 189.4 to 218.8 ps at SS and 126.2 to 145.3 ps at FF, behind their gates | clocks, own clock report |
 | DRC, LVS | no class of error beyond a stock block's | drc passes (SRAMs as black boxes from their LEF pins), lvs passes | drc, lvs |
 | routing, grid, placement, macros | clean | pass; antenna: the kit has no rules | sign-off |
 | equivalence, crossings, structure | netlist equal to the RTL | equiv, rtl, crossings and structure pass | sign-off |
-| electrical, power | slew, capacitance, fanout, port buffers | electrical passes; 70.15 mW on the workload at TT (estimate; 91.28 mW) | electrical, power |
+| electrical, power | slew, capacitance, fanout, port buffers | electrical passes; 69.74 mW on the workload at TT (estimate; 70.15 mW) | electrical, power |
 | coverage | 90% of lines and branches | 99.6% and 99.4% (the main bench alone gives the same) | coverage |
 | mutants | 85% of 30, 70% of 20 in control | main bench alone: 93.3% (28 of 30), 95% (19 of 20); with the second bench build 96.7% (29 of 30) | mutants |
 | gate-level simulation | every run on both netlists | 24 of 24 | gatesim |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and read back; models within 0.5 ps (SS), 0.5 ps (TT) and 0.3 ps (FF) of the block | own check (check-views) |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and read back; models within 0.41 ps (SS), 0.32 ps (TT) and 0.24 ps (FF) of the block at 16 ports, and within 0.58 ps at every timed port in a run by hand | own check (check-views) |
 
 ## Status
 
@@ -134,6 +140,41 @@ no chip-level run has used the views; a prefetch in the cycle of a lookup still 
 lookup's hits, which the specification states and the workload run shows once.
 
 ## History
+
+### Release 3.0
+
+Release 3.0 is the block built again from new RTL, frozen at `9274d73`. Each SRAM is clocked
+through its own kit clock gate, enabled by the macro's own chip enable, so a macro's clock pin,
+which the SRAM's Liberty view charges on every edge, runs only in the cycles that read or write
+the macro: 34% of the workload's cycles for a bank and 0.43% for a rotation cache macro
+(`make sram-shares`). Power on the workload falls from 91.28 to 70.15 mW, against 70.49 mW
+predicted from those shares. The RTL also holds release 2.1's used mark fix, which that release
+had made in metal. Nothing changes at the ports, and the workload's cycles, fills and samples per
+1,000 cycles equal release 2.1's. The SRAM clock branch is built again around the gates, and the
+write port of a bank that the branch reaches late is clocked later, so the hold buffers on SRAM
+inputs fall from 556 to 227. The record is [runs/11-release-3.0.rst](runs/11-release-3.0.rst),
+and the review of the release is AA1 to AA6 in the review table.
+
+| target of release 3.0 | bound | release 2.1 | release 3.0 | |
+|---|---|---|---|---|
+| `signoff lock`, bench on the RTL and both netlists, mark and used mark tests on `rtl/`, faults | pass; every fault caught | pass; faults 4 of 4 | lock passes, bench 16 of 16, gatesim 24 of 24, both tests pass, faults 6 of 6 (the gate enabled late and the gate held open among them) | met |
+| power on the workload at TT (estimate) | at most 75.0 mW; each bank at most 1.5 mW, each rotation cache macro 0.3 mW | 91.28 mW; 3.01 to 3.02 mW a bank | 70.15 mW: 40 mW fixed, 9.28 mW of the macros' own (1.11 to 1.14 mW a bank, 0.14 mW a rotation cache macro), 0.05 mW of gates, 7.85 mW of clock network, 7.29 mW of registers, 5.67 mW of other logic | met |
+| setup in both modes at SS, TT and FF; hold at FF | met, at SS at least +30 ps; hold at least 0 | +38.6 ps; +1.5 ps | +35.2 ps; +3.1 ps (func and shift) | met |
+| W5: each SRAM clock at its hold target at FF | every one | banks 0, 1 and the rotation cache at it | banks 0, 1 and the rotation cache at it; banks 2 to 7 4.8 to 17.3 ps short | missed |
+| hold buffers, on SRAM inputs (`make hold-trace`) | at most 1,000, 250 | 819, 556 | 637, 227 | met |
+| placed cells without the spares | at most 73,500 | 73,105 | 73,063 | met |
+| core_clk mean insertion, skew at SS (clock report) | at most 270 ps, 60 ps | 255.1 ps, 37.3 ps | 266.5 ps, 59.4 ps | met |
+| IR drop, SLVT share, slices within 2 um | 2%, 25%, 95% | 1.36%, 7.2%, 100% | 1.05%, 6.5%, 100% | met |
+| scan | 12 balanced chains, shift simulation | pass | 1,176 or 1,177 flops a chain, shift simulation passes | met |
+| spares | 600 to 1,200; every register within 30 um of a full cluster; 200 gates near the walk marks; 42 near every control register | 1,154; 26.6 um; 221; 22 near the tags after the change | 1,108 in 42 clusters; 26.8 um; 221; at least 42 | met |
+| `doc/pin_order.tsv`, abstract pins and size | unchanged; equal to release 2.1's (`make pin-compare`) | | unchanged; 529 pins and the size equal to release 2.1's abstract, built from `feaedea` | met |
+| SIGNOFF PASS at the release bars, own checks | pass | pass | `SIGNOFF PASS oleron: 29 passed`, record 30 of 30, own checks exit 0 | met |
+
+W5 stays open after three attempts, each recorded: the gates on release 2.0's branch, eight
+branch forms with the trunk fed side by side from its own root, and the write port clocked later
+within the port window and the skew bound. The tops of the channels of banks 2 to 7 are 260 to
+370 um from the west clock pin, and the write data registers take the read port's data, so they
+can move only a few tens of ps from the mean.
 
 ### Release 2.1
 
