@@ -23,7 +23,9 @@ SRAM clock gates, given the requirements, the RTL change, the gating section, th
 and the reports of its sign-off runs. AB1 to AB3 are faults of release 3.0's RTL seen at the
 ports, each with the input that showed it, and AB4 is a project check whose bounds were looser
 than the targets it stood for; AB5 to AB9 come from a review of release 3.1's mends, given the
-requirements, the RTL change, the new interface text and the port test. Each row gives
+requirements, the RTL change, the new interface text and the port test, and AB10 and AB11 are
+faults of the timing model writer that the model check showed on release 3.1's layouts. Each
+row gives
 the failing case, its severity, the fix now in *Oleron-EIS specification* or
 *Oleron-EIS interface*, and the test or run that covers it.
 
@@ -768,7 +770,7 @@ find no error. Coverage marked not run is planned.
      - The check fails above 1,000 in all, 250 on SRAM inputs and 1,500 on scan inputs, and a
        miss is listed in ``signoff/pending``.
      - ``make hold-trace`` among the own checks
-     - fixed; the SRAM input bound is missed (``signoff/pending``)
+     - fixed; 439 in all, 14 on SRAM inputs
    * - AB5
      - With AB3's first fix, BUSY fell 2 or 3 reg_clk edges after DONE, and ``irq`` one edge after
        it. A master that polls ``irq`` and then reads STATUS at once, as the locked testbench's
@@ -813,6 +815,24 @@ find no error. Coverage marked not run is planned.
      - The interface gives the third to fifth edge and the two cycles.
      - *Oleron-EIS interface*, Commands and Requests that meet
      - fixed
+   * - AB10
+     - The SS model's setup constraint at ``src_axi_rvalid`` was 8.1 ps tighter than the block's
+       own timing: the worst path ends in an AO33 whose inputs carry a carry and its inverse,
+       and the model writer counted the penalty of inputs switching together again there.
+     - minor
+     - The model session and the block side of the check time a gate's joined inputs one by
+       one, as the sign-off's timing does.
+     - ``make check-views``
+     - fixed; 0.41 ps at SS
+   * - AB11
+     - The SS model's setup constraint at ``dst_axi_wready`` was 6.7 ps looser than the block's:
+       the model writer leaves out the kit's FAx1 arcs from CON to SN, which the block's worst
+       path to that port took on one layout; a test block of one adder read 14.5 ps.
+     - minor
+     - None in the writer. The final layout's models were compared at every timed port by hand,
+       and the integration notes tell the chip team.
+     - ``make check-views`` at 16 ports, ``view-model-arcs`` in ``signoff/pending``
+     - open; no port of the final layout takes such an arc
 
 The cost of the block rows around a source pole is not bounded by either review. The
 workload rotation (10 degrees of pitch) puts each source pole near latitude 80

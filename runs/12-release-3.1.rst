@@ -1,5 +1,5 @@
 Release 3.1: three faults at the ports mended, the register tree one stage later
-===============================================================================
+================================================================================
 
 Release 3.1 is release 3.0 with four mends of the RTL, each seen at the ports, a port test
 that fails on each fault, the hold buffer check held to the release's bounds, and a clock tree
@@ -97,14 +97,14 @@ bank 6, 7   -7.4, -3.8         5.8, 9.4           164.4, 163.9
 The hold target is 12 ps, so banks 4 to 7 still stop 2.6 to 11.9 ps short (W5), but hold repair
 now puts only 14 buffers on SRAM inputs:
 
-==================  ============  =============  =============
-hold buffers        release 3.0   root at pin,   with the feed
+==================  ============  ===============  =============
+hold buffers        release 3.0   root at pin,     with the feed
                                   skew margin 12
-==================  ============  =============  =============
-all                 637           971            439
-on SRAM inputs      227           586            14
-on scan inputs      194           160            155
-==================  ============  =============  =============
+==================  ============  ===============  =============
+all                 637           971              439
+on SRAM inputs      227           586              14
+on scan inputs      194           160              155
+==================  ============  ===============  =============
 
 The cost is the register tree's insertion delay. The clock report reads core_clk's mean at
 275.1 ps at SS, over the bound of 270 ps that release 1.2 set, and 174.8 ps at FF, with 51.6 ps

@@ -494,6 +494,83 @@ extracted layout. Area is the standard-cell area without the ten SRAMs (14,045 u
      - 11,848
      - 74,161 placed (1,108 spares)
      - `11-release-3.0.rst`_
+   * - release 3.1, first layout
+     - ``3b3fa7f``
+     - sign-off slack (partial); 912 hold buffers, 508 on SRAM inputs
+     - +40.0
+     - -
+     - +5.0
+     - -
+     - -
+     - -
+     - -
+     - `12-release-3.1.rst`_
+   * - release 3.1, register tree's root at the pin
+     - ``3b3fa7f`` (scripts ``28441b9``)
+     - sign-off slack (partial); 663 hold buffers, 309 on SRAM inputs
+     - +43.4
+     - -
+     - +5.8
+     - -
+     - -
+     - -
+     - -
+     - `12-release-3.1.rst`_
+   * - release 3.1 run (--record), first
+     - ``3b3fa7f`` (scripts ``aac2b23``)
+     - sign-off, SIGNOFF PASS (29 passed), faults 9 of 9; own checks not counted
+     - +43.4
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 11,877
+     - -
+     - `12-release-3.1.rst`_
+   * - release 3.1, BUSY mask
+     - ``7e899e6``
+     - final; 961 hold buffers, 526 on SRAM inputs; clock report 60.8 ps of skew; model check 8.1 ps off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `12-release-3.1.rst`_
+   * - release 3.1, skew margin of 12 ps (scratch)
+     - ``7e899e6``
+     - final; 971 hold buffers, 586 on SRAM inputs; skew 53.8 ps
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `12-release-3.1.rst`_
+   * - release 3.1, feed buffer ahead of the register tree
+     - ``7e899e6`` (scripts ``8faca1e``)
+     - sign-off slack (partial); 439 hold buffers, 14 on SRAM inputs; mean insertion 275.1 ps
+     - +50.1
+     - -
+     - +2.5
+     - -
+     - -
+     - -
+     - -
+     - `12-release-3.1.rst`_
+   * - release 3.1 run (--record)
+     - ``7e899e6`` (scripts ``8faca1e``)
+     - sign-off, SIGNOFF PASS (29 passed); own clock report and spare check failed
+     - +50.1
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 11,814
+     - 73,849 placed (1,154 spares)
+     - `12-release-3.1.rst`_
 
 .. _01-trial-synthesis.rst: 01-trial-synthesis.rst
 .. _02-first-full-pass.rst: 02-first-full-pass.rst
@@ -506,5 +583,6 @@ extracted layout. Area is the standard-cell area without the ten SRAMs (14,045 u
 .. _09-release-2.0.rst: 09-release-2.0.rst
 .. _10-release-2.1.rst: 10-release-2.1.rst
 .. _11-release-3.0.rst: 11-release-3.0.rst
+.. _12-release-3.1.rst: 12-release-3.1.rst
 
 The mutants runs have their own record, `04-mutants.rst`_.

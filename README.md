@@ -107,37 +107,42 @@ differ they follow in parentheses.
 
 ## Status
 
-Release 3.0 is signed off by `make signoff` at the release bars. Release 3.0 is the commit that
-adds this paragraph, and its figures come from commit `8f34681`; the commits after it change only
-documents. `make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8` on a clean checkout of `8f34681`,
-with an empty build folder, took 38 minutes and ended `SIGNOFF PASS oleron: 29 passed`, with the
-record check passing (30 of 30 figures within 2% of `runs/signoff.csv`, written by the record run
-of `caf0664`) and its own checks passing (`signoff: oleron: sign-off command and own checks exit
-0`). Its final DEF is byte for byte that of the record run. The main bench alone caught 28 of 30
-mutants over all modules and 19 of 20 in control logic; the survivors are 4 (a lane's level sum),
-15 (a write data bit of bank 1 that lies in a sample's unused low bits, which the second bench
-build's bank monitor catches) and 106. `make ci` (through `.ci/run`) passed on a clean clone of
-`8f34681` with a new HOME and no environment but PATH in 7 minutes 20 seconds, beside the release
-run. The RTL is frozen at `9274d73`.
+Release 3.1 passes the sign-off command at the release bars, but it is not signed off, since
+one of the project's own checks fails: the clock report reads core_clk's mean insertion delay
+at SS at 275.1 ps, over its bound of 270 ps (`clock-insertion` in `signoff/pending`). Every other
+own check passes. Release 3.1 is the commit that adds this paragraph, and its figures come from
+commit `076182c`, the commits after it changing only documents. RELEASELINES The record run of
+`8faca1e` wrote `runs/signoff.csv`; the spare check was corrected after it (`0e0e372`), and
+its own checks then passed but for the clock report. The main bench alone caught 28 of 30
+mutants over all modules and 19 of 20 in control logic; the survivors are 4 (a lane's level
+sum), 15 (a write data bit of bank 1 that lies in a sample's unused low bits, which the second
+bench build's bank monitor catches) and 106. CILINE The RTL is frozen at `7e899e6`.
 
-Release 2.1 was signed off in its own release: `make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8`
-on a clean checkout of `0f1d890` ended `SIGNOFF PASS oleron: 29 passed` and
-`SIGNOFF PASS oleron-eco: 30 passed`, with both record checks and every own check passing. Its
-block is rebuilt from `feaedea`, and on this machine that rebuild gave the same clock report and
-power as its release run.
+Release 3.0 was signed off in its own release: `make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_JOBS=8` on a clean checkout of `8f34681` ended `SIGNOFF PASS oleron: 29 passed`, with
+the record check and every own check passing. This machine rebuilt its tree stage from
+`5c8c40b` with the same figures.
 
-Two items stand in `signoff/pending` as the project's own rows, which the sign-off command does
-not judge. The SRAM clocks of banks 2 to 7 stop 4.8 to 17.3 ps short of their hold target at the
-tree stage (W5 in the review table), while the hold buffers on SRAM inputs are within their bound
-(227 of 250). The locked testbench's bank monitor follows the read port on bank 0's clock pin,
-which the gate stops whenever bank 0 is idle, so the second bench build, which only coverage and
-the mutants count, runs the project's copy of that monitor clocked from the bench's core clock;
-the locked monitor stays in `tb/` unchanged. Not checked: the gates' tests run only in the
-simulator that runs the project's own checks; with the gate, a macro's read data holds its last
-word after an idle cycle where the bench's SRAM model makes it unknown, so the bench can no longer
-catch a read of it there; the `scan_en` change at the gates' test enables is timed in no mode;
-no chip-level run has used the views; a prefetch in the cycle of a lookup still cannot see that
-lookup's hits, which the specification states and the workload run shows once.
+Four items stand in `signoff/pending` as the project's own rows, which the sign-off command
+does not judge. The SRAM clocks of banks 4 to 7 stop 2.6 to 11.9 ps short of their hold target
+at the tree stage (W5 in the review table), while the hold buffers on SRAM inputs are within
+their bound (14 of 250). core_clk's mean insertion delay misses its bound, as above. The timing
+model writer leaves out the kit's full adder arcs from CON to SN, so a port whose worst setup
+path takes one would get a model too loose by up to about 15 ps; on the final layout no port
+does, which a copy of the model check run by hand over every timed port showed. The locked
+testbench's bank monitor follows the read port on bank 0's clock pin, which the gate stops
+whenever bank 0 is idle, so the second bench build, which only coverage and the mutants count,
+runs the project's copy of that monitor clocked from the bench's core clock; the locked
+monitor stays in `tb/` unchanged. Not checked: the port test and the gates' tests run only in
+the simulator that runs the project's own checks; the port test leaves out a core pin that
+falls 5 to 30 ns after the register pin rises, both resets with the core pin falling first,
+and the matrix that an ORIENT_RESET sets in mid-frame; with the gate, a macro's read data holds
+its last word after an idle cycle where the bench's SRAM model makes it unknown, so the bench
+can no longer catch a read of it there; the `scan_en` change at the gates' test enables and a
+capture cycle that pulses both clocks are timed in no mode (the integration notes give the
+test program's rule); no chip-level run has used the views; a prefetch in the cycle of a
+lookup still cannot see that lookup's hits, which the specification states and the workload
+run shows once.
 
 ## History
 
@@ -429,7 +434,7 @@ The test command, which CI runs, is
     make ci
 
 It runs the reference model's self-tests, the own checks' bad cases, the prefetch mark test, the
-used mark test, the four-state reset check, the sign-off command on the RTL, testbench, coverage
+used mark test, the port test, the four-state reset check, the sign-off command on the RTL, testbench, coverage
 and mutants, the flow through global placement with its own checks (the spare coverage and its
 bad cases among them), the equivalence proof of the placed netlist and the sign-off command's
 early checks on the placed database.
@@ -442,6 +447,7 @@ early checks on the placed database.
 | `make pin-order` | writes `doc/pin_order.tsv` from the final DEF |
 | `make pin-compare REFERENCE_LEF=PATH` | compares the abstract's pins and size with another release's abstract |
 | `make mark-test`, `make used-test` | the prefetch mark test and the used mark test of the tag array |
+| `make port-test` | the port test of the whole block at six and eight lanes: an ORIENT_RESET with a new width in mid-frame, resets of both domains, and BUSY against the frame's events (`PORT_DESIGN` names another checkout's `design.json`) |
 | `make sram-shares` | the workload on the RTL with the SRAM enable monitor, writing `runs/sram_enable_shares.tsv`; fails on an access without a clock edge or an edge without an access |
 | `make used-cost` | the top-level testbench on release 2.1's patched RTL (`USED_COST_BASE`, `feaedea` with `eco/used_mark/rtl.patch`) and on `rtl/`, with the used mark monitor; fails when the workload's cycles or fills differ |
 | `make gating-probe` | the equivalence probe of release 2.1's patched RTL against release 3.0's synthesis |
