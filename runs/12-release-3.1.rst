@@ -166,7 +166,24 @@ was being changed at the time, so they are not counted.
 The release run
 ---------------
 
-RELEASE
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8`` on a clean checkout of ``076182c``, with
+an empty build folder, rebuilt the block from its RTL and took 48 minutes::
+
+    PASS  faults       9 of 9 items passed, 75 s
+    PASS  record       30 of 30 items passed, 0 s
+    SIGNOFF PASS oleron: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+    clock-report: FAIL, core_clk at ss: mean insertion 275.1 ps over 270
+    signoff: oleron: sign-off command and own checks exit 1
+
+Every other own check passed, the spare check, the hold trace and the three model checks among
+them. Its final DEF is byte for byte that of the record run. The lock check is not applicable in
+a checkout that has no lock beside it; ``signoff lock`` passes in the working repository.
+``make ci`` passed on a clean clone of ``076182c`` in 532 seconds, beside the release run.
+
+Release 3.0's abstract was rebuilt on this machine from a clean clone of ``5c8c40b`` (``make
+views``), and ``make pin-compare`` with it as ``REFERENCE_LEF`` found the release run's abstract
+equal in its 529 pins (527 signal pins) and its size; ``doc/pin_order.tsv`` is unchanged since
+``5c8c40b``.
 
 Before and after
 ----------------

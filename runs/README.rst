@@ -571,6 +571,17 @@ extracted layout. Area is the standard-cell area without the ten SRAMs (14,045 u
      - 11,814
      - 73,849 placed (1,154 spares)
      - `12-release-3.1.rst`_
+   * - release 3.1 run (--release)
+     - ``7e899e6`` (scripts ``076182c``)
+     - sign-off, SIGNOFF PASS (29 passed), record 30 of 30; own clock report failed on the mean insertion
+     - +50.1
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 11,814
+     - 73,849 placed (1,154 spares)
+     - `12-release-3.1.rst`_
 
 .. _01-trial-synthesis.rst: 01-trial-synthesis.rst
 .. _02-first-full-pass.rst: 02-first-full-pass.rst

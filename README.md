@@ -64,7 +64,7 @@ are AB1 to AB9 in the review table.
 | IR drop, SLVT share, slices within 2 um | 2%, 25%, 95% | 1.05%, 6.5%, 100% | 1.14%, 3.6%, 100% | met |
 | hand-off models against the block (`make check-views`) | within 5 ps at 16 ports | 0.5 ps | 0.41 ps (SS), 0.32 ps (TT), 0.24 ps (FF) | met |
 | `doc/pin_order.tsv`, abstract pins and size | unchanged, equal to release 3.0's | | unchanged; 529 pins and the size equal | met |
-| SIGNOFF PASS at the release bars, own checks | pass | pass | RELEASEVERDICT | OWNCHECKS |
+| SIGNOFF PASS at the release bars, own checks | pass | pass | `SIGNOFF PASS oleron: 29 passed`, record 30 of 30; own checks all pass but the clock report | met (sign-off command); missed (own checks) |
 
 The register tree's feed buffer is the trade behind the insertion miss. Without it, on the new
 placement, the register tree came out about 10 ps faster against an SRAM branch that did not
@@ -111,12 +111,19 @@ Release 3.1 passes the sign-off command at the release bars, but it is not signe
 one of the project's own checks fails: the clock report reads core_clk's mean insertion delay
 at SS at 275.1 ps, over its bound of 270 ps (`clock-insertion` in `signoff/pending`). Every other
 own check passes. Release 3.1 is the commit that adds this paragraph, and its figures come from
-commit `076182c`, the commits after it changing only documents. RELEASELINES The record run of
-`8faca1e` wrote `runs/signoff.csv`; the spare check was corrected after it (`0e0e372`), and
-its own checks then passed but for the clock report. The main bench alone caught 28 of 30
+commit `076182c`, the commits after it changing only documents. `make signoff
+SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8` on a clean checkout of `076182c`, with an empty build
+folder, took 48 minutes and ended `SIGNOFF PASS oleron: 29 passed`, with the record check
+passing (30 of 30 figures within 2% of `runs/signoff.csv`, written by the record run of
+`8faca1e`) and every own check but the clock report passing (`signoff: oleron: sign-off command
+and own checks exit 1`). Its final DEF is byte for byte that of the record run. The abstract's
+529 pins and its size equal release 3.0's abstract, rebuilt on this machine from `5c8c40b`
+(`make pin-compare`), and `doc/pin_order.tsv` is unchanged. The main bench alone caught 28 of 30
 mutants over all modules and 19 of 20 in control logic; the survivors are 4 (a lane's level
 sum), 15 (a write data bit of bank 1 that lies in a sample's unused low bits, which the second
-bench build's bank monitor catches) and 106. CILINE The RTL is frozen at `7e899e6`.
+bench build's bank monitor catches) and 106. `make ci` (through `.ci/run`) passed on a clean
+clone of `076182c` with an empty HOME and no environment but PATH in 8 minutes 52 seconds,
+beside the release run. The RTL is frozen at `7e899e6`.
 
 Release 3.0 was signed off in its own release: `make signoff SIGNOFF_FLAGS=--release
 SIGNOFF_JOBS=8` on a clean checkout of `8f34681` ended `SIGNOFF PASS oleron: 29 passed`, with
