@@ -158,8 +158,8 @@ interface*, Gyro stream. Each
 update uses FILTER_K, CLAMP_SIN and CLAMP_COS as the core held them when its sample
 was accepted. A core reset and the ORIENT_RESET command set q = p = (2^30, 0, 0, 0)
 and M to the identity (65,536 on the diagonal). ORIENT_RESET waits for an update in
-progress to end. A frame uses the matrix register as it stands in the core cycle in
-which the start command is taken.
+progress to end. A frame uses the matrix register as it stands two core cycles after
+the core takes the start command.
 
 Grid mapper
 -----------
