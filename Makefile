@@ -349,14 +349,14 @@ used-test:
 	python3 scripts/checks/run_check.py --name used-test --log $(CHECKS)/used/sim.log --pass-line "USED MARK PASS" \
 		--timeout 120 -- $(call four_state_sim,$(CHECKS)/used/files.f,used_mark_tb,1)
 
-# three faults seen at the ports, each case at both lane counts: an ORIENT_RESET in mid-frame against the frame's
-# width, STATUS after a reset of both domains, and BUSY against the frame's events; PORT_DESIGN may name the
-# design.json of another checkout, whose own RTL is then simulated
+# four faults seen at the ports, each case at both lane counts: an ORIENT_RESET in mid-frame against the frame's
+# width, STATUS after a reset of both domains, BUSY against the frame's events, and BUSY against ABORTED after a
+# core reset in mid-frame; PORT_DESIGN may name the design.json of another checkout, whose own RTL is then simulated
 PORT_TEST = build/port
 PORT_DESIGN ?= design.json
 PORT_ROOT = $(patsubst %/,%,$(dir $(PORT_DESIGN)))
 PORT_RTL = $(addprefix $(PORT_ROOT)/,$(shell cd $(PORT_ROOT) && python3 $(CURDIR)/scripts/design_files.py files))
-PORT_CASES ?= orient_width both_resets busy_done
+PORT_CASES ?= orient_width both_resets busy_done busy_abort
 PORT_LANES ?= 6 8
 
 $(PORT_TEST)/cells.v: scripts/checks/cell_models.py

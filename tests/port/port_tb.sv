@@ -631,6 +631,107 @@ module port_tb
     end
   endtask
 
+  // the register's own view of ABORTED, for the figure
+  bit watch_abort = 1'b0;
+  int aborted_edge;
+
+  always @(posedge reg_clk) begin
+    if (watch_abort) begin
+      if (aborted_edge < 0 && dut.u_regs.status[ST_ABORTED] === 1'b1) aborted_edge = reg_edges;
+    end
+  end
+
+  // core resets during a running frame, with the register pin high: STATUS is read back to back from before the
+  // core pin falls until BUSY reads 0, and no read may show BUSY low with ABORTED clear, or ABORTED with BUSY set
+  task automatic run_busy_abort();
+    int resets;
+    int width;
+    int wait_cycles;
+    int low_cycles;
+    realtime lead;
+    realtime fell_time;
+    realtime busy_low_time;
+    bit pin_fell;
+    int gap;
+    int largest_gap;
+    int reads;
+    logic [31:0] status;
+
+    if (!$value$plusargs("resets=%d", resets)) resets = 40;
+    largest_gap = 0;
+    for (int reset = 0; reset < resets; reset++) begin
+      width = draw(0, 1) == 0 ? 128 : 192;
+      wait_cycles = draw(200, 1000);
+      low_cycles = draw(6, 20);
+      lead = 0.001 * draw(0, 940) + 0.0003;
+      program_frame(width);
+      start_frame(width);
+      pin_fell = 1'b0;
+      aborted_edge = -1;
+      busy_low_edge = -1;
+      watch_status = 1'b1;
+      watch_abort = 1'b1;
+      reads = 0;
+
+      fork
+        begin
+          repeat (wait_cycles) @(posedge core_clk);
+          #(lead);
+          core_rst_n = 1'b0;
+          fell_time = $realtime;
+          pin_fell = 1'b1;
+          repeat (low_cycles) @(posedge core_clk);
+          #(lead);
+          core_rst_n = 1'b1;
+        end
+        begin
+          csr_read(REG_STATUS, 1'b0, status);
+          reads++;
+          while (status[ST_BUSY]) begin
+            if (status[ST_ABORTED]) begin
+              fail($sformatf("reset %0d: the read at reg_clk edge %0d shows ABORTED with BUSY set, STATUS 0x%02h",
+                             reset, performed_edge, status));
+            end
+            if (core_cycles - frame_start_cycle > wait_cycles + 2000) begin
+              fail($sformatf("reset %0d: BUSY still set %0d core cycles after the core pin fell, STATUS 0x%02h",
+                             reset, core_cycles - frame_start_cycle - wait_cycles, status));
+            end
+            csr_read(REG_STATUS, 1'b1, status);
+            reads++;
+          end
+          busy_low_time = performed_time;
+        end
+      join
+      watch_status = 1'b0;
+      watch_abort = 1'b0;
+      frame_open = 1'b0;
+
+      if (!pin_fell || busy_low_time < fell_time) begin
+        fail($sformatf("reset %0d: W = %0d, BUSY read 0 before the core pin fell, STATUS 0x%02h", reset, width,
+                       status));
+      end
+      if (status !== 32'h1 << ST_ABORTED) begin
+        fail($sformatf("reset %0d: W = %0d, core pin low for %0d cycles from core cycle %0d of the frame, first read %s",
+                       reset, width, low_cycles, wait_cycles,
+                       $sformatf("with BUSY 0 (%0.2f reg_clk cycles after the pin fell) gave STATUS 0x%02h, not 0x%02h",
+                                 (busy_low_time - fell_time) / REG_PERIOD, status, 32'h1 << ST_ABORTED)));
+      end
+      gap = busy_low_edge - aborted_edge;
+      if ((gap < 0 ? -gap : gap) > (largest_gap < 0 ? -largest_gap : largest_gap)) largest_gap = gap;
+      $display("%s: reset %0d: W = %0d, core pin low for %0d cycles from core cycle %0d, %0d reads, STATUS 0x%02h %s",
+               test_name, reset, width, low_cycles, wait_cycles, reads, status,
+               $sformatf("%0.2f reg_clk cycles after the pin fell, BUSY low %0d edges after ABORTED",
+                         (busy_low_time - fell_time) / REG_PERIOD, gap));
+
+      // the next START waits until the register side sees the core out of reset
+      repeat (30) @(posedge reg_clk);
+    end
+    $display("FIGURE aborted_to_busy_low_edges %0d", largest_gap);
+    if (largest_gap != 0) begin
+      fail($sformatf("BUSY fell %0d reg_clk edges after ABORTED was set, not at the same edge", largest_gap));
+    end
+  endtask
+
   initial begin
     int seed;
     if (!$value$plusargs("test=%s", test_name)) test_name = "none";
@@ -643,7 +744,8 @@ module port_tb
       "orient_width": run_orient_width();
       "both_resets": run_both_resets();
       "busy_done": run_busy_done();
-      default: fail("no such case; +test= takes orient_width, both_resets or busy_done");
+      "busy_abort": run_busy_abort();
+      default: fail("no such case; +test= takes orient_width, both_resets, busy_done or busy_abort");
     endcase
 
     $display("%s: %0.1f us, %0d core cycles", test_name, $realtime / 1000.0, core_cycles);
