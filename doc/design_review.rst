@@ -24,7 +24,8 @@ and the reports of its sign-off runs. AB1 to AB3 are faults of release 3.0's RTL
 ports, each with the input that showed it, and AB4 is a project check whose bounds were looser
 than the targets it stood for; AB5 to AB9 come from a review of release 3.1's mends, given the
 requirements, the RTL change, the new interface text and the port test, and AB10 and AB11 are
-faults of the timing model writer that the model check showed on release 3.1's layouts. Each
+faults of the timing model writer that the model check showed on release 3.1's layouts. AC1 is
+a fault of release 3.1's RTL seen at the ports, with the input that showed it. Each
 row gives
 the failing case, its severity, the fix now in *Oleron-EIS specification* or
 *Oleron-EIS interface*, and the test or run that covers it.
@@ -833,6 +834,17 @@ find no error. Coverage marked not run is planned.
        and the integration notes tell the chip team.
      - ``make check-views`` at 16 ports, ``view-model-arcs`` in ``signoff/pending``
      - open; no port of the final layout takes such an arc
+   * - AC1
+     - STATUS read back to back through a core reset in mid-frame: the first read with BUSY 0
+       showed ABORTED clear in about half of the resets, three to four reg_clk cycles after the
+       core pin fell, and the next read showed ABORTED. BUSY followed the core's busy level,
+       which crosses with the core's reset state, while ABORTED was set one edge after the
+       register side decided the abort.
+     - minor
+     - BUSY is held for the cycle in which the abort is decided, so it falls at the edge that
+       sets ABORTED.
+     - port test busy_abort, fault ``busy_abort``
+     - fixed
 
 The cost of the block rows around a source pole is not bounded by either review. The
 workload rotation (10 degrees of pitch) puts each source pole near latitude 80

@@ -236,9 +236,10 @@ reset          outcome
 core alone     The frame, its fills and its writes are abandoned, and the NoC
                adapter must be reset with the core. The register side cancels a
                command handshake in progress. If BUSY was set, ABORTED is set and
-               BUSY falls. After the reset the core is idle with identity
-               orientation, every tile is invalid, and the core's configuration
-               copy holds the reset values. The register file keeps its contents.
+               BUSY falls at the same reg_clk edge. After the reset the core is
+               idle with identity orientation, every tile is invalid, and the
+               core's configuration copy holds the reset values. The register
+               file keeps its contents.
 reg alone      The registers, STATUS and ``irq`` return to their reset values. A
                frame in progress runs to its end with its captured configuration.
                Events that the core raises while it sees the register side in reset
@@ -399,7 +400,7 @@ corner read and grid row write in one cycle         wide            read latency
 ==================================================  ==============  ===================================
 
 The port test (``make port-test``) runs the whole block at the ports with its own
-AXI models and register master, at six and eight lanes, in three cases.
+AXI models and register master, at six and eight lanes, in four cases.
 
 ==================================================  ==============  ===================================
 case                                                run             how
@@ -424,6 +425,13 @@ frame's events before BUSY falls                    busy_done       30 frames, S
                                                                     reg_clk periods, and five frames'
                                                                     last burst answered with an error;
                                                                     no read may show DONE with BUSY
+ABORTED before BUSY falls after a core reset        busy_abort      40 core resets of 6 to 20 cycles,
+                                                                    200 to 1,000 cycles into a frame,
+                                                                    STATUS read back to back from
+                                                                    before the pin falls until BUSY
+                                                                    falls; the first read with BUSY 0
+                                                                    must show ABORTED, and no read
+                                                                    ABORTED with BUSY
 ==================================================  ==============  ===================================
 
 The following cases are not checked by any run:

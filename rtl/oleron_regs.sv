@@ -167,7 +167,7 @@ module oleron_regs (
 
   // command checks
   assign handshake_busy = cmd_req | cmd_ack_sync;
-  assign busy = handshake_busy | (core_busy_sync & ~done_seen);
+  assign busy = handshake_busy | (core_busy_sync & ~done_seen) | abort;
   assign width_legal = (width[5:0] == 6'd0) && (width >= 13'd128) && (width <= 13'd7680);
   assign command = write & (word == A_CTRL) & (csr_wdata[0] | csr_wdata[1]);
   assign refuse_reset = core_in_reset_sync;
@@ -176,7 +176,8 @@ module oleron_regs (
   assign send = command & ~refuse_reset & ~refuse_busy & ~refuse_width;
   assign handshake_end = cmd_ack_sync | core_in_reset_sync;
 
-  // a core reset seen while busy abandons the frame or command
+  // a core reset seen while busy abandons the frame or command; BUSY stays set while abort is, so that it falls at
+  // the edge that sets ABORTED
   assign abort = core_in_reset_sync & ~core_reset_seen & (busy_prev | handshake_busy);
   assign capture = ev_req_sync & ~ev_ack;
 

@@ -148,3 +148,10 @@ name = "busy_done"
 build = "patch -s -p1 < tests/faults/busy_done.patch"
 command = "make --no-print-directory port-test PORT_CASES=busy_done PORT_LANES=6"
 says = "busy_done: FAIL"
+
+# BUSY dropped with the core's busy level after a core reset, one reg_clk edge ahead of ABORTED
+[[fault]]
+name = "busy_abort"
+build = "patch -s -p1 < tests/faults/busy_abort.patch"
+command = "make --no-print-directory port-test PORT_CASES=busy_abort PORT_LANES=6"
+says = "busy_abort: FAIL"
