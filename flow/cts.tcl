@@ -78,16 +78,9 @@ proc spine_buffer {index input} {
   return $net
 }
 
-# the register tree's root buffer joins them at the pin, so that the port drives three buffers over a short net;
-# where the builder put it further in, the port's own wire slowed the edge at the SRAM roots by 15 ps at SS
-foreach iterm [$clock_net getITerms] {
-  set inst [$iterm getInst]
-  if {[$iterm isInputSignal] && [string match clkbuf_* [$inst getName]]} {
-    $inst setLocation $root_x [expr {$port_y + [ord::microns_to_dbu 4.32]}]
-  }
-}
-
-# the register tree hangs one buffer below the pin, so that its registers stand a stage after the SRAM roots
+# the register tree hangs below a feed buffer at the pin, so that the port drives three buffers over a short net
+# and the registers stand a stage after the SRAM roots; the tree's root buffer then goes half way along the trunk
+# to the tree's first branch, which splits a wire whose delay rises with the square of its length
 set register_root [lindex [lmap iterm [$clock_net getITerms] {
   expr {[$iterm isInputSignal] && [string match clkbuf_* [[$iterm getInst] getName]] ? [$iterm getInst] : [continue]}
 }] 0]
@@ -95,6 +88,13 @@ set register_feed [clock_buffer BUFx12_ASAP7_75t_SL core_clock_register_feed $ro
   [expr {$port_y + [ord::microns_to_dbu 6.48]}] $clock_net]
 [$register_root findITerm A] disconnect
 [$register_root findITerm A] connect $register_feed
+
+set register_trunk [[$register_root findITerm Y] getNet]
+set branch [lindex [lmap iterm [$register_trunk getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }] 0]
+set branch_box [$branch getBBox]
+$register_root setLocation [expr {($root_x + [$branch_box xMin]) / 2}] \
+  [expr {($port_y + [ord::microns_to_dbu 6.48] + [$branch_box yMin]) / 2}]
+$register_feed setNonDefaultRule [$register_trunk getNonDefaultRule]
 
 set root_net [clock_buffer BUFx24_ASAP7_75t_SL sram_clock_root $root_x $port_y $clock_net]
 set feed $root_net
