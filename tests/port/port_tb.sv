@@ -631,105 +631,248 @@ module port_tb
     end
   endtask
 
-  // the register's own view of ABORTED, for the figure
-  bit watch_abort = 1'b0;
-  int aborted_edge;
+  // STATUS as a read performed at each reg_clk edge would return it: never DONE or ABORTED with BUSY, BUSY falling
+  // only with one of them, and no BUSY at all while no command runs
+  bit         watch_edges = 1'b0;
+  bit         expect_idle = 1'b0;
+  logic       edge_busy = 1'b0;
+  int         edge_faults = 0;
+  string      edge_fault = "";
 
   always @(posedge reg_clk) begin
-    if (watch_abort) begin
-      if (aborted_edge < 0 && dut.u_regs.status[ST_ABORTED] === 1'b1) aborted_edge = reg_edges;
+    logic       busy_now;
+    logic [6:1] events;
+    string      fault;
+    busy_now = dut.u_regs.busy;
+    events = dut.u_regs.status;
+    fault = "";
+    if (watch_edges) begin
+      if ($isunknown({events, busy_now})) begin
+        fault = "is unknown";
+      end else if (busy_now && (events[ST_DONE] || events[ST_ABORTED])) begin
+        fault = "shows an event with BUSY";
+      end else if (edge_busy === 1'b1 && !busy_now && !events[ST_DONE] && !events[ST_ABORTED]) begin
+        fault = "shows BUSY fallen with DONE and ABORTED clear";
+      end else if (expect_idle && busy_now) begin
+        fault = "shows BUSY while no command runs";
+      end
     end
+    if (fault != "") begin
+      if (edge_faults == 0) edge_fault = $sformatf("a read at reg_clk edge %0d gives 0x%02h, which %s", reg_edges,
+                                                   {events, busy_now}, fault);
+      edge_faults++;
+    end
+    edge_busy = busy_now;
   end
 
-  // core resets during a running frame, with the register pin high: STATUS is read back to back from before the
-  // core pin falls until BUSY reads 0, and no read may show BUSY low with ABORTED clear, or ABORTED with BUSY set
-  task automatic run_busy_abort();
-    int resets;
+  function automatic void check_edges(string label);
+    if (edge_faults > 0) fail($sformatf("%s: %s (%0d such edges)", label, edge_fault, edge_faults));
+  endfunction
+
+  // STATUS read back to back until BUSY reads 0; no read may show DONE or ABORTED with BUSY set
+  task automatic read_until_idle(input string label, input longint limit, output logic [31:0] status,
+                                 output realtime idle_time);
+    csr_read(REG_STATUS, 1'b1, status);
+    while (status[ST_BUSY]) begin
+      if (status[ST_DONE] || status[ST_ABORTED]) begin
+        fail($sformatf("%s: the read at reg_clk edge %0d shows STATUS 0x%02h, an event with BUSY set", label,
+                       performed_edge, status));
+      end
+      if (core_cycles - frame_start_cycle > limit) begin
+        fail($sformatf("%s: BUSY still set after %0d core cycles, STATUS 0x%02h", label, limit, status));
+      end
+      csr_read(REG_STATUS, 1'b1, status);
+    end
+    idle_time = performed_time;
+  endtask
+
+  task automatic pulse_core_reset(input int low_cycles, input realtime lead);
+    core_rst_n = 1'b0;
+    repeat (low_cycles) @(posedge core_clk);
+    #(lead);
+    core_rst_n = 1'b1;
+  endtask
+
+  // core resets 200 to 1,000 cycles into a frame: the first read with BUSY 0 shows ABORTED
+  task automatic abort_in_frame(input int resets);
     int width;
     int wait_cycles;
     int low_cycles;
     realtime lead;
     realtime fell_time;
-    realtime busy_low_time;
-    bit pin_fell;
-    int gap;
-    int largest_gap;
-    int reads;
+    realtime idle_time;
     logic [31:0] status;
+    string label;
 
-    if (!$value$plusargs("resets=%d", resets)) resets = 40;
-    largest_gap = 0;
     for (int reset = 0; reset < resets; reset++) begin
       width = draw(0, 1) == 0 ? 128 : 192;
       wait_cycles = draw(200, 1000);
-      low_cycles = draw(6, 20);
+      low_cycles = draw(4, 20);
       lead = 0.001 * draw(0, 940) + 0.0003;
+      label = $sformatf("frame, reset %0d", reset);
       program_frame(width);
       start_frame(width);
-      pin_fell = 1'b0;
-      aborted_edge = -1;
-      busy_low_edge = -1;
-      watch_status = 1'b1;
-      watch_abort = 1'b1;
-      reads = 0;
-
+      edge_faults = 0;
+      watch_edges = 1'b1;
       fork
         begin
           repeat (wait_cycles) @(posedge core_clk);
           #(lead);
-          core_rst_n = 1'b0;
           fell_time = $realtime;
-          pin_fell = 1'b1;
-          repeat (low_cycles) @(posedge core_clk);
-          #(lead);
-          core_rst_n = 1'b1;
+          pulse_core_reset(low_cycles, lead);
         end
-        begin
-          csr_read(REG_STATUS, 1'b0, status);
-          reads++;
-          while (status[ST_BUSY]) begin
-            if (status[ST_ABORTED]) begin
-              fail($sformatf("reset %0d: the read at reg_clk edge %0d shows ABORTED with BUSY set, STATUS 0x%02h",
-                             reset, performed_edge, status));
-            end
-            if (core_cycles - frame_start_cycle > wait_cycles + 2000) begin
-              fail($sformatf("reset %0d: BUSY still set %0d core cycles after the core pin fell, STATUS 0x%02h",
-                             reset, core_cycles - frame_start_cycle - wait_cycles, status));
-            end
-            csr_read(REG_STATUS, 1'b1, status);
-            reads++;
-          end
-          busy_low_time = performed_time;
-        end
+        read_until_idle(label, wait_cycles + 2000, status, idle_time);
       join
-      watch_status = 1'b0;
-      watch_abort = 1'b0;
       frame_open = 1'b0;
-
-      if (!pin_fell || busy_low_time < fell_time) begin
-        fail($sformatf("reset %0d: W = %0d, BUSY read 0 before the core pin fell, STATUS 0x%02h", reset, width,
-                       status));
+      if (idle_time < fell_time) begin
+        fail($sformatf("%s: W = %0d, BUSY read 0 before the core pin fell, STATUS 0x%02h", label, width, status));
       end
       if (status !== 32'h1 << ST_ABORTED) begin
-        fail($sformatf("reset %0d: W = %0d, core pin low for %0d cycles from core cycle %0d of the frame, first read %s",
-                       reset, width, low_cycles, wait_cycles,
-                       $sformatf("with BUSY 0 (%0.2f reg_clk cycles after the pin fell) gave STATUS 0x%02h, not 0x%02h",
-                                 (busy_low_time - fell_time) / REG_PERIOD, status, 32'h1 << ST_ABORTED)));
+        fail($sformatf("%s: W = %0d, core pin low %0d cycles from core cycle %0d of the frame, the first read %s", label,
+                       width, low_cycles, wait_cycles,
+                       $sformatf("with BUSY 0, %0.2f reg_clk cycles after the pin fell, gave STATUS 0x%02h, not 0x%02h",
+                                 (idle_time - fell_time) / REG_PERIOD, status, 32'h1 << ST_ABORTED)));
       end
-      gap = busy_low_edge - aborted_edge;
-      if ((gap < 0 ? -gap : gap) > (largest_gap < 0 ? -largest_gap : largest_gap)) largest_gap = gap;
-      $display("%s: reset %0d: W = %0d, core pin low for %0d cycles from core cycle %0d, %0d reads, STATUS 0x%02h %s",
-               test_name, reset, width, low_cycles, wait_cycles, reads, status,
-               $sformatf("%0.2f reg_clk cycles after the pin fell, BUSY low %0d edges after ABORTED",
-                         (busy_low_time - fell_time) / REG_PERIOD, gap));
-
-      // the next START waits until the register side sees the core out of reset
       repeat (30) @(posedge reg_clk);
+      watch_edges = 1'b0;
+      check_edges(label);
     end
-    $display("FIGURE aborted_to_busy_low_edges %0d", largest_gap);
-    if (largest_gap != 0) begin
-      fail($sformatf("BUSY fell %0d reg_clk edges after ABORTED was set, not at the same edge", largest_gap));
+    $display("%s: frame: %0d core resets in mid-frame, ABORTED with BUSY falling after each", test_name, resets);
+  endtask
+
+  // core resets from 0 to 23 core cycles after a frame's last write response, across the crossing of its DONE: the
+  // first read with BUSY 0 shows DONE alone and STATUS keeps it so, or shows ABORTED
+  task automatic abort_at_done();
+    realtime lead;
+    realtime idle_time;
+    logic [31:0] status;
+    logic [31:0] settled;
+    string label;
+    int done_first;
+    int aborted_first;
+
+    done_first = 0;
+    aborted_first = 0;
+    for (int delay = 0; delay < 24; delay++) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        lead = 0.47 * phase + 0.001 * draw(0, 400) + 0.0003;
+        label = $sformatf("done, reset %0d core cycles after the last response", delay);
+        program_frame(128);
+        start_frame(128);
+        edge_faults = 0;
+        watch_edges = 1'b1;
+        fork
+          begin
+            wait (b_count == frame_bursts(128));
+            repeat (delay) @(posedge core_clk);
+            #(lead);
+            pulse_core_reset(6, lead);
+          end
+          read_until_idle(label, 200 * frame_bursts(128) + 20000, status, idle_time);
+        join
+        frame_open = 1'b0;
+        repeat (30) @(posedge reg_clk);
+        watch_edges = 1'b0;
+        check_edges(label);
+        csr_read(REG_STATUS, 1'b0, settled);
+        if (status === 32'h1 << ST_DONE) begin
+          done_first++;
+          if (settled !== status) begin
+            fail($sformatf("%s: the first read with BUSY 0 gave DONE alone, and STATUS then read 0x%02h", label,
+                           settled));
+          end
+        end else if (status === 32'h1 << ST_ABORTED || status === (32'h1 << ST_ABORTED | 32'h1 << ST_DONE)) begin
+          aborted_first++;
+          if (settled[ST_ABORTED] !== 1'b1 || settled[ST_BUSY] !== 1'b0) begin
+            fail($sformatf("%s: the first read with BUSY 0 gave 0x%02h, and STATUS then read 0x%02h", label, status,
+                           settled));
+          end
+        end else begin
+          fail($sformatf("%s: the first read with BUSY 0 gave STATUS 0x%02h, not DONE alone or ABORTED", label, status));
+        end
+      end
     end
+    $display("%s: done: 48 core resets around the frame's end, %0d with DONE alone, %0d with ABORTED", test_name,
+             done_first, aborted_first);
+    if (done_first == 0 || aborted_first == 0) begin
+      fail("the resets around the frame's end did not reach both outcomes, so they missed the crossing of DONE");
+    end
+  endtask
+
+  // core resets across a START's handshake, from before the CTRL write to after it ends: STATUS ends with ABORTED
+  // alone, and the write's csr_ack rises
+  task automatic abort_in_handshake();
+    realtime offset;
+    realtime idle_time;
+    logic [31:0] status;
+    logic [31:0] unused;
+    string label;
+
+    for (int step_index = 0; step_index < 90; step_index++) begin
+      offset = -7.4 + 0.37 * step_index + 0.0003;
+      label = $sformatf("handshake, core pin %0.2f ns from the CTRL request", offset);
+      program_frame(128);
+      csr_write(REG_STATUS, ST_EVENTS);
+      open_frame(128);
+      edge_faults = 0;
+      watch_edges = 1'b1;
+      @(negedge reg_clk);
+      fork
+        begin
+          #(2 * REG_PERIOD + offset);
+          pulse_core_reset(6, 0.0);
+        end
+        begin
+          repeat (2) @(negedge reg_clk);
+          access(1'b1, REG_CTRL, 32'h1, 1'b1, unused);
+          read_until_idle(label, 20000, status, idle_time);
+        end
+      join
+      frame_open = 1'b0;
+      if (status !== 32'h1 << ST_ABORTED) begin
+        fail($sformatf("%s: the first read with BUSY 0 gave STATUS 0x%02h, not 0x%02h", label, status,
+                       32'h1 << ST_ABORTED));
+      end
+      repeat (30) @(posedge reg_clk);
+      watch_edges = 1'b0;
+      check_edges(label);
+    end
+    $display("%s: handshake: 90 core resets across a START's handshake, ABORTED after each", test_name);
+  endtask
+
+  // core resets with no command: BUSY never rises and STATUS stays 0
+  task automatic abort_when_idle();
+    logic [31:0] status;
+    string label;
+
+    csr_write(REG_STATUS, ST_EVENTS);
+    for (int reset = 0; reset < 40; reset++) begin
+      label = $sformatf("idle, reset %0d", reset);
+      edge_faults = 0;
+      watch_edges = 1'b1;
+      expect_idle = 1'b1;
+      #(0.0003 + 0.123 * reset);
+      pulse_core_reset(draw(4, 6), 0.0);
+      repeat (30) @(posedge reg_clk);
+      watch_edges = 1'b0;
+      expect_idle = 1'b0;
+      check_edges(label);
+      csr_read(REG_STATUS, 1'b0, status);
+      if (status !== 32'h0) fail($sformatf("%s: STATUS 0x%02h after a core reset with no command", label, status));
+    end
+    $display("%s: idle: 40 core resets with no command, STATUS 0 and no BUSY after each", test_name);
+  endtask
+
+  task automatic run_busy_abort();
+    string part;
+    int resets;
+
+    if (!$value$plusargs("part=%s", part)) part = "all";
+    if (!$value$plusargs("resets=%d", resets)) resets = 40;
+    if (part == "all" || part == "frame") abort_in_frame(resets);
+    if (part == "all" || part == "done") abort_at_done();
+    if (part == "all" || part == "handshake") abort_in_handshake();
+    if (part == "all" || part == "idle") abort_when_idle();
   endtask
 
   initial begin
