@@ -25,7 +25,9 @@ ports, each with the input that showed it, and AB4 is a project check whose boun
 than the targets it stood for; AB5 to AB9 come from a review of release 3.1's mends, given the
 requirements, the RTL change, the new interface text and the port test, and AB10 and AB11 are
 faults of the timing model writer that the model check showed on release 3.1's layouts. AC1 is
-a fault of release 3.1's RTL seen at the ports, with the input that showed it. Each
+a fault of release 3.1's RTL seen at the ports, with the input that showed it, and AC2 and AC3
+come from a review of its mend, given the requirements, the RTL change, the interface text and
+the port test. Each
 row gives
 the failing case, its severity, the fix now in *Oleron-EIS specification* or
 *Oleron-EIS interface*, and the test or run that covers it.
@@ -844,6 +846,25 @@ find no error. Coverage marked not run is planned.
      - BUSY is held for the cycle in which the abort is decided, so it falls at the edge that
        sets ABORTED.
      - port test busy_abort, fault ``busy_abort``
+     - fixed
+   * - AC2
+     - With AC1's first mend, a core reset whose pin fell 0 to 4 core cycles after the core
+       raised DONE's event showed STATUS 0x03 in one read (DONE with BUSY) and 0x12 in the next:
+       the abort was decided from the busy level of the cycle before DONE, and held BUSY for one
+       more edge.
+     - minor
+     - A core reset that the register side sees once DONE is set sets no abort, and the
+       interface gives the order of a core reset against DONE.
+     - port test busy_abort, fault ``abort_after_done``
+     - fixed
+   * - AC3
+     - The busy_abort case reset the core only in mid-frame, so a design that raised BUSY for one
+       edge on a core reset with no command, or that lost a START to a core reset in its
+       handshake without ABORTED, passed it; one of its checks could not fail.
+     - minor
+     - The case also resets the core around a frame's end, across a START's handshake and with
+       no command, and checks the value of every reg_clk edge.
+     - port test busy_abort
      - fixed
 
 The cost of the block rows around a source pole is not bounded by either review. The

@@ -290,7 +290,9 @@ register reset during a command handshake      A performed CTRL write holds its 
                                                reset has the write performed again, and a START is
                                                then refused with OVERRUN while the frame runs.
 core reset while an event crosses              The event is set or dropped, and the order is free.
-                                               ABORTED is set if BUSY was set.
+                                               If DONE is set first, BUSY falls with it and ABORTED
+                                               stays clear. Otherwise ABORTED is set and BUSY falls
+                                               at the same reg_clk edge.
 register reset while an event crosses          The event is dropped, like every event that the core
                                                raises while it sees the register side in reset.
 core reset while BUSY crosses                  ABORTED is set and BUSY falls, as under core alone.
@@ -425,13 +427,17 @@ frame's events before BUSY falls                    busy_done       30 frames, S
                                                                     reg_clk periods, and five frames'
                                                                     last burst answered with an error;
                                                                     no read may show DONE with BUSY
-ABORTED before BUSY falls after a core reset        busy_abort      40 core resets of 6 to 20 cycles,
-                                                                    200 to 1,000 cycles into a frame,
-                                                                    STATUS read back to back from
-                                                                    before the pin falls until BUSY
-                                                                    falls; the first read with BUSY 0
-                                                                    must show ABORTED, and no read
-                                                                    ABORTED with BUSY
+BUSY against ABORTED after a core reset             busy_abort      core resets 200 to 1,000 cycles
+                                                                    into a frame (40), 0 to 23 cycles
+                                                                    after a frame's last write
+                                                                    response (48), across a START's
+                                                                    handshake (90) and with no command
+                                                                    (40), STATUS read back to back;
+                                                                    the value of every reg_clk edge
+                                                                    shows no DONE or ABORTED with
+                                                                    BUSY, BUSY falling only with one
+                                                                    of them and no BUSY without a
+                                                                    command
 ==================================================  ==============  ===================================
 
 The following cases are not checked by any run:

@@ -538,7 +538,8 @@ synchronizer. The busy level stays high while an event is raised, pending or on 
 handshake, so it never falls ahead of the frame's events. The register side masks it
 from the edge that sets DONE until it falls or a command is sent, so BUSY falls with
 DONE, before ``irq`` rises. After a core reset, BUSY is held for the cycle in which
-the register side decides the abort, so it falls at the edge that sets ABORTED.
+the register side decides the abort, so it falls at the edge that sets ABORTED. A core
+reset that the register side sees once DONE is set finds BUSY low and sets no ABORTED.
 
 Each domain has its own active-low reset pin, synchronized inside the domain by an
 ``oleron_sync``. Every other register resets synchronously on the synchronized reset,

@@ -177,8 +177,8 @@ module oleron_regs (
   assign handshake_end = cmd_ack_sync | core_in_reset_sync;
 
   // a core reset seen while busy abandons the frame or command; BUSY stays set while abort is, so that it falls at
-  // the edge that sets ABORTED
-  assign abort = core_in_reset_sync & ~core_reset_seen & (busy_prev | handshake_busy);
+  // the edge that sets ABORTED, and a reset seen once DONE is set finds the frame ended
+  assign abort = core_in_reset_sync & ~core_reset_seen & ((busy_prev & ~done_seen) | handshake_busy);
   assign capture = ev_req_sync & ~ev_ack;
 
   assign status_set[1] = capture & ev_data[0];

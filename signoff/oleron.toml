@@ -155,3 +155,10 @@ name = "busy_abort"
 build = "patch -s -p1 < tests/faults/busy_abort.patch"
 command = "make --no-print-directory port-test PORT_CASES=busy_abort PORT_LANES=6"
 says = "busy_abort: FAIL"
+
+# a core reset seen at the edge that sets DONE counted as a reset of a running frame, so BUSY rises again for one edge
+[[fault]]
+name = "abort_after_done"
+build = "patch -s -p1 < tests/faults/abort_after_done.patch"
+command = "make --no-print-directory port-test PORT_CASES=busy_abort PORT_LANES=6"
+says = "busy_abort: FAIL"
