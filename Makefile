@@ -234,6 +234,9 @@ test-checks:
 	! python3 scripts/checks/view_compare.py tests/cases/views_bad_block.tsv $(VIEW_CHECKS)/test/model.tsv \
 		--ports "src_axi_rvalid src_axi_rready" --tolerance $(VIEW_TOLERANCE) > $(BUILD)/logs/test_view_timing.log
 	grep -q "FAIL  src_axi_rready output_max differs" $(BUILD)/logs/test_view_timing.log
+	! python3 scripts/checks/view_compare.py tests/cases/views_bad_untimed.tsv $(VIEW_CHECKS)/test/model.tsv \
+		--ports "src_axi_rvalid src_axi_rready" --tolerance $(VIEW_TOLERANCE) > $(BUILD)/logs/test_view_untimed.log
+	grep -q "FAIL  src_axi_rvalid setup_required: no path in the block alone" $(BUILD)/logs/test_view_untimed.log
 	! python3 scripts/checks/view_netlist.py tests/cases/views_bad_netlist.v --config tests/cases/views_bad_signoff.toml \
 		--report tests/cases/views_bad_report.json > $(BUILD)/logs/test_view_netlist.log
 	grep -q "brr_data\[0\]\$$_DFFE_PP_/D on scan_in\[0\] in the netlist" $(BUILD)/logs/test_view_netlist.log
@@ -494,8 +497,7 @@ pin-order: $(BUILD)/7_final.odb
 # block's own timing at their corner, the netlist against the layout that sign-off proved, and both modes' SDC
 VIEW_CHECKS = build/viewsC/checks
 VIEW_SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/$(SIGNOFF_NAME)/report.json
-VIEW_PORTS = src_axi_rdata[0] src_axi_rdata[127] src_axi_rvalid dst_axi_wready gyro_data[0] gyro_valid csr_wdata[0] \
-	csr_req src_axi_araddr[5] src_axi_rready dst_axi_wdata[127] dst_axi_awvalid gyro_ready csr_rdata[3] csr_ack irq
+VIEW_PORTS = $(filter src_axi_% dst_axi_% gyro_% csr_% irq,$(shell awk -F '\t' 'NR > 2 { print $$1 }' doc/pin_order.tsv))
 VIEW_TOLERANCE = 5
 check-views: check-view-gds check-view-lef check-view-timing-ss check-view-timing-tt check-view-timing-ff check-view-netlist \
 	check-view-sdc-func \

@@ -11,7 +11,7 @@ def read(path):
     with open(path) as handle:
         for line in handle:
             port, kind, value = line.rstrip("\n").split("\t")
-            figures[(port, kind)] = float(value)
+            figures[(port, kind)] = None if value == "none" else float(value)
     return figures
 
 
@@ -26,6 +26,7 @@ def main():
     block, model = read(args.block), read(args.model)
     ports = args.ports.split()
     failures = []
+    untimed = []
     print(f"{'port':22} {'figure':16} {'block':>9} {'view':>9} {'diff':>7}")
     for port in ports:
         kinds = [kind for kind in KINDS if (port, kind) in block]
@@ -35,12 +36,23 @@ def main():
             if (port, kind) not in model:
                 failures.append(f"{port}: the view gives no {kind}")
                 continue
+            if block[(port, kind)] is None or model[(port, kind)] is None:
+                if block[(port, kind)] is not None or model[(port, kind)] is not None:
+                    side = "view" if model[(port, kind)] is None else "block"
+                    failures.append(f"{port} {kind}: no path in the {side} alone")
+                else:
+                    untimed.append(f"{port} {kind}")
+                continue
             difference = model[(port, kind)] - block[(port, kind)]
             mark = "" if abs(difference) <= args.tolerance else "  FAIL"
             print(f"{port:22} {kind:16} {block[(port, kind)]:9.2f} {model[(port, kind)]:9.2f} {difference:7.2f}{mark}")
             if mark:
                 failures.append(f"{port} {kind} differs by {difference:.2f} ps")
-    worst = max((abs(model[key] - block[key]) for key in block if key in model), default=None)
+    timed = [key for key in block if model.get(key) is not None and block[key] is not None]
+    worst = max((abs(model[key] - block[key]) for key in timed), default=None)
+    if untimed:
+        print(f"untimed in the block and the view alike: {len(untimed)} figures, {' '.join(untimed[:8])}"
+              f"{' ...' if len(untimed) > 8 else ''}")
     if worst is None:
         failures.append("no figure in common")
     else:
@@ -49,7 +61,7 @@ def main():
         for failure in failures[:10]:
             print("FAIL  " + failure)
         sys.exit(f"view timing: FAIL, {len(failures)} figures beyond {args.tolerance} ps or missing")
-    print(f"view timing: pass, {len(block)} figures within {args.tolerance} ps")
+    print(f"view timing: pass, {len(timed)} figures within {args.tolerance} ps, {len(untimed)} untimed in both")
 
 
 if __name__ == "__main__":

@@ -58,6 +58,10 @@ foreach port $ports {
   foreach delay {max min} {
     if {[get_property $object direction] eq "input"} {
       set path [find_timing_paths -from $object -path_delay $delay]
+      if {$path eq ""} {
+        puts $out [format "%s\t%s\tnone" $port [expr {$delay eq "max" ? "setup_required" : "hold_required"}]]
+        continue
+      }
       set first [lindex [get_property $path points] 0]
       set slack [get_property $path slack]
       set arrival [get_property $first arrival]
@@ -65,6 +69,10 @@ foreach port $ports {
       puts $out [format "%s\t%s\t%.2f" $port [expr {$delay eq "max" ? "setup_required" : "hold_required"}] $required]
     } else {
       set path [find_timing_paths -to $object -path_delay $delay]
+      if {$path eq ""} {
+        puts $out [format "%s\t%s\tnone" $port "output_$delay"]
+        continue
+      }
       set last [lindex [get_property $path points] end]
       puts $out [format "%s\t%s\t%.2f" $port "output_$delay" [get_property $last arrival]]
     }
