@@ -427,6 +427,11 @@ unset_dont_use $hold_cells
 repair_hold_misses 0
 set_dont_use $hold_cells
 detailed_placement
+
+# legalization round the tree moves a few control registers by up to 20 um, out of reach of the spare gates placed
+# for them; each that is short gets a control cluster, and no later stage moves registers
+puts "spares: [top_up_spares]"
+detailed_placement
 check_placement
 report_worst_slack -min
 save_stage 5_cts

@@ -244,18 +244,35 @@ proc insert_spares {} {
     incr clusters
   }
 
-  # control clusters, group by group, each at the median of the short registers within 25 um of the one with the
-  # most such neighbours, until no register of the group is short; a group in several places gets one at each
+  lassign [control_clusters] added_cells added_clusters
+  incr cells $added_cells
+  incr clusters $added_clusters
+
+  # every repair leaves the gates, tie cells and tie nets alone; the flops stay free, since the clock tree stage
+  # connects their clock pins
+  set_dont_touch [get_cells $::spare_gates]
+  set_dont_touch [get_nets $::spare_nets]
+  global_connect
+  return "$cells cells in $clusters clusters"
+}
+
+# control clusters, group by group, each at the median of the short registers within 25 um of the one with the
+# most such neighbours, until no register of the group is short; a group in several places gets one at each
+proc control_clusters {} {
+  set cells 0
+  set clusters 0
   set reach [ord::microns_to_dbu $::spare_group_reach]
   set radius [ord::microns_to_dbu $::spare_group_radius]
   foreach {group expression} $::spare_groups {
     set points [registers $expression]
-    for {set index 0} {1} {incr index} {
+    set index 0
+    while {[$::block findInst spare_${group}_${index}_tiehi] ne "NULL"} { incr index }
+    for {set added 0} {1} {incr added} {
       set short [lmap point $points {
         expr {[count_near $point $::spare_points $reach] < $::spare_group_gates ? $point : [continue]}
       }]
       if {![llength $short]} break
-      if {$index == 8} { error "spares: [llength $short] registers of $group see fewer than $::spare_group_gates gates" }
+      if {$added == 8} { error "spares: [llength $short] registers of $group see fewer than $::spare_group_gates gates" }
       set part {}
       foreach point $short {
         set near [lmap other $short { expr {[count_near $other [list $point] $radius] ? $other : [continue]} }]
@@ -264,17 +281,41 @@ proc insert_spares {} {
       set x [median [lmap point $part { lindex $point 0 }]]
       set y [median [lmap point $part { lindex $point 1 }]]
       puts "spares: ${group}_$index at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) um for [llength $part] registers"
-      incr cells [spare_cluster ${group}_$index [dict get $recipes control] $x $y]
+      incr cells [spare_cluster ${group}_$index [dict get $::spare_recipes control] $x $y]
       incr clusters
+      incr index
     }
   }
+  return [list $cells $clusters]
+}
 
-  # every repair leaves the gates, tie cells and tie nets alone; the flops stay free, since the clock tree stage
-  # connects their clock pins
+# the spare state of a placed block, for a later stage that adds control clusters
+proc spare_state {} {
+  set ::spare_spans [fixed_spans]
+  set ::spare_gates {}
+  set ::spare_nets {}
+  set ::spare_points {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name] || [regexp {_flop_\d+$} $name]} continue
+    lappend ::spare_gates $name
+    if {[regexp {_(tiehi|tielo)$} $name]} continue
+    set box [$inst getBBox]
+    lappend ::spare_points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  foreach net [$::block getNets] {
+    if {[regexp {^spare_.*_(high|low)$} [$net getName]]} { lappend ::spare_nets [$net getName] }
+  }
+}
+
+# control registers that a later legalization moved out of reach of their spare gates get clusters of their own
+proc top_up_spares {} {
+  spare_state
+  lassign [control_clusters] cells clusters
   set_dont_touch [get_cells $::spare_gates]
   set_dont_touch [get_nets $::spare_nets]
   global_connect
-  return "$cells cells in $clusters clusters"
+  return "$cells cells in $clusters clusters added"
 }
 
 # spare flops leave the clock while the tree is built and then join the leaf net of their nearest register that no
