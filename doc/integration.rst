@@ -74,8 +74,8 @@ Scan
 ----
 
 The block has full scan in 12 chains, balanced to within one flop, between
-``scan_in[11:0]`` and ``scan_out[11:0]``. The final layout has 14,133 scan flops. Chains 0
-to 8 hold 1,178 flops and the other three 1,177, so one load takes 1,178 shift cycles
+``scan_in[11:0]`` and ``scan_out[11:0]``. The final layout has 14,134 scan flops. Chains 0
+to 9 hold 1,178 flops and the other two 1,177, so one load takes 1,178 shift cycles
 (11.78 us at 100 MHz). In func mode ``scan_en`` must be held at 0, and ``scan_out`` is then
 0. In shift mode ``scan_en`` is 1, and core_clk and reg_clk both run at 100 MHz from their
 own ports. The two clocks are timed as one synchronous pair in shift mode, so the chip must
@@ -177,7 +177,8 @@ file                       content                           checked against
                                                              M1 to M7
 ``oleron_ss.lib``          timing model at SS (0.63 V,       the block's own timing at the same corner from
                            100 C)                            the routed database and ``oleron.spef``, at
-                                                             16 ports
+                                                             every port of the AXI, gyro and
+                                                             register interfaces
 ``oleron_ff.lib``          timing model at FF                as ``oleron_ss.lib``, at FF
 ``oleron.v``               routed netlist, scan stitched     the DEF that the sign-off configuration names
                                                              as the layout: the same cells with the same
@@ -198,22 +199,25 @@ equivalence check passed. It reads ``build/signoff/oleron/report.json`` unless
 ``VIEW_SIGNOFF_REPORT`` names another run.
 
 The model check instantiates the block once in a wrapper, reads the model in OpenSTA and
-compares, at each of 16 ports, the setup and hold required times of an input and the
-latest and earliest arrival at an output with the block's own timing at that corner.
+compares, at each of the 498 ports of the AXI, gyro and register interfaces, the setup and
+hold required times of an input and the latest and earliest arrival at an output with the
+block's own timing at that corner. A port that has no timed path in the block must have none
+in the model either; eight have none in both (``src_axi_araddr[4:0]``, ``src_axi_rlast`` and
+``csr_addr[1:0]``).
 Both sides count from the clock edge at the block's clock pin, with the same clocks,
 uncertainties, 2 fF loads and ideal input slews, and both time a gate's inputs that carry
 one signal one by one, as the sign-off's timing does. The tolerance is 5 ps, which stays
-under the hold uncertainty of 8 ps. The worst difference on the final layout is 0.41 ps at
-SS, 0.32 ps at TT and 0.24 ps at FF.
+under the hold uncertainty of 8 ps. The worst difference on the final layout is 0.56 ps at
+SS, 0.43 ps at TT and 0.36 ps at FF.
 
 The model writer leaves out the arcs of the kit's ``FAx1`` full adder from its CON output to
 its SN output. A port whose worst setup path takes such an arc therefore gets a setup
 constraint that is too loose: on an earlier layout of this RTL the SS model of
 ``dst_axi_wready`` was 6.7 ps looser than the block, and on a test block of one adder
-14.5 ps. On the final layout a copy of the check, run once by hand over the 490 signal ports
-that have a timed path (scan ports, clocks and resets left out; it is not a make target), found every figure
-within 0.58 ps at SS, TT and FF, so no port's worst path takes such an arc there. A later
-layout can differ, so the model check of each release must pass before its models are used.
+14.5 ps, and a block of one adder whose carry drives eight inverters 41.5 ps. The model check
+covers every interface port, so it fails on a layout where a port's worst path takes such an
+arc. On the final layout none does, and the models of each release must pass it before they
+are used.
 
 The models hold the block's 5% OCV in their setup and hold constraints, but their
 clock-to-output arcs are nominal. The chip's analysis must therefore apply its own 5%
@@ -237,12 +241,12 @@ the released layout, and the farthest that a register on a port path stands from
 =========  ======  ========  ===========================
 clock      corner  mean      port registers, farthest
 =========  ======  ========  ===========================
-core_clk   SS      257.9 ps  33.1 ps (of 1,404)
-core_clk   TT      198.1 ps  27.4 ps
-core_clk   FF      165.2 ps  23.7 ps
-reg_clk    SS      79.8 ps   1.4 ps (of 333)
-reg_clk    TT      60.3 ps   1.5 ps
-reg_clk    FF      49.5 ps   1.6 ps
+core_clk   SS      261.4 ps  33.7 ps (of 1,402)
+core_clk   TT      199.8 ps  25.9 ps
+core_clk   FF      166.0 ps  21.3 ps
+reg_clk    SS      88.7 ps   0.9 ps (of 333)
+reg_clk    TT      66.6 ps   0.8 ps
+reg_clk    FF      54.6 ps   1.0 ps
 =========  ======  ========  ===========================
 
 The farthest core_clk port registers are the fill unit's write data registers of banks 1 to 7,
@@ -251,7 +255,7 @@ whose write port is clocked later so that the SRAM inputs meet hold with fewer b
 adapter's and the gyro bridge's registers, or their budgets lose the difference. The models'
 arcs hold the insertion delay, so the chip's analysis with the models shows any such loss.
 The SRAMs are clocked from a branch of their own, one buffer stage ahead of the registers
-(126.2 to 145.3 ps at FF and 189.4 to 218.8 ps at SS in the project's clock report), and no
+(125.7 to 145.5 ps at FF and 190.9 to 218.8 ps at SS in the project's clock report), and no
 port path ends at an SRAM.
 
 Release 1.3
@@ -427,6 +431,24 @@ The outline, the pins, the pin order file, the constraints and the power grid ar
 mean insertion delay at SS rose from 248.9 to 257.9 ps in the sign-off's reading (the table
 under Clocks, resets and port timing), and the chip's tree must allow for the 9 ps. The
 views of release 3.1 replace all of release 3.0's.
+
+Release 3.2
+-----------
+
+Release 3.2 is the block built again from RTL with one mend at the register port (AC1 and AC2
+in *Oleron-EIS design review*). After a core reset in mid-frame, STATUS could show BUSY low with
+ABORTED clear for one reg_clk cycle. ABORTED is now set at the edge at which BUSY falls, and a
+core reset that the register side sees once DONE is set leaves DONE alone. A driver that polls
+BUSY and then reads DONE and ABORTED always finds one of them after a frame. Every other port,
+the registers and the output data behave as in release 3.1, and the testbench's cycles, fills
+and samples per 1,000 cycles on the workload are unchanged.
+
+The outline, the pins, the pin order file, the constraints and the power grid are release
+3.1's. The layout is new. The register tree's root buffer now stands half way along the trunk
+from the clock pin's feed buffer, and the registers' mean insertion delay at SS is 261.4 ps in
+the sign-off's reading, against 257.9 ps on release 3.1, so the chip's tree must allow for 3.5
+ps more. The model check now covers every port of the interfaces. The views of release 3.2
+replace all of release 3.1's.
 
 Slice placement
 ---------------

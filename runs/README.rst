@@ -582,6 +582,61 @@ extracted layout. Area is the standard-cell area without the ten SRAMs (14,045 u
      - 11,814
      - 73,849 placed (1,154 spares)
      - `12-release-3.1.rst`_
+   * - release 3.2, first layout
+     - ``ed159cf``
+     - routing (the flow's own timing); clock report 290.2 ps mean insertion
+     - +42.8
+     - 0
+     - +8.0
+     - 0
+     - -
+     - -
+     - -
+     - `13-release-3.2.rst`_
+   * - root buffer half way along the trunk
+     - ``ed159cf`` (scripts ``d063ea5``)
+     - routing (the flow's own timing); clock report 283.0 ps
+     - +35.6
+     - 0
+     - +8.1
+     - 0
+     - -
+     - -
+     - -
+     - `13-release-3.2.rst`_
+   * - release 3.2 run (--record)
+     - ``09770cf`` (scripts ``933faf1``)
+     - sign-off, SIGNOFF FAIL on the faults check (a stale patch); own spare check failed
+     - +47.8
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 11,799
+     - -
+     - `13-release-3.2.rst`_
+   * - release 3.2 run (--record)
+     - ``09770cf`` (scripts ``e73c829``)
+     - sign-off, SIGNOFF PASS (29 passed); own clock report failed on the mean insertion
+     - +47.5
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 11,803
+     - 73,711 placed (1,108 spares)
+     - `13-release-3.2.rst`_
+   * - release 3.2 run (--release)
+     - ``09770cf`` (scripts ``1a3ea4f``)
+     - sign-off, SIGNOFF PASS (29 passed), record 30 of 30, final DEF equal to the record run's; own clock report failed on the mean insertion
+     - +47.5
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 11,803
+     - 73,711 placed (1,108 spares)
+     - `13-release-3.2.rst`_
 
 .. _01-trial-synthesis.rst: 01-trial-synthesis.rst
 .. _02-first-full-pass.rst: 02-first-full-pass.rst
@@ -595,5 +650,6 @@ extracted layout. Area is the standard-cell area without the ten SRAMs (14,045 u
 .. _10-release-2.1.rst: 10-release-2.1.rst
 .. _11-release-3.0.rst: 11-release-3.0.rst
 .. _12-release-3.1.rst: 12-release-3.1.rst
+.. _13-release-3.2.rst: 13-release-3.2.rst
 
 The mutants runs have their own record, `04-mutants.rst`_.

@@ -6,7 +6,7 @@ and once a frame re-renders the equirectangular P010 source under the correction
 a grid mapper maps the output back into the source on a 32-sample grid, a tile cache of eight
 SRAM banks holds the source, and six output lanes interpolate bilinearly. The block is one flat
 ASAP7 partition, `oleron`, with ten 256x128 SRAMs, each clocked through its own clock gate only
-in the cycles that access it, and 1,154 spare cells, closed at 1.0625 GHz (941 ps) at the SS
+in the cycles that access it, and 1,108 spare cells, closed at 1.0625 GHz (941 ps) at the SS
 corner with 5% OCV.
 
 ![Floorplan of the routed block](doc/layout.png)
@@ -32,9 +32,119 @@ The block is one flat level with no hardened partition, so there is no hierarchy
 timing would need to be joined, and the IR-drop limit is the block's alone. The kit's SRAM
 has a typical-only Liberty view and a LEF abstract with no layout. Every figure that rests on
 it is an estimate: the timing of paths that start or end at an SRAM, the SRAM share of the
-power (49.3 of 69.7 mW) and the SRAM clock arrivals.
+power (49.3 of 70.0 mW) and the SRAM clock arrivals.
 
-## Release 3.1
+## Release 3.2
+
+Release 3.2 is the block built again from RTL with one mend at the register port. After a core
+reset in mid-frame, STATUS could show BUSY low with ABORTED clear for one reg_clk cycle; ABORTED
+is now set at the edge at which BUSY falls, and a core reset that the register side sees once
+DONE is set leaves DONE alone. The port test's busy_abort case (`make port-test`) fails on
+release 3.1's RTL and on the first mend, and passes now. The register tree's root buffer stands
+half way along its trunk, a control register that the tree's legalization moves out of reach of
+its spares gets a cluster of its own, and the model check compares every interface port. The
+record is [runs/13-release-3.2.rst](runs/13-release-3.2.rst), and the faults and the review of the
+mend are AC1 to AC3 in the review table.
+
+| target of release 3.2 | bound | release 3.1 | release 3.2 | |
+|---|---|---|---|---|
+| port test: BUSY against ABORTED after a core reset | fails on release 3.1's RTL, passes; each fault caught | no test | fails on release 3.1's RTL and the first mend, passes at six and eight lanes; faults 11 of 11 | met |
+| `signoff lock`, bench on the RTL and both netlists | pass | pass | lock passes, bench 16 of 16, gatesim 24 of 24 | met |
+| bench cycles, prefetched tiles checked, samples per 1,000 cycles | equal to release 3.1's | 234,463; 5,027; 2,948 | 234,462; 5,027; 2,948 | met |
+| setup in both modes at SS, TT and FF; hold at FF | met, at SS at least +30 ps; hold at least 0 | +50.1 ps; +2.5 ps | +47.5 ps; +5.2 ps | met |
+| hold buffers in all, on SRAM inputs, on scan inputs (`make hold-trace`) | at most 1,000, 250, 1,500 | 439, 14, 155 | 406, 17, 203 | met |
+| W5: each SRAM clock at its hold target at FF at the tree stage | every one | banks 4 to 7 2.6 to 11.9 ps short | banks 4 to 7 7.8 to 12.0 ps short, banks 0 and 1 1.8 and 0.5 ps | missed |
+| core_clk mean insertion, skew at SS (clock report) | at most 270 ps, 60 ps | 275.1 ps, 51.6 ps | 280.2 ps, 48.8 ps | missed (insertion) |
+| power on the workload at TT (estimate) | at most 75.0 mW | 69.74 mW | 69.98 mW | met |
+| placed cells without the spares | at most 73,500 | 72,695 | 72,603 | met |
+| IR drop, SLVT share, slices within 2 um | 2%, 25%, 95% | 1.14%, 3.6%, 100% | 1.10%, 6.0%, 100% | met |
+| spares: count, farthest register, fewest near a control register | 600 to 1,200; 30 um; 42 | 1,154; 26.4 um; 42 | 1,108; 26.8 um; 42 | met |
+| hand-off models against the block (`make check-views`) | within 5 ps | 0.41 ps at 16 ports | 0.56 ps (SS), 0.43 ps (TT), 0.36 ps (FF) at all 498 interface ports | met |
+| SIGNOFF PASS at the release bars, own checks | pass | passes; own checks all but the clock report | `SIGNOFF PASS oleron: 29 passed`, record 30 of 30; own checks all pass but the clock report | met (sign-off command); missed (own checks) |
+
+The insertion miss is the feed buffer's stage, which keeps the SRAM inputs' hold buffers at 17
+of 250; the root buffer half way along the trunk took 7.2 ps off it, and five other tree forms,
+listed in the record and in `signoff/pending` as `clock-insertion`, gained nothing.
+
+## Targets and results
+
+The specification's targets, with release 3.2's figures from its record run; where release 3.1's
+differ they follow in parentheses.
+
+| target | specification | measured | check |
+|---|---|---|---|
+| setup | core_clk 941 ps, reg_clk 5 ns at SS with 5% OCV | met in both modes at SS, TT and FF; worst +47.5 ps (func, SS; +50.1 ps) | slack |
+| hold | met at FF with 8 ps uncertainty | met in both modes; worst +5.2 ps (FF; +2.5 ps) | slack |
+| uncertainty, derates, port budgets | 28 / 150 / 8 ps, 5% OCV, AXI 330 ps, gyro 420 ps, register port 2.5 ns | sdc, clocks, constrained and exceptions pass; port register skew 33.7 ps at SS, 21.3 ps at FF (33.1, 23.7 ps), the write data registers of banks 1 to 7 being clocked later | sign-off |
+| throughput | 2,500 samples per 1,000 cycles (8K60) | 2,948 | goals (bench workload) |
+| lane latency | at most 14 cycles on a hit | at most 12 cycles for a group that hits with one bank read and no stall | second bench build, workload run |
+| lanes and size | 6 to 10 lanes, about 50,000 placed cells | 6 lanes; 67,725 synthesized and 72,603 placed cells without the spares, 11,803 um2 with them | size, placement |
+| SLVT share | at most 25% of cells | 6.0% (3.6%) | own check (vt-mix) |
+| starting utilization | 52% | 52.5% of the synthesized cells (core 272.484 x 169.29 um); 56.6% after routing | placement, own check |
+| outline | fixed at RTL freeze: 47,320 to 47,330 um2, aspect 1.595 to 1.605 | 275.184 x 171.99 um, 47,329 um2, 1.600 | goals |
+| static IR drop | at most 2% per rail, 4 mW a macro | VDD 0.90%, VSS 1.10% (0.99%, 1.14%) | ir |
+| slice placement | 95% of slice registers within 2 um after routing | 100% (1,876 of 1,876) | own check (slice figure) |
+| scan | 12 balanced chains, clock gating throughout | 1,177 or 1,178 flops a chain, stitched in the tree's leaf order, shift simulation passes | own check (scan-sim) |
+| reset state | no control output unknown after reset | none unknown over 1,499 samples of 10 outputs | own check (xcheck) |
+| clock tree | registers near the mean at ports | core_clk skew 48.8 ps, mean insertion 280.2 ps at SS and 176.2 ps at FF (own clock report; 51.6, 275.1 and 174.8 ps), over its bound of 270 ps; registers' mean arrival 261.4 ps at SS (sign-off; 257.9 ps); SRAM clocks 190.9 to 218.8 ps at SS and 125.7 to 145.5 ps at FF, behind their gates | clocks, own clock report |
+| DRC, LVS | no class of error beyond a stock block's | drc passes (SRAMs as black boxes from their LEF pins), lvs passes | drc, lvs |
+| routing, grid, placement, macros | clean | pass; antenna: the kit has no rules | sign-off |
+| equivalence, crossings, structure | netlist equal to the RTL | equiv, rtl, crossings and structure pass | sign-off |
+| electrical, power | slew, capacitance, fanout, port buffers | electrical passes; 69.98 mW on the workload at TT (estimate; 69.74 mW) | electrical, power |
+| coverage | 90% of lines and branches | 99.6% and 99.4% (the main bench alone gives the same) | coverage |
+| mutants | 85% of 30, 70% of 20 in control | main bench alone: 93.3% (28 of 30), 95% (19 of 20); with the second bench build 96.7% (29 of 30) | mutants |
+| gate-level simulation | every run on both netlists | 24 of 24 | gatesim |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and read back; models within 0.56 ps (SS), 0.43 ps (TT) and 0.36 ps (FF) of the block at all 498 interface ports | own check (check-views) |
+
+## Status
+
+Release 3.2 passes the sign-off command at the release bars, but it is not signed off, since
+one of the project's own checks fails: the clock report reads core_clk's mean insertion delay
+at SS at 280.2 ps, over its bound of 270 ps (`clock-insertion` in `signoff/pending`). Every other
+own check passes. Release 3.2 is the commit that adds this paragraph, and its figures come from
+commit `1a3ea4f`, the commits after it changing only documents. `make signoff
+SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8` on a clean clone of `1a3ea4f`, with an empty build
+folder, took 38 minutes and ended `SIGNOFF PASS oleron: 29 passed`, with the record check
+passing (30 of 30 figures within 2% of `runs/signoff.csv`, written by the record run of
+`e73c829`, whose layout it is) and every own check but the clock report passing. Its final DEF
+is byte for byte that of the record run. `doc/pin_order.tsv` is unchanged; the abstract was not
+compared with release 3.1's in this release. The main bench alone caught 93.3% of the mutants
+and 95% in control logic, with the survivors of release 3.1. The RTL is frozen at `09770cf`.
+No ECO script or metal patch is in use; those of releases 1.3 and 2.1 stay in `eco/` with the
+commits at which they run.
+
+Release 3.1 was not signed off either, on the same own check (275.1 ps); release 3.0 was
+signed off in its own release.
+
+Release 3.0's release run: `make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_JOBS=8` on a clean checkout of `8f34681` ended `SIGNOFF PASS oleron: 29 passed`, with
+the record check and every own check passing. This machine rebuilt its tree stage from
+`5c8c40b` with the same figures.
+
+Four items stand in `signoff/pending` as the project's own rows, which the sign-off command
+does not judge. The SRAM clocks of banks 4 to 7 stop 7.8 to 12.0 ps short of their hold target
+at the tree stage, and banks 0 and 1 1.8 and 0.5 ps (W5 in the review table), while the hold
+buffers on SRAM inputs are within their bound (17 of 250). core_clk's mean insertion delay misses its bound, as above. The timing
+model writer leaves out the kit's full adder arcs from CON to SN, so a port whose worst setup
+path takes one would get a model too loose; the model check now compares every interface port
+and finds none on the final layout (`view-model-arcs`, tried again for this release). The locked
+testbench's bank monitor follows the read port on bank 0's clock pin, which the gate stops
+whenever bank 0 is idle, so the second bench build, which only coverage and the mutants count,
+runs the project's copy of that monitor clocked from the bench's core clock; the locked
+monitor stays in `tb/` unchanged. Not checked: the port test and the gates' tests run only in
+the simulator that runs the project's own checks; the port test leaves out a core pin that
+falls 5 to 30 ns after the register pin rises, both resets with the core pin falling first,
+and the matrix that an ORIENT_RESET sets in mid-frame; with the gate, a macro's read data holds
+its last word after an idle cycle where the bench's SRAM model makes it unknown, so the bench
+can no longer catch a read of it there; the `scan_en` change at the gates' test enables and a
+capture cycle that pulses both clocks are timed in no mode (the integration notes give the
+test program's rule); no chip-level run has used the views; a prefetch in the cycle of a
+lookup still cannot see that lookup's hits, which the specification states and the workload
+run shows once.
+
+## History
+
+### Release 3.1
 
 Release 3.1 is the block built again from RTL with four mends, each seen at the ports. A frame
 keeps the width captured at its START when an ORIENT_RESET in mid-frame reloads the core's
@@ -74,84 +184,6 @@ lose nothing. The miss stands in `signoff/pending` as `clock-insertion`.
 On the new layouts the timing model writer also showed two faults, one of which
 (`view-model-arcs`) has no setting; the final layout's models were compared at every timed
 port by hand and agree within 0.58 ps.
-
-## Targets and results
-
-The specification's targets, with release 3.1's figures from its record run; where release 3.0's
-differ they follow in parentheses.
-
-| target | specification | measured | check |
-|---|---|---|---|
-| setup | core_clk 941 ps, reg_clk 5 ns at SS with 5% OCV | met in both modes at SS, TT and FF; worst +50.1 ps (func, SS; +35.2 ps) | slack |
-| hold | met at FF with 8 ps uncertainty | met in both modes; worst +2.5 ps (FF; +3.1 ps) | slack |
-| uncertainty, derates, port budgets | 28 / 150 / 8 ps, 5% OCV, AXI 330 ps, gyro 420 ps, register port 2.5 ns | sdc, clocks, constrained and exceptions pass; port register skew 33.1 ps at SS, 23.7 ps at FF (34.8, 24.6 ps), the write data registers of banks 1 to 7 being clocked later | sign-off |
-| throughput | 2,500 samples per 1,000 cycles (8K60) | 2,948 | goals (bench workload) |
-| lane latency | at most 14 cycles on a hit | at most 12 cycles for a group that hits with one bank read and no stall | second bench build, workload run |
-| lanes and size | 6 to 10 lanes, about 50,000 placed cells | 6 lanes; 67,912 synthesized and 72,695 placed cells without the spares, 11,814 um2 with them | size, placement |
-| SLVT share | at most 25% of cells | 3.6% (6.5%) | own check (vt-mix) |
-| starting utilization | 52% | 52.5% of the synthesized cells (core 272.484 x 169.29 um); 56.6% after routing | placement, own check |
-| outline | fixed at RTL freeze: 47,320 to 47,330 um2, aspect 1.595 to 1.605 | 275.184 x 171.99 um, 47,329 um2, 1.600 | goals |
-| static IR drop | at most 2% per rail, 4 mW a macro | VDD 0.99%, VSS 1.14% (0.85%, 1.05%) | ir |
-| slice placement | 95% of slice registers within 2 um after routing | 100% (1,876 of 1,876) | own check (slice figure) |
-| scan | 12 balanced chains, clock gating throughout | 1,177 or 1,178 flops a chain, stitched in the tree's leaf order, shift simulation passes | own check (scan-sim) |
-| reset state | no control output unknown after reset | none unknown over 1,499 samples of 10 outputs | own check (xcheck) |
-| clock tree | registers near the mean at ports | core_clk skew 51.6 ps, mean insertion 275.1 ps at SS and 174.8 ps at FF (own clock report; 59.4, 266.5 and 169.5 ps), over its bound of 270 ps; registers' mean arrival 257.9 ps at SS (sign-off; 248.9 ps); SRAM clocks 189.4 to 218.8 ps at SS and 126.2 to 145.3 ps at FF, behind their gates | clocks, own clock report |
-| DRC, LVS | no class of error beyond a stock block's | drc passes (SRAMs as black boxes from their LEF pins), lvs passes | drc, lvs |
-| routing, grid, placement, macros | clean | pass; antenna: the kit has no rules | sign-off |
-| equivalence, crossings, structure | netlist equal to the RTL | equiv, rtl, crossings and structure pass | sign-off |
-| electrical, power | slew, capacitance, fanout, port buffers | electrical passes; 69.74 mW on the workload at TT (estimate; 70.15 mW) | electrical, power |
-| coverage | 90% of lines and branches | 99.6% and 99.4% (the main bench alone gives the same) | coverage |
-| mutants | 85% of 30, 70% of 20 in control | main bench alone: 93.3% (28 of 30), 95% (19 of 20); with the second bench build 96.7% (29 of 30) | mutants |
-| gate-level simulation | every run on both netlists | 24 of 24 | gatesim |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and read back; models within 0.41 ps (SS), 0.32 ps (TT) and 0.24 ps (FF) of the block at 16 ports, and within 0.58 ps at every timed port in a run by hand | own check (check-views) |
-
-## Status
-
-Release 3.1 passes the sign-off command at the release bars, but it is not signed off, since
-one of the project's own checks fails: the clock report reads core_clk's mean insertion delay
-at SS at 275.1 ps, over its bound of 270 ps (`clock-insertion` in `signoff/pending`). Every other
-own check passes. Release 3.1 is the commit that adds this paragraph, and its figures come from
-commit `076182c`, the commits after it changing only documents. `make signoff
-SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8` on a clean checkout of `076182c`, with an empty build
-folder, took 48 minutes and ended `SIGNOFF PASS oleron: 29 passed`, with the record check
-passing (30 of 30 figures within 2% of `runs/signoff.csv`, written by the record run of
-`8faca1e`) and every own check but the clock report passing (`signoff: oleron: sign-off command
-and own checks exit 1`). Its final DEF is byte for byte that of the record run. The abstract's
-529 pins and its size equal release 3.0's abstract, rebuilt on this machine from `5c8c40b`
-(`make pin-compare`), and `doc/pin_order.tsv` is unchanged. The main bench alone caught 28 of 30
-mutants over all modules and 19 of 20 in control logic; the survivors are 4 (a lane's level
-sum), 15 (a write data bit of bank 1 that lies in a sample's unused low bits, which the second
-bench build's bank monitor catches) and 106. `make ci` (through `.ci/run`) passed on a clean
-clone of `076182c` with an empty HOME and no environment but PATH in 8 minutes 52 seconds,
-beside the release run. The RTL is frozen at `7e899e6`.
-
-Release 3.0 was signed off in its own release: `make signoff SIGNOFF_FLAGS=--release
-SIGNOFF_JOBS=8` on a clean checkout of `8f34681` ended `SIGNOFF PASS oleron: 29 passed`, with
-the record check and every own check passing. This machine rebuilt its tree stage from
-`5c8c40b` with the same figures.
-
-Four items stand in `signoff/pending` as the project's own rows, which the sign-off command
-does not judge. The SRAM clocks of banks 4 to 7 stop 2.6 to 11.9 ps short of their hold target
-at the tree stage (W5 in the review table), while the hold buffers on SRAM inputs are within
-their bound (14 of 250). core_clk's mean insertion delay misses its bound, as above. The timing
-model writer leaves out the kit's full adder arcs from CON to SN, so a port whose worst setup
-path takes one would get a model too loose by up to about 15 ps; on the final layout no port
-does, which a copy of the model check run by hand over every timed port showed. The locked
-testbench's bank monitor follows the read port on bank 0's clock pin, which the gate stops
-whenever bank 0 is idle, so the second bench build, which only coverage and the mutants count,
-runs the project's copy of that monitor clocked from the bench's core clock; the locked
-monitor stays in `tb/` unchanged. Not checked: the port test and the gates' tests run only in
-the simulator that runs the project's own checks; the port test leaves out a core pin that
-falls 5 to 30 ns after the register pin rises, both resets with the core pin falling first,
-and the matrix that an ORIENT_RESET sets in mid-frame; with the gate, a macro's read data holds
-its last word after an idle cycle where the bench's SRAM model makes it unknown, so the bench
-can no longer catch a read of it there; the `scan_en` change at the gates' test enables and a
-capture cycle that pulses both clocks are timed in no mode (the integration notes give the
-test program's rule); no chip-level run has used the views; a prefetch in the cycle of a
-lookup still cannot see that lookup's hits, which the specification states and the workload
-run shows once.
-
-## History
 
 ### Release 3.0
 
