@@ -109,7 +109,8 @@ passing (30 of 30 figures within 2% of `runs/signoff.csv`, written by the record
 `e73c829`, whose layout it is) and every own check but the clock report passing. Its final DEF
 is byte for byte that of the record run. `doc/pin_order.tsv` is unchanged; the abstract was not
 compared with release 3.1's in this release. The main bench alone caught 93.3% of the mutants
-and 95% in control logic, with the survivors of release 3.1. The RTL is frozen at `09770cf`.
+and 95% in control logic, with the survivors of release 3.1. `make ci` (through `.ci/run`) passed on a clean clone of `1a3ea4f` with an empty HOME and no
+environment but PATH in 7 minutes 17 seconds. The RTL is frozen at `09770cf`.
 No ECO script or metal patch is in use; those of releases 1.3 and 2.1 stay in `eco/` with the
 commits at which they run.
 
