@@ -23,7 +23,7 @@ STAMP = python3 scripts/stamp.py
 
 .PHONY: synth floorplan pdn place cts route finish gds views eco-round ci ci-flow function early equivalence signoff model-test picture \
 	check-place check-floorplan check-vt check-slices check-views check-view-gds check-view-lef check-view-netlist \
-	pin-order pin-compare test-checks mark-test used-test port-test xcheck scan-sim vt-mix clock-report hold-trace spare-check spare-check-bad model used-cost sram-shares gating-probe gating-paths power-breakdown signoff-config clean FORCE
+	pin-order pin-compare test-checks mark-test used-test port-test xcheck scan-sim vt-mix clock-report hold-trace spare-check spare-check-bad model used-cost sram-shares gating-probe gating-paths power-breakdown signoff-config eco eco-base eco-except eco-cones eco-compare eco-paths clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -77,8 +77,14 @@ $(BUILD)/5_cts.odb: $(BUILD)/stamps/cts
 $(BUILD)/6_route.odb: $(BUILD)/stamps/route
 	$(call layout,flow/route.tcl,$(BUILD)/logs/6_route.log)
 
+# a configuration whose final database another step writes, such as the ECO, names it with FINAL_GIVEN
+ifdef FINAL_GIVEN
+$(BUILD)/7_final.odb:
+	test -f $@
+else
 $(BUILD)/7_final.odb: $(BUILD)/stamps/finish
 	$(call layout,flow/finish.tcl,$(BUILD)/logs/7_finish.log)
+endif
 
 # files that the stages write beside their databases
 $(BUILD)/4_place.def $(BUILD)/4_place.v: $(BUILD)/4_place.odb ;
@@ -92,6 +98,86 @@ eco-round: $(BUILD)/7_final.odb $(ECO_SCRIPT)
 $(BUILD)/$(TOP).gds: $(BUILD)/7_final.odb scripts/merge_gds.py
 	klayout -zz -rd def=$(BUILD)/7_final.def -rd out=$@ -r scripts/merge_gds.py > $(BUILD)/logs/gds.log 2>&1 \
 		|| (tail -20 $(BUILD)/logs/gds.log; false)
+
+# the released layout: release 3.1's routed block, rebuilt from its own commit with its own flow, and the BUSY and
+# ABORTED mend of rtl/oleron_regs.sv made on it in metal, with spare gates of the register port's cluster; the
+# change table is written by hand from the cones that make eco-cones prints, and make eco-compare holds its
+# result to the synthesized RTL register by register before the sign-off command proves it
+ECO_BASE_COMMIT = 076182c5c2c2b52b9f7a163941b85329b77de0c4
+ECO = eco/busy_abort
+ECO_BASE = build/base
+ECO_BASE_SRC = $(ECO_BASE)/src
+ECO_BASE_BUILD = $(ECO_BASE_SRC)/build/oleron
+ECO_BUILD = build/eco
+ECO_FROZEN_LAYERS = V4,M5,V5,M6,V6,M7,V7,M8,V8,M9,V9
+ECO_COMPARE = python3 scripts/eco_compare.py $(foreach lib,$(SLOW_LIBERTY),--liberty $(lib)) --hold scan_en=0
+
+ifndef FINAL_GIVEN
+$(ECO_BASE)/stamps/source: FORCE
+	@$(STAMP) $@ $$(git rev-parse $(ECO_BASE_COMMIT))
+
+$(ECO_BASE_SRC)/Makefile: $(ECO_BASE)/stamps/source
+	rm -rf $(ECO_BASE_SRC) && mkdir -p $(ECO_BASE_SRC)
+	git archive $(ECO_BASE_COMMIT) | tar -x -C $(ECO_BASE_SRC)
+
+# the base's own make decides what to redo; none of this make's settings reach it
+eco-base: $(ECO_BASE_SRC)/Makefile
+	env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES $(MAKE) -C $(ECO_BASE_SRC) --no-print-directory finish THREADS=$(THREADS)
+
+$(ECO_BUILD)/stamps/eco_layout: eco-base FORCE
+	@$(STAMP) $@ $(ECO_BASE_BUILD)/7_final.def $(ECO)/change.tsv flow/eco_route.tcl flow/eco_finish.tcl \
+		scripts/eco_splice.py $(SETUP)
+
+# the touched nets are routed in a scratch database that holds every other net fixed, and their new entries go
+# into the start's DEF; the nets whose wires changed on a frozen layer must be those of the committed exceptions
+$(ECO_BUILD)/7_final.odb: $(ECO_BUILD)/stamps/eco_layout
+	@mkdir -p $(ECO_BUILD)/logs
+	cp $(ECO_BASE_BUILD)/slices.tsv $(ECO_BASE_BUILD)/scan_chains.tsv $(ECO_BUILD)/
+	BUILD_DIR=$(ECO_BUILD) ECO_START=$(ECO_BASE_BUILD)/7_final.def ECO_CHANGE=$(ECO)/change.tsv \
+		$(call layout,flow/eco_route.tcl,$(ECO_BUILD)/logs/eco_route.log)
+	! grep -q "violation type" $(ECO_BUILD)/eco_route_drc.rpt
+	python3 scripts/eco_splice.py $(ECO_BASE_BUILD)/7_final.def $(ECO_BUILD)/eco_routed.def $(ECO_BUILD)/eco_nets.txt \
+		--out $(ECO_BUILD)/eco_spliced.def
+	BUILD_DIR=$(ECO_BUILD) ECO_DEF=$(ECO_BUILD)/eco_spliced.def ECO_CHANGE=$(ECO)/change.tsv \
+		$(call layout,flow/eco_finish.tcl,$(ECO_BUILD)/logs/eco_finish.log)
+	python3 scripts/eco_except.py $(ECO_BASE_BUILD)/7_final.def $(ECO_BUILD)/7_final.def $(ECO_BUILD)/eco_nets.txt \
+		--frozen $(ECO_FROZEN_LAYERS) --out $(ECO_BUILD)/except.toml
+	cmp -s $(ECO_BUILD)/except.toml signoff/$(TOP)-eco-except.toml || (rm -f $@; \
+		echo "eco: the frozen table's exceptions differ from the committed ones: make eco-except, then make eco"; false)
+
+eco: $(ECO_BUILD)/7_final.odb
+endif
+
+# the [frozen] table's exceptions, as the last make eco found them from the ECO's final DEF
+eco-except:
+	test -f $(ECO_BUILD)/except.toml
+	cp $(ECO_BUILD)/except.toml signoff/$(TOP)-eco-except.toml
+
+# the cones of the nets that the change table names, on the base's final netlist: make eco-cones NETS="..."
+eco-cones:
+	test -n "$(NETS)"
+	for net in $(NETS); do $(ECO_COMPARE) cone $(ECO_BASE_BUILD)/7_final.v $$net --depth 6; done
+
+# the ECO's netlist against the synthesized RTL, register by register, on random patterns and on patterns that
+# read STATUS; it must fail on the base's netlist without the change, at the three registers that the mend changes
+ECO_STATUS_READ = --hold csr_we=0 --hold csr_req=1 $(foreach bit,2 4 5 6 7 8 9 10 11,--hold csr_addr[$(bit)]=0) \
+	--hold csr_addr[3]=1
+eco-compare: $(ECO_BUILD)/7_final.odb $(BUILD)/1_synth.v
+	@mkdir -p $(ECO_BUILD)/logs
+	$(ECO_COMPARE) diff $(ECO_BUILD)/7_final.v $(BUILD)/1_synth.v
+	$(ECO_COMPARE) $(ECO_STATUS_READ) --width 65536 diff $(ECO_BUILD)/7_final.v $(BUILD)/1_synth.v --only '^u_regs\.'
+	! $(ECO_COMPARE) $(ECO_STATUS_READ) --width 65536 diff $(ECO_BASE_BUILD)/7_final.v $(BUILD)/1_synth.v \
+		--only '^u_regs\.' > $(ECO_BUILD)/logs/eco_compare_bad.log
+	grep -q "^differs: u_regs.busy_prev " $(ECO_BUILD)/logs/eco_compare_bad.log
+	grep -q "^differs: u_regs.csr_rdata\[0\] " $(ECO_BUILD)/logs/eco_compare_bad.log
+	grep -q "^differs: u_regs.status\[4\] " $(ECO_BUILD)/logs/eco_compare_bad.log
+	grep -q "^eco compare: .* 3 differences$$" $(ECO_BUILD)/logs/eco_compare_bad.log
+
+# the worst paths through the cells that the change touched, on the sign-off's parasitics
+eco-paths: $(ECO_BUILD)/7_final.odb
+	BUILD_DIR=$(ECO_BUILD) ECO_CHANGE=$(ECO)/change.tsv PATHS_SPEF_SS=$(SIGNOFF_OUT)/$(SIGNOFF_NAME)/parasitics/SS.spef \
+		PATHS_SPEF_FF=$(SIGNOFF_OUT)/$(SIGNOFF_NAME)/parasitics/FF.spef python3 scripts/checks/run_check.py --name eco-paths \
+		--log $(ECO_BUILD)/paths.rpt --pass-line "paths: done" --timeout 900 -- $(call timing_script,scripts/eco_paths.tcl)
 
 # release 2.1's used mark fix as the patch that it was on release 2.0's RTL, which the cost count and the
 # equivalence probe apply to the base commit's RTL
@@ -292,7 +378,13 @@ SIGNOFF_FLAGS =
 SIGNOFF_NAME = $(TOP)
 OWN_CHECKS = mark-test used-test port-test sram-shares xcheck scan-sim vt-mix clock-report hold-trace check-slices spare-check \
 	spare-check-bad check-views
-signoff: signoff-config
+# the released layout is the ECO's, so the sign-off command and the own checks run on build/eco; the ECO's own
+# comparison with the RTL runs first, and a failure of any fails the target
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) FINAL_GIVEN=1 SPARE_USED=$(ECO)/change.tsv
+signoff: eco synth
+	status=0; $(MAKE) --no-print-directory eco-compare || status=1; \
+	$(ECO_MAKE) signoff-config || status=1; \
+	echo "signoff: ECO comparison, sign-off command and own checks exit $$status"; exit $$status
 
 signoff-config: gds views
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME) || status=$$?; \

@@ -1,10 +1,12 @@
-include = "signoff/oleron.limits.toml"
+include = ["signoff/oleron.limits.toml", "signoff/oleron-eco-except.toml"]
 design = "design.json"
 
+# the released layout is release 3.1's routed block with the BUSY and ABORTED mend in metal (eco/busy_abort), and
+# the synthesized netlist is that of rtl/
 [files]
 synth = "build/oleron/1_synth.v"
-def = "build/oleron/7_final.def"
-gds = "build/oleron/oleron.gds"
+def = "build/eco/7_final.def"
+gds = "build/eco/oleron.gds"
 
 [[mode]]
 name = "func"
@@ -86,6 +88,12 @@ reason = "event bits are held while the event request is up, and the register po
 [power]
 mode = "func"
 workload = "test=workload"
+
+[frozen]
+start = "build/base/src/build/oleron/7_final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+reason = "the mend moves pins of three spare gates of the register port's cluster and of three gates of the register side onto the abort and busy terms; no cell is added, removed, moved or resized, and only the ten nets whose pins changed are routed again, with new wires on M2 to M4 alone"
 
 # release 1.2's walk marks: a mark that arrives as the next walk starts is dropped, and a tile is fetched again
 [[fault]]
