@@ -23,7 +23,7 @@ STAMP = python3 scripts/stamp.py
 
 .PHONY: synth floorplan pdn place cts route finish gds views eco-round ci ci-flow function early equivalence signoff model-test picture \
 	check-place check-floorplan check-vt check-slices check-views check-view-gds check-view-lef check-view-netlist \
-	pin-order pin-compare test-checks mark-test used-test port-test xcheck scan-sim vt-mix clock-report hold-trace spare-check spare-check-bad model used-cost sram-shares gating-probe gating-paths power-breakdown signoff-config eco eco-base eco-except eco-cones eco-compare eco-paths clean FORCE
+	pin-order pin-compare test-checks mark-test used-test port-test xcheck scan-sim vt-mix clock-report hold-trace spare-check spare-check-bad model used-cost sram-shares gating-probe gating-paths power-breakdown signoff-config eco eco-base eco-except eco-cones eco-compare eco-paths eco-picture clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -172,6 +172,13 @@ eco-compare: $(ECO_BUILD)/7_final.odb $(BUILD)/1_synth.v
 	grep -q "^differs: u_regs.csr_rdata\[0\] " $(ECO_BUILD)/logs/eco_compare_bad.log
 	grep -q "^differs: u_regs.status\[4\] " $(ECO_BUILD)/logs/eco_compare_bad.log
 	grep -q "^eco compare: .* 3 differences$$" $(ECO_BUILD)/logs/eco_compare_bad.log
+
+# the change over its start, around the cells that it touched
+eco-picture: $(ECO_BUILD)/7_final.odb
+	klayout -zz -rd start=$(ECO_BASE_BUILD)/7_final.def -rd def=$(ECO_BUILD)/7_final.def -rd change=$(ECO)/change.tsv \
+		-rd png=$(CURDIR)/doc/eco_busy_abort.png -r scripts/eco_picture.py > $(ECO_BUILD)/logs/picture.log 2>&1 \
+		|| (tail -5 $(ECO_BUILD)/logs/picture.log; false)
+	tail -1 $(ECO_BUILD)/logs/picture.log
 
 # the worst paths through the cells that the change touched, on the sign-off's parasitics
 eco-paths: $(ECO_BUILD)/7_final.odb
