@@ -645,7 +645,11 @@ clean:
 	rm -rf $(BUILD)
 
 # the floorplan picture of the README from the finished DEF, and the congestion estimate of the placement
-picture: $(BUILD)/7_final.def
-	klayout -zz -rd def=$(BUILD)/7_final.def -rd png=$(CURDIR)/doc/layout.png -r scripts/picture.py > $(BUILD)/logs/picture.log 2>&1
-	DEF=$(BUILD)/4_place.def PNG=$(CURDIR)/doc/congestion.png QT_QPA_PLATFORM=offscreen openroad -exit scripts/congestion.tcl \
-		> $(BUILD)/logs/congestion.log 2>&1
+# of the released layout, whose placement is release 3.1's block's
+PICTURE_DEF ?= $(ECO_BUILD)/7_final.def
+PICTURE_PLACED ?= $(ECO_BASE_BUILD)/4_place.def
+picture: eco
+	@mkdir -p $(ECO_BUILD)/logs
+	klayout -zz -rd def=$(PICTURE_DEF) -rd png=$(CURDIR)/doc/layout.png -r scripts/picture.py > $(ECO_BUILD)/logs/picture.log 2>&1
+	DEF=$(PICTURE_PLACED) PNG=$(CURDIR)/doc/congestion.png QT_QPA_PLATFORM=offscreen openroad -exit scripts/congestion.tcl \
+		> $(ECO_BUILD)/logs/congestion.log 2>&1
