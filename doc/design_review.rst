@@ -484,8 +484,8 @@ find no error. Coverage marked not run is planned.
        370 um from the west clock pin to the tops of the channels of banks 2 to 7, and the miss
        stands in the README and the pending list.
      - ``runs/11-release-3.0.rst``, SRAM clock table, ``make hold-trace``
-     - open; banks 2 to 7 stop 4.8 to 17.3 ps short, and 227 of the 637 hold buffers sit on
-       SRAM inputs
+     - open; on the released block, release 3.1's, banks 4 to 7 stop 2.6 to 11.9 ps short,
+       and 14 of the 439 hold buffers sit on SRAM inputs
    * - W6
      - The hold trace stopped at the first cell that is not a buffer, so 14 hold buffers ahead
        of logic gates that feed SRAM address pins were counted as other logic.
@@ -844,8 +844,10 @@ find no error. Coverage marked not run is planned.
        register side decided the abort.
      - minor
      - BUSY is held for the cycle in which the abort is decided, so it falls at the edge that
-       sets ABORTED.
-     - port test busy_abort, fault ``busy_abort``
+       sets ABORTED. Release 3.3 makes this mend and AC2's in metal on release 3.1's block
+       (``eco/busy_abort``).
+     - port test busy_abort, fault ``busy_abort``; on the layout, ``make eco-compare`` and the
+       sign-off's equiv and rtl checks
      - fixed
    * - AC2
      - With AC1's first mend, a core reset whose pin fell 0 to 4 core cycles after the core

@@ -207,14 +207,15 @@ in the model either; eight have none in both (``src_axi_araddr[4:0]``, ``src_axi
 Both sides count from the clock edge at the block's clock pin, with the same clocks,
 uncertainties, 2 fF loads and ideal input slews, and both time a gate's inputs that carry
 one signal one by one, as the sign-off's timing does. The tolerance is 5 ps, which stays
-under the hold uncertainty of 8 ps. The worst difference on the final layout is 0.56 ps at
-SS, 0.43 ps at TT and 0.36 ps at FF.
+under the hold uncertainty of 8 ps. The worst difference on the final layout is 0.58 ps at
+SS, 0.42 ps at TT and 0.25 ps at FF.
 
 The model writer leaves out the arcs of the kit's ``FAx1`` full adder from its CON output to
 its SN output. A port whose worst setup path takes such an arc therefore gets a setup
 constraint that is too loose: on an earlier layout of this RTL the SS model of
 ``dst_axi_wready`` was 6.7 ps looser than the block, and on a test block of one adder
-14.5 ps, and a block of one adder whose carry drives eight inverters 41.5 ps. The model check
+14.5 ps, and a block of one adder whose carry drives eight inverters 41.5 ps (40.8 ps when tried
+again for release 3.3). The model check
 covers every interface port, so it fails on a layout where a port's worst path takes such an
 arc. On the final layout none does, and the models of each release must pass it before they
 are used.
@@ -241,12 +242,12 @@ the released layout, and the farthest that a register on a port path stands from
 =========  ======  ========  ===========================
 clock      corner  mean      port registers, farthest
 =========  ======  ========  ===========================
-core_clk   SS      261.4 ps  33.7 ps (of 1,402)
-core_clk   TT      199.8 ps  25.9 ps
-core_clk   FF      166.0 ps  21.3 ps
-reg_clk    SS      88.7 ps   0.9 ps (of 333)
-reg_clk    TT      66.6 ps   0.8 ps
-reg_clk    FF      54.6 ps   1.0 ps
+core_clk   SS      258.1 ps  33.1 ps (of 1,404)
+core_clk   TT      198.2 ps  27.4 ps
+core_clk   FF      165.4 ps  23.7 ps
+reg_clk    SS      79.8 ps   1.4 ps (of 333)
+reg_clk    TT      60.3 ps   1.5 ps
+reg_clk    FF      49.5 ps   1.6 ps
 =========  ======  ========  ===========================
 
 The farthest core_clk port registers are the fill unit's write data registers of banks 1 to 7,
@@ -255,7 +256,7 @@ whose write port is clocked later so that the SRAM inputs meet hold with fewer b
 adapter's and the gyro bridge's registers, or their budgets lose the difference. The models'
 arcs hold the insertion delay, so the chip's analysis with the models shows any such loss.
 The SRAMs are clocked from a branch of their own, one buffer stage ahead of the registers
-(125.7 to 145.5 ps at FF and 190.9 to 218.8 ps at SS in the project's clock report), and no
+(126.2 to 145.3 ps at FF and 189.4 to 218.8 ps at SS in the project's clock report), and no
 port path ends at an SRAM.
 
 Release 1.3
@@ -449,6 +450,24 @@ from the clock pin's feed buffer, and the registers' mean insertion delay at SS 
 the sign-off's reading, against 257.9 ps on release 3.1, so the chip's tree must allow for 3.5
 ps more. The model check now covers every port of the interfaces. The views of release 3.2
 replace all of release 3.1's.
+
+Release 3.3
+-----------
+
+Release 3.3 is release 3.1's routed block with release 3.2's mend of the register port made in
+metal (``eco/busy_abort``). At the ports it behaves as release 3.2: ABORTED is set at the edge at
+which BUSY falls after a core reset in mid-frame, and a core reset that the register side sees
+once DONE is set leaves DONE alone. Three spare gates of the register port's cluster and the pins
+of three gates of the register side changed, and ten nets were routed again on M2 to M4; every
+cell, the clock tree and every wire on M5 and above are release 3.1's. The outline, the pins,
+the pin order file, the constraints and the power grid are release 3.1's.
+
+The clock tree and the scan chains are therefore release 3.1's. The registers' mean insertion
+delay at SS reads 258.1 ps in this release's sign-off (the table under Clocks, resets and port
+timing), 3.3 ps less than on release 3.2's layout, so the chip's tree may reach the block's clock
+pin that much later than for release 3.2. The views of release 3.3 replace all of release 3.2's;
+the abstract's 529 pins and its size equal those of release 3.1's abstract, rebuilt from
+``076182c`` (``make pin-compare``).
 
 Slice placement
 ---------------

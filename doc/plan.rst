@@ -676,9 +676,11 @@ The core_clk tree is built from the clock pin on the west edge over the register
 SLVT clock buffers, with its wires on M5. A feed buffer beside the pin drives the tree's
 root buffer, so that the pin drives three buffers over a short net and the registers stand
 one stage after the SRAM branch, whose macros' inputs need their clock ahead of the
-registers that launch into them. The root buffer stands half way along the trunk from the
-feed buffer to the tree's first branch, which the tree builder places near the middle of
-the registers, so that the two buffers split the trunk's wire between them. The SRAM clock gates have a branch of their own.
+registers that launch into them. In the released block the root buffer stands beside the
+feed buffer and drives the trunk to the tree's first branch, which the tree builder places
+near the middle of the registers. The clock tree script now moves the root buffer half way
+along that trunk, so that the two buffers split its wire between them; a layout built again
+from RTL takes that form. The SRAM clock gates have a branch of their own.
 Two root buffers beside the clock pin drive a spine along the south edge of the SRAM row,
 with a buffer at the mouth of each channel. The first root feeds the two western channels in
 turn. The second feeds a trunk buffer 20 um short of the middle channel, which drives the
@@ -702,9 +704,8 @@ than 48 ps (the skew bound of 60 ps, less 12 ps) after the earliest register, ke
 clock. The way from the west clock pin up to the tops of the channels of banks 2 to 7 is
 260 to 370 um long, against a register tree whose mean insertion delay at FF is about
 175 ps, and the port window allows the write data registers of those banks one or two steps.
-Banks 4 to 7 therefore stop 7.8 to 12.0 ps short of the target at the tree stage, banks 0
-and 1, one delay buffer later than the spine, 1.8 and 0.5 ps, and hold repair closes the rest
-on their write data inputs.
+Banks 4 to 7 therefore stop 2.6 to 11.9 ps short of the target at the tree stage, and hold
+repair closes the rest on their write data inputs.
 Other registers on port paths stay near the mean insertion delay. The reg_clk tree serves
 the register port on the west side.
 
@@ -836,9 +837,10 @@ those neighbours, and counts again, until no register of the group falls short. 
 whose registers lie in several places therefore gets a cluster at each, and a few lone
 registers away from the rest get one of their own. The clusters are named by group and
 number, in the order of the table. Legalization round the clock tree can move a register by
-up to 20 um, so the clock tree stage counts again after its last legalization and places a
-control cluster, numbered on from the group's last, for any register that has fallen short.
-No later stage moves registers.
+up to 20 um, so the clock tree stage now counts again after its last legalization and places
+a control cluster, numbered on from the group's last, for any register that has fallen short;
+no later stage moves registers. The released block's tree stage predates that count, and no
+register of it fell short.
 
 The spares are inserted after the last global placement, which would otherwise pull them
 onto their tie and clock nets, and before electrical repair and legalization. A cluster's
@@ -912,21 +914,25 @@ bound is printed as the change's loss, with its figure, since the change took th
 design, and the next change near it must look further off. A change table whose spare is on
 another net in the layout is the check's bad case for this rule.
 
-The spares are placed again on every new netlist. Release 3.2's record run
-(``runs/13-release-3.2.rst``) gave these figures on its final DEF:
+The spares are placed again on every new netlist. The released block is release 3.1's, whose
+record run (``runs/12-release-3.1.rst``) gave these figures on its final DEF:
 
 =============================================  ===========================  ============
-figure                                         release 3.2                  bound
+figure                                         release 3.1                  bound
 =============================================  ===========================  ============
-spare cells                                    1,108 in 42 clusters         600 to 1,200
+spare cells                                    1,154 in 44 clusters         600 to 1,200
 full clusters                                  26 (26 flops)
-farthest register from a full cluster          26.8 um                      30 um
+farthest register from a full cluster          26.4 um                      30 um
 fewest gates near a walk mark                  221, 142 of them AND-OR      200 and 130
 fewest gates near a control register           42                           42
 =============================================  ===========================  ============
 
-By kind the block holds 194 AO21, 194 AO22, 84 OA21, 84 OA22, 84 NAND2, 88 NOR2, 62 AND2, 46
-OR2, 26 XOR2, 110 inverters, 26 buffers, 26 flops and 42 tie cells of each level.
+By kind the block holds 202 AO21, 202 AO22, 88 OA21, 88 OA22, 88 NAND2, 92 NOR2, 66 AND2, 48
+OR2, 26 XOR2, 114 inverters, 26 buffers, 26 flops and 44 tie cells of each level. Release 3.3's
+mend of the register side in metal (``eco/busy_abort``) took one OR2, one NAND2 and one OA21 of
+the register port's cluster, so 1,151 stay spare, and the register side's registers now see at
+least 39 spare gates within 30 um, three under the bound, which the spare check prints as the
+change's loss.
 
 Changes in metal
 ~~~~~~~~~~~~~~~~

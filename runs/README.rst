@@ -637,6 +637,28 @@ extracted layout. Area is the standard-cell area without the ten SRAMs (14,045 u
      - 11,803
      - 73,711 placed (1,108 spares)
      - `13-release-3.2.rst`_
+   * - release 3.1's block rebuilt from ``076182c``
+     - ``7e899e6`` (release 3.1's)
+     - finishing; clock report 275.1 ps, W5 and hold trace as release 3.1's record
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 11,814
+     - -
+     - `14-release-3.3.rst`_
+   * - release 3.3 run (--record)
+     - ``09770cf`` (scripts ``3c15f73``), on release 3.1's block in metal
+     - sign-off, SIGNOFF PASS (30 passed); own clock report failed on the mean insertion
+     - +50.1
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 11,814
+     - 73,839 placed (1,154 spares, 3 taken)
+     - `14-release-3.3.rst`_
 
 .. _01-trial-synthesis.rst: 01-trial-synthesis.rst
 .. _02-first-full-pass.rst: 02-first-full-pass.rst
@@ -651,5 +673,6 @@ extracted layout. Area is the standard-cell area without the ten SRAMs (14,045 u
 .. _11-release-3.0.rst: 11-release-3.0.rst
 .. _12-release-3.1.rst: 12-release-3.1.rst
 .. _13-release-3.2.rst: 13-release-3.2.rst
+.. _14-release-3.3.rst: 14-release-3.3.rst
 
 The mutants runs have their own record, `04-mutants.rst`_.

@@ -6,7 +6,7 @@ and once a frame re-renders the equirectangular P010 source under the correction
 a grid mapper maps the output back into the source on a 32-sample grid, a tile cache of eight
 SRAM banks holds the source, and six output lanes interpolate bilinearly. The block is one flat
 ASAP7 partition, `oleron`, with ten 256x128 SRAMs, each clocked through its own clock gate only
-in the cycles that access it, and 1,108 spare cells, closed at 1.0625 GHz (941 ps) at the SS
+in the cycles that access it, and 1,154 spare cells, three of them taken by a mend in metal, closed at 1.0625 GHz (941 ps) at the SS
 corner with 5% OCV.
 
 ![Floorplan of the routed block](doc/layout.png)
@@ -32,11 +32,119 @@ The block is one flat level with no hardened partition, so there is no hierarchy
 timing would need to be joined, and the IR-drop limit is the block's alone. The kit's SRAM
 has a typical-only Liberty view and a LEF abstract with no layout. Every figure that rests on
 it is an estimate: the timing of paths that start or end at an SRAM, the SRAM share of the
-power (49.3 of 70.0 mW) and the SRAM clock arrivals.
+power (49.3 of 69.7 mW) and the SRAM clock arrivals.
 
-## Release 3.2
+## Release 3.3
 
-Release 3.2 is the block built again from RTL with one mend at the register port. After a core
+Release 3.3 is release 3.2's RTL on release 3.1's routed block. Release 3.2's layout, built again
+from RTL, was worse than release 3.1's on both targets that the project lists as missed: core_clk's
+mean insertion delay (280.2 against 275.1 ps at SS) and the SRAM clocks' hold targets (W5). Release
+3.3 therefore makes release 3.2's mend of the register side in metal on release 3.1's block: three
+spare gates of the register port's cluster and the pins of three gates change, ten nets are routed
+again on M2 to M4, and every cell, the clock tree and every wire on M5 and above stay release
+3.1's. `make eco` rebuilds release 3.1's block from its own commit, `076182c`, and applies the
+change table, [eco/busy_abort/change.tsv](eco/busy_abort/change.tsv), described in
+[eco/busy_abort/README.rst](eco/busy_abort/README.rst). The record is
+[runs/14-release-3.3.rst](runs/14-release-3.3.rst), and the picture of the change is
+[doc/eco_busy_abort.png](doc/eco_busy_abort.png).
+
+| target of release 3.3 | bound | release 3.1 | release 3.2 | release 3.3 | |
+|---|---|---|---|---|---|
+| release 3.2's RTL, unchanged, on the released layout | netlist proved equal to `rtl/` | | | `rtl/` at `09770cf`; equiv and rtl pass; `make eco-compare` finds no difference and finds the three changed registers on release 3.1's netlist | met |
+| a metal-only change | frozen passes | | | frozen 17 of 17: no cell added, removed, resized or moved, 10 nets routed again, no wire changed on V4 or above | met |
+| core_clk mean insertion at SS (clock report) | at most 275.1 ps, the best reached (bound 270 ps) | 275.1 ps | 280.2 ps | 275.1 ps, skew 51.6 ps | met; the bound of 270 ps stays missed |
+| W5: each SRAM clock no further from its hold target at the tree stage than on release 3.1 | banks 4 to 7: 6.9, 11.9, 6.2, 2.6 ps short | as bound | banks 0, 1: 1.8, 0.5 ps; banks 4 to 7: 9.5, 11.6, 12.0, 7.8 ps | release 3.1's tree: as bound | met; W5 itself stays missed |
+| hold buffers in all, on SRAM inputs, on scan inputs (`make hold-trace`) | at most 1,000, 250, 1,500 | 439, 14, 155 | 406, 17, 203 | 439, 14, 155 | met |
+| setup in both modes at SS, TT and FF; hold at FF | met, at SS at least +30 ps; hold at least 0 | +50.1 ps; +2.5 ps | +47.5 ps; +5.2 ps | +50.1 ps; +2.6 ps | met |
+| bench on the RTL and both netlists, port test, faults | pass; each fault caught | | 16 of 16, 24 of 24; faults 11 of 11 | 16 of 16, 24 of 24, port test passes; faults 11 of 11 | met |
+| power on the workload at TT (estimate) | at most 75.0 mW | 69.74 mW | 69.98 mW | 69.74 mW | met |
+| IR drop, SLVT share, slices within 2 um | 2%, 25%, 95% | 1.14%, 3.6%, 100% | 1.10%, 6.0%, 100% | 1.14%, 3.6%, 100% | met |
+| spares: count, farthest register, fewest near a control register | 600 to 1,200; 30 um; 42, less what a change takes | 1,154; 26.4 um; 42 | 1,108; 26.8 um; 42 | 1,154, 3 of them taken; 26.4 um; 39 at the register side, the change's loss | met |
+| hand-off models against the block (`make check-views`) | within 5 ps at all 498 interface ports | 0.41 ps at 16 ports | 0.56 ps | 0.58 ps (SS), 0.42 ps (TT), 0.25 ps (FF) | met |
+| abstract pins and size, `doc/pin_order.tsv` | equal to release 3.1's | | not compared | 529 pins and the size equal release 3.1's rebuilt abstract (`make pin-compare`); the pin order file unchanged | met |
+| SIGNOFF PASS at the release bars, own checks | pass | passes; own checks all but the clock report | passes; own checks all but the clock report | `SIGNOFF PASS oleron: 30 passed`; own checks all pass but the clock report | met (sign-off command); missed (own checks) |
+
+The released layout is as good as the best reached on both missed targets, and no better: the
+feed buffer's stage keeps core_clk's mean insertion 5.1 ps over its bound, and the SRAM spine
+still reaches banks 4 to 7 late. Both stay in `signoff/pending` (`clock-insertion`,
+`sram-clock-targets`) with their causes.
+
+## Targets and results
+
+The specification's targets, with release 3.3's figures from its record run; where release 3.2's
+differ they follow in parentheses.
+
+| target | specification | measured | check |
+|---|---|---|---|
+| setup | core_clk 941 ps, reg_clk 5 ns at SS with 5% OCV | met in both modes at SS, TT and FF; worst +50.1 ps (func, SS; +47.5 ps) | slack |
+| hold | met at FF with 8 ps uncertainty | met in both modes; worst +2.6 ps (FF; +5.2 ps) | slack |
+| uncertainty, derates, port budgets | 28 / 150 / 8 ps, 5% OCV, AXI 330 ps, gyro 420 ps, register port 2.5 ns | sdc, clocks, constrained and exceptions pass; port register skew 33.1 ps at SS, 23.7 ps at FF (33.7, 21.3 ps), the write data registers of banks 1 to 7 being clocked later | sign-off |
+| throughput | 2,500 samples per 1,000 cycles (8K60) | 2,948 | goals (bench workload) |
+| lane latency | at most 14 cycles on a hit | at most 12 cycles for a group that hits with one bank read and no stall | second bench build, workload run |
+| lanes and size | 6 to 10 lanes, about 50,000 placed cells | 6 lanes; 67,725 synthesized from `rtl/`; release 3.1's block, placed from its own 67,912, has 73,839 placed cells with its 1,154 spares, 11,814 um2 (72,603 without the spares, 11,803 um2 with them) | size, placement |
+| SLVT share | at most 25% of cells | 3.6% (6.0%) | own check (vt-mix) |
+| starting utilization | 52% | 52.5% of the synthesized cells (core 272.484 x 169.29 um); 56.4% after routing | placement, own check |
+| outline | fixed at RTL freeze: 47,320 to 47,330 um2, aspect 1.595 to 1.605 | 275.184 x 171.99 um, 47,329 um2, 1.600 | goals |
+| static IR drop | at most 2% per rail, 4 mW a macro | VDD 0.99%, VSS 1.14% (0.90%, 1.10%) | ir |
+| slice placement | 95% of slice registers within 2 um after routing | 100% (1,876 of 1,876) | own check (slice figure) |
+| scan | 12 balanced chains, clock gating throughout | 1,177 or 1,178 flops a chain, stitched in the tree's leaf order, shift simulation passes | own check (scan-sim) |
+| reset state | no control output unknown after reset | none unknown over 1,499 samples of 10 outputs | own check (xcheck) |
+| clock tree | registers near the mean at ports | core_clk skew 51.6 ps, mean insertion 275.1 ps at SS and 174.8 ps at FF (own clock report; 48.8, 280.2 and 176.2 ps), over its bound of 270 ps; registers' mean arrival 258.1 ps at SS (sign-off; 261.4 ps); SRAM clocks 189.4 to 218.8 ps at SS and 126.2 to 145.3 ps at FF, behind their gates | clocks, own clock report |
+| DRC, LVS | no class of error beyond a stock block's | drc passes (SRAMs as black boxes from their LEF pins), lvs passes | drc, lvs |
+| routing, grid, placement, macros | clean | pass; antenna: the kit has no rules | sign-off |
+| equivalence, crossings, structure | netlist equal to the RTL | equiv, rtl, crossings and structure pass; frozen passes against release 3.1's final DEF | sign-off |
+| electrical, power | slew, capacitance, fanout, port buffers | electrical passes; 69.74 mW on the workload at TT (estimate; 69.98 mW) | electrical, power |
+| coverage | 90% of lines and branches | 99.6% and 99.4% (the main bench alone gives the same) | coverage |
+| mutants | 85% of 30, 70% of 20 in control | main bench alone: 93.3% (28 of 30), 95% (19 of 20); with the second bench build 96.7% (29 of 30) | mutants |
+| gate-level simulation | every run on both netlists | 24 of 24 | gatesim |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and read back; models within 0.58 ps (SS), 0.42 ps (TT) and 0.25 ps (FF) of the block at all 498 interface ports | own check (check-views) |
+
+## Status
+
+Release 3.3 passes the sign-off command, but it is not signed off, since one of the project's
+own checks fails: the clock report reads core_clk's mean insertion delay at SS at 275.1 ps, over
+its bound of 270 ps (`clock-insertion` in `signoff/pending`). Every other own check passes.
+Its figures come from the record run of `3c15f73`, `make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_JOBS=8`, which took 38 minutes and ended `SIGNOFF PASS oleron: 30 passed`, with every own
+check but the clock report passing.
+The RTL is frozen at `09770cf`, and the released layout is release 3.1's routed block, rebuilt
+from `076182c`, with the change of `eco/busy_abort` in metal. The flow in `flow/` builds a layout
+of `rtl/` from synthesis (`make finish`), which CI runs through placement; its clock tree and spare
+steps are newer than the released block's, and no release takes that layout.
+
+Release 3.2 and release 3.1 were not signed off either, on the same own check (280.2 and 275.1
+ps); release 3.0 was signed off in its own release.
+
+Four items stand in `signoff/pending` as the project's own rows, which the sign-off command
+does not judge. The SRAM clocks of banks 4 to 7 stop 6.9, 11.9, 6.2 and 2.6 ps short of their
+hold target at the tree stage (W5 in the review table), while the hold buffers on SRAM inputs are
+within their bound (14 of 250). core_clk's mean insertion delay misses its bound, as above; both
+are release 3.1's figures, the best reached. The timing model writer leaves out the kit's full
+adder arcs from CON to SN, so a port whose worst setup path takes one would get a model too loose;
+the model check compares every interface port and finds none on the final layout
+(`view-model-arcs`, tried again for this release with the same tool version). The locked
+testbench's bank monitor follows the read port on bank 0's clock pin, which the gate stops
+whenever bank 0 is idle, so the second bench build, which only coverage and the mutants count,
+runs the project's copy of that monitor clocked from the bench's core clock; the locked
+monitor stays in `tb/` unchanged. Not checked: the port test and the gates' tests run only in
+the simulator that runs the project's own checks, and on the RTL, not on the changed netlist,
+which the sign-off command proves equal to it and runs the bench on; the port test leaves out a
+core pin that falls 5 to 30 ns after the register pin rises, both resets with the core pin
+falling first, a register reset together with a core reset inside a START's handshake, an RD_ERR
+or WR_ERR crossing that meets a core reset, metastable synchronizer outcomes, and the matrix that
+an ORIENT_RESET sets in mid-frame; `make eco-compare` rests on random patterns, and the proof is
+the sign-off command's; with the gate, a macro's read data holds its last word after an idle
+cycle where the bench's SRAM model makes it unknown, so the bench can no longer catch a read of
+it there; the `scan_en` change at the gates' test enables and a capture cycle that pulses both
+clocks are timed in no mode (the integration notes give the test program's rule); no chip-level
+run has used the views; a prefetch in the cycle of a lookup still cannot see that lookup's hits,
+which the specification states and the workload run shows once.
+
+## History
+
+### Release 3.2
+
+Release 3.2 was the block built again from RTL with one mend at the register port. After a core
 reset in mid-frame, STATUS could show BUSY low with ABORTED clear for one reg_clk cycle; ABORTED
 is now set at the edge at which BUSY falls, and a core reset that the register side sees once
 DONE is set leaves DONE alone. The port test's busy_abort case (`make port-test`) fails on
@@ -65,85 +173,8 @@ mend are AC1 to AC3 in the review table.
 The insertion miss is the feed buffer's stage, which keeps the SRAM inputs' hold buffers at 17
 of 250; the root buffer half way along the trunk took 7.2 ps off it, and five other tree forms,
 listed in the record and in `signoff/pending` as `clock-insertion`, gained nothing.
-
-## Targets and results
-
-The specification's targets, with release 3.2's figures from its record run; where release 3.1's
-differ they follow in parentheses.
-
-| target | specification | measured | check |
-|---|---|---|---|
-| setup | core_clk 941 ps, reg_clk 5 ns at SS with 5% OCV | met in both modes at SS, TT and FF; worst +47.5 ps (func, SS; +50.1 ps) | slack |
-| hold | met at FF with 8 ps uncertainty | met in both modes; worst +5.2 ps (FF; +2.5 ps) | slack |
-| uncertainty, derates, port budgets | 28 / 150 / 8 ps, 5% OCV, AXI 330 ps, gyro 420 ps, register port 2.5 ns | sdc, clocks, constrained and exceptions pass; port register skew 33.7 ps at SS, 21.3 ps at FF (33.1, 23.7 ps), the write data registers of banks 1 to 7 being clocked later | sign-off |
-| throughput | 2,500 samples per 1,000 cycles (8K60) | 2,948 | goals (bench workload) |
-| lane latency | at most 14 cycles on a hit | at most 12 cycles for a group that hits with one bank read and no stall | second bench build, workload run |
-| lanes and size | 6 to 10 lanes, about 50,000 placed cells | 6 lanes; 67,725 synthesized and 72,603 placed cells without the spares, 11,803 um2 with them | size, placement |
-| SLVT share | at most 25% of cells | 6.0% (3.6%) | own check (vt-mix) |
-| starting utilization | 52% | 52.5% of the synthesized cells (core 272.484 x 169.29 um); 56.6% after routing | placement, own check |
-| outline | fixed at RTL freeze: 47,320 to 47,330 um2, aspect 1.595 to 1.605 | 275.184 x 171.99 um, 47,329 um2, 1.600 | goals |
-| static IR drop | at most 2% per rail, 4 mW a macro | VDD 0.90%, VSS 1.10% (0.99%, 1.14%) | ir |
-| slice placement | 95% of slice registers within 2 um after routing | 100% (1,876 of 1,876) | own check (slice figure) |
-| scan | 12 balanced chains, clock gating throughout | 1,177 or 1,178 flops a chain, stitched in the tree's leaf order, shift simulation passes | own check (scan-sim) |
-| reset state | no control output unknown after reset | none unknown over 1,499 samples of 10 outputs | own check (xcheck) |
-| clock tree | registers near the mean at ports | core_clk skew 48.8 ps, mean insertion 280.2 ps at SS and 176.2 ps at FF (own clock report; 51.6, 275.1 and 174.8 ps), over its bound of 270 ps; registers' mean arrival 261.4 ps at SS (sign-off; 257.9 ps); SRAM clocks 190.9 to 218.8 ps at SS and 125.7 to 145.5 ps at FF, behind their gates | clocks, own clock report |
-| DRC, LVS | no class of error beyond a stock block's | drc passes (SRAMs as black boxes from their LEF pins), lvs passes | drc, lvs |
-| routing, grid, placement, macros | clean | pass; antenna: the kit has no rules | sign-off |
-| equivalence, crossings, structure | netlist equal to the RTL | equiv, rtl, crossings and structure pass | sign-off |
-| electrical, power | slew, capacitance, fanout, port buffers | electrical passes; 69.98 mW on the workload at TT (estimate; 69.74 mW) | electrical, power |
-| coverage | 90% of lines and branches | 99.6% and 99.4% (the main bench alone gives the same) | coverage |
-| mutants | 85% of 30, 70% of 20 in control | main bench alone: 93.3% (28 of 30), 95% (19 of 20); with the second bench build 96.7% (29 of 30) | mutants |
-| gate-level simulation | every run on both netlists | 24 of 24 | gatesim |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and read back; models within 0.56 ps (SS), 0.43 ps (TT) and 0.36 ps (FF) of the block at all 498 interface ports | own check (check-views) |
-
-## Status
-
-Release 3.2 passes the sign-off command at the release bars, but it is not signed off, since
-one of the project's own checks fails: the clock report reads core_clk's mean insertion delay
-at SS at 280.2 ps, over its bound of 270 ps (`clock-insertion` in `signoff/pending`). Every other
-own check passes. Release 3.2 is the commit that adds this paragraph, and its figures come from
-commit `1a3ea4f`, the commits after it changing only documents. `make signoff
-SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8` on a clean clone of `1a3ea4f`, with an empty build
-folder, took 38 minutes and ended `SIGNOFF PASS oleron: 29 passed`, with the record check
-passing (30 of 30 figures within 2% of `runs/signoff.csv`, written by the record run of
-`e73c829`, whose layout it is) and every own check but the clock report passing. Its final DEF
-is byte for byte that of the record run. `doc/pin_order.tsv` is unchanged; the abstract was not
-compared with release 3.1's in this release. The main bench alone caught 93.3% of the mutants
-and 95% in control logic, with the survivors of release 3.1. `make ci` (through `.ci/run`) passed on a clean clone of `1a3ea4f` with an empty HOME and no
-environment but PATH in 7 minutes 17 seconds. The RTL is frozen at `09770cf`.
-No ECO script or metal patch is in use; those of releases 1.3 and 2.1 stay in `eco/` with the
-commits at which they run.
-
-Release 3.1 was not signed off either, on the same own check (275.1 ps); release 3.0 was
-signed off in its own release.
-
-Release 3.0's release run: `make signoff SIGNOFF_FLAGS=--release
-SIGNOFF_JOBS=8` on a clean checkout of `8f34681` ended `SIGNOFF PASS oleron: 29 passed`, with
-the record check and every own check passing. This machine rebuilt its tree stage from
-`5c8c40b` with the same figures.
-
-Four items stand in `signoff/pending` as the project's own rows, which the sign-off command
-does not judge. The SRAM clocks of banks 4 to 7 stop 7.8 to 12.0 ps short of their hold target
-at the tree stage, and banks 0 and 1 1.8 and 0.5 ps (W5 in the review table), while the hold
-buffers on SRAM inputs are within their bound (17 of 250). core_clk's mean insertion delay misses its bound, as above. The timing
-model writer leaves out the kit's full adder arcs from CON to SN, so a port whose worst setup
-path takes one would get a model too loose; the model check now compares every interface port
-and finds none on the final layout (`view-model-arcs`, tried again for this release). The locked
-testbench's bank monitor follows the read port on bank 0's clock pin, which the gate stops
-whenever bank 0 is idle, so the second bench build, which only coverage and the mutants count,
-runs the project's copy of that monitor clocked from the bench's core clock; the locked
-monitor stays in `tb/` unchanged. Not checked: the port test and the gates' tests run only in
-the simulator that runs the project's own checks; the port test leaves out a core pin that
-falls 5 to 30 ns after the register pin rises, both resets with the core pin falling first,
-and the matrix that an ORIENT_RESET sets in mid-frame; with the gate, a macro's read data holds
-its last word after an idle cycle where the bench's SRAM model makes it unknown, so the bench
-can no longer catch a read of it there; the `scan_en` change at the gates' test enables and a
-capture cycle that pulses both clocks are timed in no mode (the integration notes give the
-test program's rule); no chip-level run has used the views; a prefetch in the cycle of a
-lookup still cannot see that lookup's hits, which the specification states and the workload
-run shows once.
-
-## History
+Release 3.3 keeps release 3.2's RTL but not its layout, which was worse than release 3.1's on
+both missed targets.
 
 ### Release 3.1
 
@@ -481,7 +512,7 @@ early checks on the placed database.
 
 | command | what it does |
 |---|---|
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `finish`, `gds` | the flow, stage by stage, in `build/oleron`; a stage reruns when the content of its inputs changes |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `finish`, `gds` | the flow from `rtl/`, stage by stage, in `build/oleron`; a stage reruns when the content of its inputs changes; the released layout is not this one but `make eco`'s, and the sign-off command reads this flow's synthesized netlist |
 | `make views` | hand-off views in `build/views`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and each mode's SDC |
 | `make check-views` | reads every view back against the layout and the specification |
 | `make pin-order` | writes `doc/pin_order.tsv` from the final DEF |
@@ -494,7 +525,10 @@ early checks on the placed database.
 | `make gating-paths`, `make power-breakdown` | the SRAM gates' enable checks beside the worst paths, and the workload's power by part, from the last sign-off run |
 | `make spare-check`, `make spare-check-bad` | the spare coverage of a layout (`SPARE_DESIGN`, the final DEF by default), and its bad cases |
 | `make hold-trace`, `make clock-report` | the final layout's hold buffers by the kind of endpoint that they delay, and every register's clock insertion delay |
-| `make signoff` | the flow to GDS and the views, then the sign-off command and the project's own checks; `SIGNOFF_FLAGS=--record` or `--release` are passed on |
+| `make eco-base`, `make eco` | release 3.1's block rebuilt from its commit, `076182c`, with its own flow in `build/base/src`, and the released layout: the change table of `eco/busy_abort` made on it in metal, in `build/eco` |
+| `make eco-compare` | the released layout's netlist against the synthesized RTL, register by register, on random patterns; it must also find the three registers that the mend changes on release 3.1's netlist |
+| `make eco-cones NETS=...`, `make eco-picture`, `make eco-paths` | the cones of nets of release 3.1's final netlist, the picture of the change (`doc/eco_busy_abort.png`), and the worst paths through the changed cells on the last sign-off's parasitics |
+| `make signoff` | the released layout (`make eco`) to GDS and the views, `make eco-compare`, then the sign-off command and the project's own checks on `build/eco`; `SIGNOFF_FLAGS=--record` or `--release` are passed on |
 | `make eco-round ECO_SCRIPT=NAME.tcl` | one scripted ECO round on the final database |
 | `make picture` | the README picture and the congestion estimate |
 | `make model` | the Murphi models of the tile cache (outside CI) |
@@ -505,8 +539,10 @@ synthesis, layout, simulation and equivalence tools, listed with their versions 
 they run in [tools/README.rst](tools/README.rst), and the `signoff` command, which is the
 project's sign-off. KLayout merges the GDS and draws the floorplan picture, OpenROAD draws
 the congestion picture, and OpenSTA reads the views back. No make target needs a Python package
-beyond the machine's own. `make used-cost` and `make gating-probe` take release 2.1's RTL from the
-git history, so they need a clone that holds `feaedea`. Release 2.1 is rebuilt from its commit,
+beyond the machine's own. `make eco` and `make signoff` take release 3.1's sources from the git
+history, so they need a clone that holds `076182c`; `make ci` does not. `make used-cost` and
+`make gating-probe` take release 2.1's RTL from the git history, so they need a clone that holds
+`feaedea`. Release 2.1 is rebuilt from its commit,
 `feaedea`, whose `make signoff` builds release 2.0's block and then the used mark ECO on it and
 signs off both configurations (`eco/used_mark/README.rst`). Release 1.3 is rebuilt from its
 commit, `2d78da8`, whose `make signoff` also needs the Python package z3-solver
