@@ -352,6 +352,15 @@ test-checks:
 	! python3 scripts/sram_shares.py tests/cases/sram_bad_idle.txt --out $(BUILD)/logs/test_sram_shares.tsv \
 		> $(BUILD)/logs/test_sram_idle.log
 	grep -q "sram-shares: FAIL, u_rcache0 has 1100 clock edges for 1028 accesses, 72 of them idle" $(BUILD)/logs/test_sram_idle.log
+	! $(ECO_COMPARE) diff tests/cases/eco_bad_first.v tests/cases/eco_bad_second.v > $(BUILD)/logs/test_eco_compare.log
+	grep -q "^differs: q0 in" $(BUILD)/logs/test_eco_compare.log
+	grep -q "^eco compare: 2 registers, 0 spare flops of the first left out, 1 differences" $(BUILD)/logs/test_eco_compare.log
+	! $(ECO_COMPARE) diff tests/cases/eco_bad_first.v tests/cases/eco_bad_first.v --change tests/cases/eco_bad_change.tsv \
+		> $(BUILD)/logs/test_eco_change.log 2>&1
+	grep -q "eco_bad_change.tsv:2: u_and/A is on a, not b" $(BUILD)/logs/test_eco_change.log
+	! python3 scripts/eco_except.py tests/cases/eco_bad_start.def tests/cases/eco_bad_final.def tests/cases/eco_bad_nets.txt \
+		--frozen $(ECO_FROZEN_LAYERS) --out $(BUILD)/logs/test_eco_except.toml > $(BUILD)/logs/test_eco_except.log
+	grep -q "eco except: FAIL, the change adds wires on frozen layers, on eco_bad" $(BUILD)/logs/test_eco_except.log
 	! python3 scripts/power_breakdown.py tests/cases/sram_bad_shares.txt > $(BUILD)/logs/test_power_breakdown.log 2>&1
 	grep -q "power breakdown: FAIL, .* has no instance table header" $(BUILD)/logs/test_power_breakdown.log
 

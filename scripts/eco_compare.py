@@ -160,9 +160,19 @@ def read_netlist(path):
         if cell in ("input", "output", "wire", "assign", "module"):
             continue
         pins = {}
-        for pin, net in re.findall(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)", connections):
-            if net.strip():
-                pins[pin] = unescape(net.strip())
+        matches = re.findall(r"\.(\w+)\s*\(\s*(\{[^{}]*\}|\\\S+\s|[^()\s]*)\s*\)", connections)
+        if len(matches) != len(re.findall(r"\.\w+\s*\(", connections)):
+            raise SystemExit(f"eco compare: {path}: the connections of {name} do not parse")
+        for pin, net in matches:
+            net = net.strip()
+            if net.startswith("{"):
+                # a bus pin joined to a concatenation, most significant bit first
+                items = [item.strip() for item in net[1:-1].split(",")]
+                for index, item in enumerate(items):
+                    if item:
+                        pins[f"{pin}[{len(items) - 1 - index}]"] = unescape(item)
+            elif net:
+                pins[pin] = unescape(net)
         instances.append((unescape(name.strip()), cell, pins))
     return ports, assigns, instances
 
@@ -192,10 +202,12 @@ class Design:
         self.loads = {}
         for name, cell, pins in self.instances:
             if cell not in cells:
+                if pins:
+                    raise SystemExit(f"eco compare: {path}: {name} is a {cell}, which no Liberty file given has")
                 continue
             lib_pins, sequential, macro = cells[cell]
             for pin, net in pins.items():
-                direction = lib_pins.get(pin, (None,))[0]
+                direction = lib_pins.get(pin, lib_pins.get(pin.split("[")[0], (None,)))[0]
                 if direction == "output":
                     drivers.setdefault(net, []).append((name, cell, pins, pin))
                 elif direction == "input":
@@ -211,7 +223,7 @@ class Design:
             if sequential or macro or not any(d == "output" and f for d, f in lib_pins.values() if d):
                 state = seeds(key(name))
                 for pin, net in pins.items():
-                    direction, function = lib_pins.get(pin, (None, None))
+                    direction, function = lib_pins.get(pin, lib_pins.get(pin.split("[")[0], (None, None)))
                     if direction != "output":
                         continue
                     names = set(re.findall(r"[A-Za-z_][A-Za-z0-9_]*", function or ""))

@@ -56,5 +56,8 @@ Checks
   checks prove the netlist.
 - The sign-off command's ``frozen`` check holds the base layers, ports, pins, pin order, outline and clock tree
   to release 3.1's final DEF, and the wires on V4 and above.
+- ``make test-checks`` (and so CI) runs the comparison on a two-register netlist against a copy with
+  one gate changed and with a change table whose pin is on another net, and the frozen-layer
+  exceptions on a net that gains an M5 wire; each must fail.
 - ``make spare-check`` with the change table checks that each taken spare has the inputs that the table gives
   and reports the coverage that the change took.
