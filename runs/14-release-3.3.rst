@@ -108,6 +108,13 @@ release 3.1's abstract, rebuilt from ``076182c``, found its 529 pins and its siz
 ``doc/layout.png`` and ``doc/congestion.png``, drawn again by ``make picture`` from the released
 layout and release 3.1's placement, are byte for byte release 3.1's.
 
+The release run is ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8`` on a clean clone of
+``041f438`` with an empty build folder. It rebuilt release 3.1's block from ``076182c``, made the
+change and signed off in 49 minutes, and ended ``SIGNOFF PASS oleron: 30 passed`` with the record
+check at 30 of 30. Its final DEF is byte for byte the record run's, and its own checks gave the
+record run's results: all passed but the clock report at 275.1 ps, with the models within 0.58,
+0.42 and 0.25 ps of the block.
+
 Before and after
 ----------------
 

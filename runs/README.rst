@@ -659,6 +659,17 @@ extracted layout. Area is the standard-cell area without the ten SRAMs (14,045 u
      - 11,814
      - 73,839 placed (1,154 spares, 3 taken)
      - `14-release-3.3.rst`_
+   * - release 3.3 run (--release)
+     - ``09770cf`` (scripts ``041f438``), on release 3.1's block in metal
+     - sign-off, SIGNOFF PASS (30 passed), record 30 of 30, final DEF equal to the record run's; own clock report failed on the mean insertion
+     - +50.1
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 11,814
+     - 73,839 placed (1,154 spares, 3 taken)
+     - `14-release-3.3.rst`_
 
 .. _01-trial-synthesis.rst: 01-trial-synthesis.rst
 .. _02-first-full-pass.rst: 02-first-full-pass.rst

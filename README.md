@@ -62,7 +62,7 @@ change table, [eco/busy_abort/change.tsv](eco/busy_abort/change.tsv), described 
 | spares: count, farthest register, fewest near a control register | 600 to 1,200; 30 um; 42, less what a change takes | 1,154; 26.4 um; 42 | 1,108; 26.8 um; 42 | 1,154, 3 of them taken; 26.4 um; 39 at the register side, the change's loss | met |
 | hand-off models against the block (`make check-views`) | within 5 ps at all 498 interface ports | 0.41 ps at 16 ports | 0.56 ps | 0.58 ps (SS), 0.42 ps (TT), 0.25 ps (FF) | met |
 | abstract pins and size, `doc/pin_order.tsv` | equal to release 3.1's | | not compared | 529 pins and the size equal release 3.1's rebuilt abstract (`make pin-compare`); the pin order file unchanged | met |
-| SIGNOFF PASS at the release bars, own checks | pass | passes; own checks all but the clock report | passes; own checks all but the clock report | `SIGNOFF PASS oleron: 30 passed`; own checks all pass but the clock report | met (sign-off command); missed (own checks) |
+| SIGNOFF PASS at the release bars, own checks | pass | passes; own checks all but the clock report | passes; own checks all but the clock report | `SIGNOFF PASS oleron: 30 passed`, record 30 of 30; own checks all pass but the clock report | met (sign-off command); missed (own checks) |
 
 The released layout is as good as the best reached on both missed targets, and no better: the
 feed buffer's stage keeps core_clk's mean insertion 5.1 ps over its bound, and the SRAM spine
@@ -104,9 +104,15 @@ differ they follow in parentheses.
 Release 3.3 passes the sign-off command, but it is not signed off, since one of the project's
 own checks fails: the clock report reads core_clk's mean insertion delay at SS at 275.1 ps, over
 its bound of 270 ps (`clock-insertion` in `signoff/pending`). Every other own check passes.
-Its figures come from the record run of `3c15f73`, `make signoff SIGNOFF_FLAGS=--record
-SIGNOFF_JOBS=8`, which took 38 minutes and ended `SIGNOFF PASS oleron: 30 passed`, with every own
-check but the clock report passing.
+Release 3.3 is the commit that adds this paragraph, and its figures come from commit `041f438`,
+the commits after it changing only documents. `make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_JOBS=8` on a clean clone of `041f438`, with an empty build folder, took 49 minutes (release
+3.1's block rebuilt from `076182c`, the change, and the sign-off) and ended `SIGNOFF PASS oleron:
+30 passed`, with the record check passing (30 of 30 figures within 2% of `runs/signoff.csv`,
+written by the record run of `3c15f73`, whose layout it is) and every own check but the clock
+report passing. Its final DEF is byte for byte that of the record run. `make ci` (through `.ci/run`) passed
+on a clean clone of `041f438` with an empty HOME and no environment but PATH in 7 minutes 45
+seconds.
 The RTL is frozen at `09770cf`, and the released layout is release 3.1's routed block, rebuilt
 from `076182c`, with the change of `eco/busy_abort` in metal. The flow in `flow/` builds a layout
 of `rtl/` from synthesis (`make finish`), which CI runs through placement; its clock tree and spare
